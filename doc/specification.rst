@@ -454,3 +454,61 @@ are the elapsed count n of an update (one frame either way) and the frame
 in which a sample is taken. Comparisons of estimator state and of values
 derived from it therefore allow the model's result over n - 1, n and n + 1,
 and all other results are compared exactly.
+
+7. Clock structure
+==================
+
+core_clk enters at the middle of the south edge. A planned trunk runs north
+on the upper routing layers to a hub near the centre of the die, from which
+seven matched branches feed the six regional clock gates and the ungated
+register region. The gates sit within a few microns of the hub, so their
+clock pins arrive within 25 ps of each other. Each gate's output drives its
+region's subtree, which the tree builder makes from the gate's net. Below
+the regional gates, every register bank with a load enable sits behind a
+leaf clock gate that synthesis infers in place of a leaf buffer.
+
+The regions and their gates are listed below.
+
+======  =======================  ==============================================  =========
+Region  Gate                     Contents                                        Idle
+======  =======================  ==============================================  =========
+R1      ``u_gate_ingest``        ingest, core side of the record FIFO            gated
+R2      ``u_gate_filter``        16 filter windows and their SRAMs               gated
+R3      ``u_gate_estimator``     estimator and its two SRAMs                     gated
+R4      ``u_gate_phase``         line phase, core side of the synthesizer FIFOs  running
+R5      ``u_gate_dpll``          DPLL bank                                       running
+R6      ``u_gate_holdover``      holdover and its two SRAMs                      running
+======  =======================  ==============================================  =========
+
+Each gate's enable is launched by a flip-flop of the register region and
+captured at the gate in one cycle. The enable path therefore loses the
+difference between the leaf and the gate insertion delay, budgeted at
+250 ps. axi_clk enters beside core_clk, and its tree is balanced to
+core_clk's insertion at the crossing registers of the register region.
+ts_clk and syn_clk have local trees at their edges.
+
+8. Timing budgets
+=================
+
+The core_clk stage budget at the SS corner is derived below from the period
+of 1,066.7 ps. The unshared clock path between two regions is taken as
+240 ps, of which 5% is lost to each of early and late derating.
+
+=====================================  ===========  ===========  ============
+Item                                   Between      Within       core_clk to
+                                       regions      one region   axi_clk
+=====================================  ===========  ===========  ============
+Period                                 1,066.7      1,066.7      1,066.7
+Setup uncertainty                      -32          -32          -32
+Clock to output and setup              -90          -90          -90
+Skew                                   -80          -35          -80
+OCV on the unshared clock path         -24          -10          -24
+Wire between regions                   -60          -60          -100
+Logic and local wire                   780          830          740
+=====================================  ===========  ===========  ============
+
+An SRAM read counts as 240 ps (218 ps with the 10% derate of a
+typical-only view). A stage holds about one 32-bit add and compare, half of
+a 16x32 multiplier, or an SRAM read into one comparator. The regional gate
+enable path has the period less the 250 ps insertion difference, the
+uncertainty and the clock gate's setup, about 680 ps.

@@ -1,0 +1,203 @@
+.. ==========================================================================
+.. design_review.rst  Plan review findings and their fixes
+.. ==========================================================================
+
+=============================
+Milkwort-PTE plan review
+=============================
+
+1. Scope
+========
+
+The plan was read against the requirements by readers who had no part in
+it, each working concrete cases through it. Every finding below was shown
+with a failing case, accepted, and fixed in the plan and the specification.
+No requirement was eased. The last column names the test or run that covers
+the finding. A testbench run is named by its ``+test`` argument.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A reset of one side of an asynchronous FIFO reached the other side
+       through a handshake two to four edges later, so with core_rst_n
+       pulsed alone in a burst, three or four records completed while the
+       logic behind the port was in reset.
+     - high
+     - Each FIFO side's reset synchronizer is cleared by both domains' reset
+       pins, and ready and the write enable are gated by it. AXI readies are
+       low while the core is in reset.
+     - Runs reset_core, reset_axi, reset_ts and reset_syn, each with an
+       assertion that no transfer completes while the logic behind the
+       port is in reset.
+   * - 2
+     - An indirect read of estimator state had no SRAM read cycle, because
+       the frame uses the read port every cycle, and with R3 gated it never
+       returned.
+     - high
+     - The entry is captured as it passes write-back. A read of a region
+       that is off, or goes off while the read waits, ends with SLVERR.
+     - Run axi: estimator and holdover reads with the region running,
+       gated, and gated while waiting.
+   * - 3
+     - In idle the line references reached the DPLLs only through the gated
+       estimator, so a channel tracked a frozen estimate and holdover
+       averaged a ramping frequency.
+     - high
+     - Per-channel source select with a sticky fall-back to holdover,
+       averaging paused in holdover, windows emptied and estimator state
+       reset on exit.
+     - Run idle: entry and exit in mid-traffic, and R3 gated while a
+       channel selects the estimator.
+   * - 4
+     - A strobe launched on an axi_clk edge was seen on two core_clk
+       edges, so a command acted twice, and a one-cycle completion could
+       vanish before the next axi_clk edge.
+     - medium
+     - An axi_clk phase signal in the core domain. Every access acts in
+       exactly one core cycle and completions are held to the next axi_clk
+       edge.
+     - Run axi: back-to-back accesses at both core_clk phases, each side
+       effect counted once.
+   * - 5
+     - 512 holdover records split evenly over 3, 5 or 6 channels left a
+       channel straddling both single-port stores.
+     - medium
+     - ceil(N/2) channels per store with floor(256/ceil(N/2)) records each,
+       pointer wrap by compare, depth in PARAMS.
+     - Unit bench of the holdover at N = 2, 3 and 6, with wrap.
+   * - 6
+     - The line references' arbitrary phases were averaged into the
+       combined time offset with large weight.
+     - high
+     - Line inputs add to the frequency sum only. A slip adds no step.
+     - Run estimator: line references at different arbitrary phases, and
+       the combined offset equals the packet-only weighted mean.
+   * - 7
+     - A 25.6 ns predict step on every frame rounded to zero in the
+       offset's fixed point, so the estimator stopped following a
+       frequency offset.
+     - high
+     - The state is updated only on a fresh measurement, over the elapsed
+       frames since the last one. Variance as mantissa and exponent. LSB
+       weights derived in the specification.
+     - Run estimator: a 1 ppb offset over many intervals and a frequency
+       step, against the model.
+   * - 8
+     - A divider of one quotient bit per cycle needed 76 cycles for both
+       quotients against a 24-cycle frame.
+     - medium
+     - Sums latched at the frame boundary and divided by a pipelined
+       reciprocal with Newton and correction steps.
+     - Unit bench and RTL assertion: one combined result per frame.
+   * - 9
+     - A rescan read of the oldest entry returned in the cycle in which a
+       new sample overwrote it, so the window presented a sample that had
+       left it.
+     - medium
+     - The rescan includes the write-pointer entry, read data of a written
+       address is dropped, and a write to the running minimum restarts the
+       rescan.
+     - Run window: a write in the cycle after the rescan's last read.
+   * - 10
+     - With the phase path's registers clocked every cycle, idle power
+       could not reach 18% of full load.
+     - high
+     - Leaf clock gates on every register bank with a load enable. The
+       ratio is measured on the first synthesized netlist.
+     - Idle-power script on the synthesized netlist, and on the routed
+       netlist at sign-off.
+   * - 11
+     - The first floorplan's regions did not hold their units at 52%.
+     - high
+     - Regions sized from each unit's instance count for the chosen
+       DPLL_CHANNELS, holdover pins facing rows of at least 14 um.
+     - Floorplan check in CI.
+   * - 12
+     - The window channels were 13.6 um wide, too narrow for taps and for
+       the SRAM hold buffers.
+     - high
+     - Channels of at least 24 um, explicit taps, SRAM clock pins no later
+       than their launching flops, hold buffers counted.
+     - Floorplan check in CI, and the placed instance count in the runs
+       table.
+   * - 13
+     - A 900 ps stage budget ignored skew and OCV on the unshared clock
+       path between regions.
+     - medium
+     - Stage budgets of 780 ps between regions, 830 ps within one and
+       740 ps at the axi_clk crossing.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty.
+
+3. Second review
+================
+
+A second reading of the plan found the cases below. Each held for the plan,
+and each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - An input that goes silent kept its last offset and weight for ever,
+       and the estimator stayed valid while R3 ran, so a channel followed
+       a frozen offset and never entered holdover.
+     - high
+     - Per-class timeouts remove an input from the sums. EST_VALID falls
+       when no packet input is valid, and the channels fall back.
+     - Run estimator: a port that stops, and the last port stopping.
+   * - 15
+     - The combination used offsets last updated up to 62.5 ms earlier, so
+       a 1 ppm frequency gave a 62.5 ns sawtooth in the combined offset.
+     - high
+     - Every visit predicts the offset to the present, and the prediction
+       feeds the combination. The stored state changes only on an update.
+     - Run estimator: combined offset against the model with a frequency
+       held in the state.
+   * - 16
+     - The holdover mean could include records that were never written.
+     - high
+     - A valid-record count per channel, the mean over valid records only,
+       and the last tracking frequency while there is none.
+     - Run holdover: fall-back with 0 and with fewer records than
+       2^MEAN_LOG.
+   * - 17
+     - An accepted AXI read could wait for ever, when core_rst_n cleared
+       the waiting request or when it named an entry that the frame never
+       visits. An axi_rst_n pulse could let an old completion answer a new
+       read.
+     - high
+     - SLVERR for entries 24 to 31 and for every access that a core reset
+       interrupts. axi_rst_n cancels the core-side access.
+     - Runs axi and reset_core, reset_axi.
+   * - 18
+     - A reset asserted asynchronously drove synchronous reset inputs
+       beside live logic, so a register could be reset in part.
+     - medium
+     - Two plain flip-flops after each reset synchronizer before its use
+       as a synchronous reset. Ports are gated at once.
+     - Runs reset_axi and reset_ts, and the crossings check at sign-off.
+   * - 19
+     - Records accepted while R1 was gated drained into the emptied windows
+       at idle exit, with offsets an hour old.
+     - high
+     - While R1 is off the link accepts and drops every record. On exit
+       the FIFO's core side and the ingest pipeline are flushed.
+     - Run idle.
