@@ -1,0 +1,178 @@
+.. ==========================================================================
+.. physical.rst  Floorplan, pins, power grid and reserved tracks of pte
+.. ==========================================================================
+
+===========================
+Milkwort-PTE physical design
+===========================
+
+1. Floorplan
+============
+
+pte is a flat ASAP7 block with 20 SRAM macros. The outline is a rectangle
+of aspect ratio 1.3, wider than tall, and the standard cells fill 52% of the
+core area outside the macros. The floorplan script (``flow/floorplan.tcl``)
+derives the outline from the synthesized netlist, places the macros, taps,
+regional clock gates and pins, and reserves the chip's M7 tracks. It finds
+every object by master or instance name.
+
+1.1 Outline
+-----------
+
+The core area A is derived from the netlist as follows.
+
+=====================  ===========================================================
+Term                   Value
+=====================  ===========================================================
+Cell area C            standard cells of the synthesized netlist, each flip-flop
+                       counted at the area of its scan twin (SDFH for DFFHQN)
+Hold buffer area B     5 BUFx2 (0.0729 um2 each) for every signal input of the
+                       20 macros (1,524 inputs)
+Macro area M           7,387.2 um2
+Core area A            (C + B) / 0.52 + M
+Core margin            2.16 um on each side (8 rows, 40 sites)
+Die                    width = 1.3 x height, (width - 4.32)(height - 4.32) = A
+=====================  ===========================================================
+
+The core height is rounded up to whole rows (0.27 um) and the width to
+whole sites (0.054 um). The outline is fixed at RTL freeze.
+
+1.2 Macros
+----------
+
+The masters are listed below. Every pin lies on the left edge in the R0
+orientation, on M4, so the mirrored orientation MY puts the pins on the
+east edge.
+
+==================  =====  ================  ===============================
+Master              Count  Size (um)         Instances
+==================  =====  ================  ===============================
+fakeram7_128x64     16     16.72 x 21.60     ``g_window[i].u_window.u_sram.u_macro``
+fakeregfile_32x46   2      6.08 x 16.80      ``u_estimator.u_state_offset.u_macro``,
+                                             ``u_estimator.u_state_freq.u_macro``
+fakeram_256x64      2      16.72 x 42.00     ``u_holdover.u_store_low.u_macro``,
+                                             ``u_holdover.u_store_high.u_macro``
+==================  =====  ================  ===============================
+
+The arrangement follows the data flow, from the timestamp pins on the north
+edge through the windows and the estimator to the synthesizer pins on the
+east edge. The places are given below.
+
+=================  ==========================================  ===========================
+Area               Place                                       Orientation
+=================  ==========================================  ===========================
+Windows 0 to 3     west column, flush with the west and north  MY, pins east
+                   core edges, window 0 southmost
+Windows 4 to 7     second column, east of a channel            R0, pins west
+Windows 8 to 11    east column, flush with the east and north  R0, pins west
+                   core edges
+Windows 12 to 15   second column, west of a channel            MY, pins east
+Estimator state    back to back at the centre of the core      offset R0, freq MY
+Holdover store     face to face on the south edge, west of     low MY, high R0
+                   the clock pins, with rows between them
+=================  ==========================================  ===========================
+
+Each window channel is at least 24 um wide. It is widened where the eight
+windows' own cells and hold buffers, at 52%, need more than 24 um over the
+column's 86.4 um height. The holdover channel and the rows at the estimator
+pins are at least 14 um wide, because the flow places no tap in a shorter
+row piece. The remaining area holds the logic in the order of the data
+flow: ingest under the north pins, the AXI slave and register region in the
+south west, and the DPLL bank, line phase and synthesizer link in the south
+east. Placement is not fenced.
+
+1.3 Keep-outs and taps
+----------------------
+
+Every macro has a keep-out of 2 um on each side, in which the rows are cut.
+tapcell places a tap every 25 um in each row and an end cap at each row
+end, and the script adds a tap at both ends of any row piece that is left
+without one. Every cell is therefore within 30 um of a tap.
+
+1.4 Regional clock gates
+------------------------
+
+The six regional gates (``u_gate_ingest`` to ``u_gate_holdover``, ICG cell
+``u_icg``) are placed side by side in one row at the trunk hub, just south
+of the estimator state at the centre of the die, so their clock pins lie
+within a few microns of each other.
+
+2. Pins
+=======
+
+Each interface keeps to one edge, in bit order from the west or south end
+of the edge. Pins on the north and south edges are on M5, and those on the
+east and west edges on M4, on the layers' tracks.
+
+================  =====  =========================================================
+Interface         Edge   Span
+================  =====  =========================================================
+Timestamp link    north  between the two window pairs
+AXI4-Lite, irq    west   south of the west window pair
+Synthesizer link  east   south of the east window pair
+Clocks            south  core_clk and axi_clk within 2 um of the middle
+Resets and test   south  west of the clocks: core_rst_n, axi_rst_n, test_mode,
+                         scan_en, scan_in[0] to scan_in[15]
+Scan outputs      south  east of the clocks: scan_out[0] to scan_out[15]
+================  =====  =========================================================
+
+3. Routing layers and reserved tracks
+=====================================
+
+Signals route on M2 to M7. M8 and M9 carry power only. M7 tracks lie every
+64 nm from x = 16 nm. Every third M7 track, counted from the die's west edge
+(tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm), carries the chip's
+time-of-day and pulse-per-second wiring. Each of these tracks is covered by
+an M7 routing obstruction one wire wide (32 nm) over the whole die height,
+and no shape of the block lies within one wire spacing (32 nm) of it.
+
+4. Power grid
+=============
+
+The grid of ``flow/pdn.tcl`` is listed below. VDD and VSS alternate on every
+layer.
+
+=====  ==========  ===========  ==========  =====================================
+Layer  Direction   Width (um)   Pitch (um)  Use
+=====  ==========  ===========  ==========  =====================================
+M1     horizontal  0.018        0.54        rails on the cell rows
+M2     horizontal  0.018        0.54        rails over M1
+M5     vertical    0.12         5.4         straps, also over the macros
+M6     horizontal  0.288        5.4         straps
+M7     vertical    0.032        10.752      via columns on tracks 1 and 2 of a
+                                            group of three
+M8     horizontal  1.6          21.6        mesh
+M9     vertical    1.6          21.6        mesh, block supply pins
+=====  ==========  ===========  ==========  =====================================
+
+M7 carries no strap. A wire wider than 32 nm needs 72 nm of spacing, which
+does not fit between two reserved tracks, so the stack from M6 to M8 passes
+M7 on single minimum-width wires, VDD on track 1 and VSS on track 2 of every
+56th group of three tracks. Via arrays use a cut pitch of 0.078 um between
+M6, M7 and M8 and 0.114 um between M8 and M9. The SRAMs' M4 supply bars
+connect to the M5 straps that pass over them.
+
+5. Scan
+=======
+
+After the floorplan, every DFFHQN and DFFLQN is replaced by the SDFH or
+SDFL of the same drive and flavour, under the same name, with SE on
+scan_en (``flow/scan_swap.tcl``). Clock gates that synthesis inferred get
+scan_en on their test enable. Flops with an asynchronous clear stay out of
+the chains. After the first global placement ``flow/scan_stitch.tcl``
+builds 16 chains. Each clock gets one chain at least, and the others are
+shared out by flop count. A clock's flops are cut into vertical strips, one
+per chain, and each strip is walked north and south in bands of 10 um. No
+chain mixes clocks, and no chain ends on the first stage of a synchronizer.
+The chains are numbered core_clk first, then axi_clk, ts_clk and syn_clk.
+
+6. Checks
+=========
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow settings to
+the rules above: aspect ratio, utilization outside the macros (at most 60%
+at placement), keep-outs, channel and pin-row widths, the pin edge of each
+interface and its bit order, macro orientation, 16 stitched chains with no
+flop left unscanned, routing layers up to M7, and the obstruction and the
+clearance of every reserved M7 track. It exits 1 on any miss or when it
+cannot read its inputs.

@@ -1,0 +1,70 @@
+# ==========================================================================
+# config.mk  OpenROAD flow settings of pte
+# ==========================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# --------------------------------------------------------------------------
+# Design and kit
+# --------------------------------------------------------------------------
+export DESIGN_NAME     = pte
+export DESIGN_NICKNAME = pte
+export PLATFORM        = asap7
+
+# The netlist comes from the project's own synthesis step.
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/pte_func.sdc
+
+# Flip-flops and clock buffers take the first flavour.
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+MACROS = fakeram7_128x64 fakeregfile_32x46 fakeram_256x64
+
+export ADDITIONAL_LEFS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+# Repair sees SS and FF together. The macros have one typical view, which
+# stands in at both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# floorplan.tcl sizes the outline before initialize_floorplan and places
+# macros, taps, clock gates and pins after it.
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL         = $(SCRIPTS_DIR)/noop.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export PLACE_DENSITY                = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN   = 20
+export SETUP_SLACK_MARGIN  = 0
+export TNS_END_PERCENT     = 100
+export SKIP_REPORT_METRICS = 1
