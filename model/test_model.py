@@ -1,0 +1,199 @@
+# ==========================================================================
+# test_model.py  Hand-computed checks of the reference model
+# ==========================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pte_model as model  # noqa: E402
+
+
+# ------------------------------------------------------------------------
+# Ingest
+# ------------------------------------------------------------------------
+
+def test_round_trip_paper_example():
+    # T0 = 100 ns, T_AB = 530 ns, T_BA = 470 ns, timestamps in 62.5 ps
+    offset, delay = model.round_trip(16000, 26080, 32000, 37920, 960)
+    assert offset == 1600
+    assert delay == 8000
+
+
+def test_round_trip_wraps_and_rounds_down():
+    t1 = (1 << 30) - 100
+    assert model.round_trip(t1, 50, 250, 330, 0) == (35, 115)
+    assert model.round_trip(t1, 50, 250, 330, -3) == (36, 115)
+    assert model.round_trip(0, 10, 20, 101, 0)[0] == -36
+
+
+def test_reserved_kind_is_dropped_and_counted():
+    ingest = model.Ingest()
+    assert ingest.take(model.make_record(3, 0, 10, 20, 30, kind=2)) is None
+    assert ingest.take(model.make_record(3, 0, 10, 20, 30)) == (3, 0, 10)
+    assert (ingest.rx_count, ingest.drop_count) == (2, 1)
+
+
+# ------------------------------------------------------------------------
+# Variance format
+# ------------------------------------------------------------------------
+
+def test_variance_code():
+    assert model.variance_code(2047) == 2047
+    assert model.variance_code(2048) == 0x0C00
+    assert model.variance_code(65536) == 0x3400
+    assert model.variance_value(0x3400) == 65536
+    assert model.variance_code(3000) == 0x0DDC
+    assert model.variance_code(3001) == 0x0DDC
+    assert model.variance_value(0x0DDC) == 3000
+    assert model.variance_code(2047 << 31) == 0xFFFF
+    assert model.variance_code(1 << 42) == 0xFFFF
+
+
+# ------------------------------------------------------------------------
+# Filter window
+# ------------------------------------------------------------------------
+
+def test_window_minimum_newest_wins_and_wraps():
+    window = model.FilterWindow()
+    window.write(1, 50)
+    window.write(2, -7)
+    window.write(3, -7)
+    assert window.minimum() == (3, -7)
+    for index in range(125):
+        window.write(10 + index, 100)
+    assert window.count == 128
+    assert window.minimum() == (3, -7)
+    window.write(500, 200)
+    window.write(501, 200)
+    assert window.minimum() == (3, -7)
+    window.write(502, 200)
+    assert window.minimum() == (134, 100)
+
+
+# ------------------------------------------------------------------------
+# Line phase
+# ------------------------------------------------------------------------
+
+def test_line_unwrap_settle_and_slip():
+    reference = model.LineReference()
+    reference.word((1 << 35) - 10, 65536, 2)
+    assert (reference.phase, reference.valid) == (0, False)
+    reference.word(5, 65536, 2)
+    assert (reference.phase, reference.valid) == (15, False)
+    reference.word(25, 65536, 2)
+    assert (reference.phase, reference.valid) == (35, True)
+    assert reference.word(25 + 70000, 65536, 2)
+    assert (reference.phase, reference.valid, reference.slip_count) == (35, False, 1)
+    reference.word(25 + 70001, 65536, 2)
+    reference.word(25 + 70003, 65536, 2)
+    assert (reference.phase, reference.valid) == (38, True)
+
+
+# ------------------------------------------------------------------------
+# Estimator
+# ------------------------------------------------------------------------
+
+def test_estimator_update_by_hand():
+    estimator = model.Estimator()
+    estimator.visit(0, 40960)
+    item = estimator.inputs[0]
+    assert (item.x, item.f, item.p, item.n) == (40960, 0, 0x3400, 0)
+
+    item.x = 0
+    item.n = 11
+    estimator.visit(0, 40960)
+    assert item.x == 20480
+    assert item.p == 0x2C00
+    assert item.f == 83886080
+    assert item.n == 0
+
+    for _ in range(5):
+        item.n += 1
+    assert model.swrap(item.x + model.asr(item.f * item.n, 22), 46) == 20580
+
+
+def test_combination_weighted_mean():
+    estimator = model.Estimator()
+    estimator.exponent = 5
+    for index, (x, code) in enumerate([(1000, 0x3400), (2000, 0x2C00)]):
+        item = estimator.inputs[index]
+        item.x, item.p, item.initialized = x, code, True
+        estimator.visit(index, None)
+    estimator.end_frame()
+    assert estimator.combined_offset == 1666
+    assert estimator.est_valid
+    assert estimator.exponent == 5
+
+
+def test_line_inputs_never_move_the_offset():
+    estimator = model.Estimator()
+    estimator.visit(0, 4096)
+    estimator.visit(16, 1 << 40)
+    estimator.end_frame()
+    assert estimator.combined_offset == 4096
+
+
+# ------------------------------------------------------------------------
+# DPLL and holdover
+# ------------------------------------------------------------------------
+
+def test_dpll_first_update_by_hand():
+    channel = model.DpllChannel()
+    channel.holdover = False
+    control, entered = channel.step(0, True, 1000, model.Holdover(), 0)
+    assert not entered
+    assert (channel.integral, channel.phase, channel.output_integral, control) == (0, 15, 0, 60)
+
+
+def test_holdover_split():
+    depths = {2: 256, 3: 128, 4: 128, 5: 85, 6: 85}
+    for channels, depth in depths.items():
+        unit = model.Holdover(channels)
+        assert unit.depth == depth
+    unit = model.Holdover(3)
+    assert [unit.place(channel, 0) for channel in range(3)] == [(0, 0), (0, 128), (1, 0)]
+    unit = model.Holdover(5)
+    assert unit.place(4, 84) == (1, 169)
+    unit = model.Holdover(6)
+    assert [unit.place(channel, 0) for channel in range(6)] == [(0, 0), (0, 85), (0, 170), (1, 0), (1, 85), (1, 170)]
+    unit = model.Holdover(2)
+    assert [unit.place(channel, 255) for channel in range(2)] == [(0, 255), (1, 255)]
+
+
+def test_holdover_mean_of_valid_records():
+    unit = model.Holdover(4)
+    unit.hold_log = 0
+    for frequency in (10, 20, 30):
+        unit.track(1, frequency)
+    assert unit.valid_count[1] == 3
+    assert unit.stores[0][128:131] == [10, (1 << 32) | 20, (2 << 32) | 30]
+    assert unit.enter(1, 99) == 25
+    assert unit.enter(2, 99) == 99
+    for frequency in (-3, -4):
+        unit.track(3, frequency)
+    assert unit.enter(3, 0) == -4
+
+
+def test_holdover_pointer_wraps_at_depth():
+    unit = model.Holdover(6)
+    unit.hold_log = 0
+    for value in range(90):
+        unit.track(5, value)
+    assert unit.pointer[5] == 5
+    assert unit.valid_count[5] == 85
+    assert model.sext(unit.stores[1][170], 32) == 85
+    assert unit.enter(5, 0) == model.asr(sum(range(82, 90)), 3)
+
+
+def test_register_map_responses():
+    top = model.Pte()
+    assert top.read(0, 0x0000) == (model.OKAY, 0x50544531)
+    assert top.read(0, 0x0004) == (model.OKAY, 0x8004)
+    assert top.write(0, 0x0000, 1) == model.SLVERR
+    assert top.read(0, 0x002C) == (model.SLVERR, 0)
+    assert top.read(0, 0x1000 + 16 * 24) == (model.SLVERR, 0)
+    assert top.write(0, 0x0008, 0x3B) == model.OKAY
+    assert top.read(0, 0x1000) == (model.SLVERR, 0)
+    assert top.read(0, 0x0280) == (model.SLVERR, 0)

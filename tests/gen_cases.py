@@ -1,0 +1,1232 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py  Testbench stimulus and expected results from the model
+# ==========================================================================
+
+import heapq
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import pte_model as pte  # noqa: E402
+
+OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+CORE = pte.CORE_FS
+AXI = 2 * CORE
+TS = pte.TS_FS
+SYN = pte.SYN_FS
+PS = 1000
+NS = 1000 * PS
+US = 1000 * NS
+
+# Bench start: resets released about 40 ns in, then eight syn_clk cycles.
+START = 40 * NS + 8 * SYN
+
+OP = {"wait": 0x01, "write": 0x02, "read": 0x03, "poll": 0x04, "ts_go": 0x05, "ts_wait": 0x06,
+      "syn_go": 0x07, "syn_wait": 0x08, "cw_check": 0x09, "rx_check": 0x0B,
+      "ts_mark": 0x0C, "reset": 0x0D, "figure": 0x0E, "ts_figure": 0x0F, "ts_measure": 0x10,
+      "est_step": 0x11, "irq": 0x12, "watchdog": 0x13, "end": 0x14, "pair": 0x15, "split": 0x16,
+      "ts_at": 0x17, "syn_at": 0x19}
+
+FULL_START, FULL_END, IDLE_START, IDLE_END = range(4)
+CORE_RESET, AXI_RESET, TS_RESET, SYN_RESET = range(4)
+
+# A channel that enters holdover with records reads them back. Its next
+# feedback word comes this long after entry, so the read-back is over.
+HOLDOVER_SETTLE = 400 * NS
+
+REGION_ALL = 0x3F
+REGION_IDLE = 0x38
+
+SELECT_ESTIMATOR = 0x0
+SELECT_HOLDOVER = 0x2
+
+
+def select_line(reference):
+    return 0x1 | (reference << 4)
+
+
+def channel_register(channel, offset):
+    return 0x0200 + 0x20 * channel + offset
+
+
+def estimator_address(entry, word):
+    return 0x1000 + 16 * entry + 4 * word
+
+
+def holdover_address(store, record, word):
+    return 0x4000 + 0x800 * store + 8 * record + 4 * word
+
+
+def write_response(address):
+    address &= 0xFFFC
+    if address in pte.RW_REGISTERS or address == 0x0010:
+        return pte.OKAY
+    if 0x0200 <= address < 0x0200 + 0x20 * pte.CHANNELS and (address - 0x0200) % 0x20 in pte.CHANNEL_RW:
+        return pte.OKAY
+    return pte.SLVERR
+
+
+# ------------------------------------------------------------------------
+# Records
+# ------------------------------------------------------------------------
+
+def build_record(rng, port, offset, delay, asymmetry=0, kind=0):
+    """A record whose round trip gives exactly offset and delay."""
+    difference = 2 * offset + asymmetry
+    total = 2 * delay + (difference & 1)
+    forward = (difference + total) // 2
+    backward = (total - difference) // 2
+    turn = rng.randrange(0, 1 << 16)
+    t1 = rng.randrange(0, 1 << 30)
+    t2 = (t1 + forward) & 0x3FFFFFFF
+    t3 = (t2 + turn) & 0x3FFFFFFF
+    t4 = (t3 + backward) & 0x3FFFFFFF
+    record = pte.make_record(port, t1, t2, t3, t4, kind)
+    assert pte.round_trip(t1, t2, t3, t4, asymmetry) == (offset, delay)
+    return record
+
+
+# ------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------
+
+class Case:
+    """Commands for the bench, run against the model on a nominal time line."""
+
+    def __init__(self, name, seed, watchdog_us):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = pte.Pte()
+        self.time = START
+        self.commands = []
+        self.records = []
+        self.words = []
+        self.expected = []
+        self.actions = []
+        self.order = 0
+        self.control_mark = 0
+        self.ts_end_time = START
+        self.syn_end_time = START
+        self.record_times = []
+        self.word_times = []
+        self.line_count = [0] * pte.REFERENCES
+        self.line_base = [self.rng.randrange(1 << 35) for _ in range(pte.REFERENCES)]
+        self.line_step = [self.rng.randrange(-3000, 3000) for _ in range(pte.REFERENCES)]
+        self.holdover_time = [None] * pte.CHANNELS
+        self.emit("watchdog", a=watchdog_us)
+
+    # commands and actions
+
+    def emit(self, op, argument=0, a=0, b=0, c=0):
+        self.commands.append((OP[op], argument, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+
+    def add_expected(self, value):
+        self.expected.append(value & 0xFFFFFFFFFFFFFFFF)
+        return len(self.expected) - 1
+
+    def at(self, time, function, tag=None):
+        heapq.heappush(self.actions, (time, self.order, tag, function))
+        self.order += 1
+
+    def drop_actions(self, keep):
+        self.actions = [action for action in self.actions if keep(action[2])]
+        heapq.heapify(self.actions)
+
+    def sync(self, time=None):
+        time = self.time if time is None else time
+        while self.actions and self.actions[0][0] <= time:
+            action_time, _, _, function = heapq.heappop(self.actions)
+            function(action_time)
+        self.model.advance(time)
+
+    def wait(self, cycles):
+        self.emit("wait", a=cycles)
+        self.time += cycles * CORE
+
+    def wait_until(self, time):
+        if time > self.time:
+            self.wait((time - self.time + CORE - 1) // CORE)
+
+    # registers
+
+    def write(self, address, data, late=False, ready_delay=0):
+        self.time += 6 * AXI + ready_delay * AXI
+        response = write_response(address)
+
+        def action(when):
+            assert self.model.write(when, address, data) == response
+            self.note_holdover(when)
+
+        self.at(self.time, action)
+        self.emit("write", argument=response | (int(late) << 8) | (ready_delay << 16), a=address, b=data)
+
+    def read(self, address, mask=0xFFFFFFFF, late=False, ready_delay=0, value=None, response=None):
+        slow = 0x1000 <= address < 0x1200 or 0x4000 <= address < 0x5000
+        self.time += 8 * AXI + ready_delay * AXI + (30 * CORE if slow else 0)
+        self.sync()
+        model_response, model_value = self.model.read(self.time, address)
+        response = model_response if response is None else response
+        value = model_value if value is None else value
+        if value is None:
+            value, mask = 0, 0
+        self.emit("read", argument=response | (int(late) << 8) | (ready_delay << 16), a=address, b=value, c=mask)
+        return value
+
+    def poll(self, address, value, mask, timeout_us=20):
+        self.emit("poll", argument=timeout_us, a=address, b=value, c=mask)
+        limit = self.time + timeout_us * US
+        while True:
+            self.sync()
+            data = self.model.read(self.time, address)[1]
+            if data is not None and data & mask == value & mask:
+                break
+            self.time += 50 * NS
+            assert self.time < limit, (self.name, "the model never meets the poll", hex(address))
+        self.time += 8 * AXI
+
+    def irq(self, level):
+        self.emit("irq", a=level)
+
+    def note_holdover(self, when):
+        for index, channel in enumerate(self.model.channels):
+            if channel.holdover and self.holdover_time[index] is None:
+                self.holdover_time[index] = when
+            elif not channel.holdover:
+                self.holdover_time[index] = None
+
+    # timestamp link
+
+    def ts_go(self, items):
+        """items: (gap, record) pairs, each offered gap ts_clk cycles after the one before was taken."""
+        first = len(self.records)
+        time = max(self.time, self.ts_end_time)
+        for gap, record in items:
+            time += (gap + 1) * TS
+            place = len(self.records)
+            self.records.append((gap, record))
+            self.record_times.append(time)
+            self.at(time, lambda when, record=record: self.model.record(when, record), ("record", place))
+        self.ts_end_time = time
+        self.emit("ts_go", a=first, b=len(items))
+        return first
+
+    def ts_wait(self):
+        self.emit("ts_wait")
+        self.time = max(self.time, self.ts_end_time)
+
+    def ts_at(self, index):
+        """Wait until record index - 1 is taken."""
+        self.emit("ts_at", a=index)
+        self.time = max(self.time, self.record_times[index - 1])
+
+    def ts_mark(self, base=None):
+        """Restart the bench's count of records taken; RX_COUNT is then base plus that count."""
+        self.sync()
+        self.mark_base = self.model.ingest.rx_count if base is None else base
+        self.emit("ts_mark")
+
+    def rx_check(self, tolerance=0):
+        self.emit("rx_check", a=0x0018, b=self.mark_base, c=tolerance)
+        self.time += 8 * AXI
+
+    def reschedule_records(self, first, start):
+        """Records from first on are held by a reset and follow each other from start."""
+        self.drop_actions(lambda tag: not (tag and tag[0] == "record" and tag[1] >= first))
+        time = start
+        for place in range(first, len(self.records)):
+            gap, record = self.records[place]
+            time += (gap + 1) * TS
+            self.record_times[place] = time
+            self.at(time, lambda when, record=record: self.model.record(when, record), ("record", place))
+        self.ts_end_time = time
+
+    # synthesizer link
+
+    def line_word(self, reference, hold=False):
+        count = self.line_count[reference]
+        if not hold:
+            self.line_count[reference] += 1
+        noise = 0 if hold else self.rng.randrange(-2, 3)
+        return [0, reference, pte.wrap(self.line_base[reference] + count * self.line_step[reference] + noise, 35)]
+
+    def feedback_word(self, channel, spread=40):
+        noise = self.rng.randrange(-spread, spread + 1)
+        return [0, 8 + channel, lambda model: pte.wrap(model.channels[channel].phase + noise, 35)]
+
+    def traffic(self, cycles, channels=range(pte.CHANNELS), references=range(pte.REFERENCES), hold=(), pause=None):
+        """One word per syn_clk cycle, line and feedback words in turn; pause maps a channel to cycles it skips."""
+        items = []
+        skipped = 0
+        channel_list = list(channels)
+        reference_list = list(references)
+        for cycle in range(cycles):
+            word = None
+            if cycle % 2 == 0 and reference_list:
+                reference = reference_list[(cycle // 2) % len(reference_list)]
+                word = self.line_word(reference, reference in hold)
+            elif cycle % 2 == 1 and channel_list:
+                channel = channel_list[(cycle // 2) % len(channel_list)]
+                if not (pause and channel in pause and pause[channel][0] <= cycle < pause[channel][1]):
+                    word = self.feedback_word(channel)
+            elif cycle % 7 == 3:
+                word = [0, 8 + pte.CHANNELS + cycle % (8 - pte.CHANNELS), cycle]
+            if word is None:
+                skipped += 1
+                continue
+            word[0] = skipped
+            skipped = 0
+            items.append(word)
+        return items
+
+    def settle_lines(self, references=range(pte.REFERENCES), extra=0):
+        self.sync()
+        words = []
+        for _ in range(self.model.settle_words + 1 + extra):
+            for reference in references:
+                words.append(self.line_word(reference))
+        return words
+
+    def syn_go(self, items):
+        first = len(self.words)
+        time = max(self.time, self.syn_end_time) + SYN
+        for word in items:
+            time += (word[0] + 1) * SYN
+            place = len(self.words)
+            self.words.append(list(word))
+            self.word_times.append(time)
+            self.at(time, lambda when, place=place: self.run_word(when, place), ("word", place))
+        self.syn_end_time = time
+        self.emit("syn_go", a=first, b=len(items))
+        return first
+
+    def resolve_word(self, place):
+        word = self.words[place]
+        if callable(word[2]):
+            word[2] = word[2](self.model)
+        return word[2]
+
+    def run_word(self, when, place):
+        slot = self.words[place][1]
+        data = self.resolve_word(place)
+        channel = slot - 8
+        if 0 <= channel < pte.CHANNELS:
+            entered = self.holdover_time[channel]
+            if entered is not None and self.model.holdover.valid_count[channel] and when - entered < HOLDOVER_SETTLE:
+                raise AssertionError(f"{self.name}: channel {channel} fed {(when - entered) / NS:.0f} ns after entering holdover")
+        self.model.phase_word(when, slot, data)
+        self.note_holdover(when)
+
+    def syn_wait(self):
+        self.emit("syn_wait")
+        self.time = max(self.time, self.syn_end_time)
+
+    def syn_at(self, index):
+        """Wait until word index - 1 is on the link."""
+        self.emit("syn_at", a=index)
+        self.time = max(self.time, self.word_times[index - 1] - SYN)
+
+    def drain(self):
+        self.syn_wait()
+        self.wait(120)
+
+    # control words
+
+    def control_check(self, slack=0, choices=None):
+        """Control words since the last check, against the model or against a list of choices."""
+        self.sync()
+        if choices is None:
+            choices = [self.model.control_words[self.control_mark:]]
+        self.control_mark = len(self.model.control_words)
+        first = len(self.expected)
+        for choice in choices:
+            self.add_expected((1 << 63) | len(choice))
+            for channel, control in choice:
+                self.add_expected((channel << 48) | control)
+        self.emit("cw_check", a=first, b=len(choices), c=slack)
+
+    # figures, end and files
+
+    def figure(self, code):
+        self.emit("figure", a=code)
+
+    def end(self):
+        self.sync()
+        self.emit("end")
+
+    def write_files(self):
+        os.makedirs(OUTPUT, exist_ok=True)
+        header = f"// Generated by tests/gen_cases.py from model/pte_model.py, case {self.name}\n"
+        for place in range(len(self.words)):
+            self.resolve_word(place)
+        tables = {
+            "cmd": [f"{op:02x}{argument:06x}{a:08x}{b:08x}{c:08x}" for op, argument, a, b, c in self.commands],
+            "ts": [f"{gap:04x}{record:032x}" for gap, record in self.records] or ["0" * 36],
+            "syn": [f"{(gap << 48) | (slot << 40) | data:016x}" for gap, slot, data in self.words] or ["0" * 16],
+            "exp": [f"{value:016x}" for value in self.expected] or ["0" * 16],
+        }
+        for kind, lines in tables.items():
+            with open(os.path.join(OUTPUT, f"{self.name}_{kind}.hex"), "w") as out:
+                out.write(header)
+                out.write("\n".join(lines) + "\n")
+
+
+# ------------------------------------------------------------------------
+# Common steps
+# ------------------------------------------------------------------------
+
+def common_records(case, count, offset, ports=range(pte.PORTS), delays=(200, 4000), asymmetry=None, gap=0):
+    items = []
+    port_list = list(ports)
+    for index in range(count):
+        port = port_list[index % len(port_list)]
+        skew = 0 if asymmetry is None else asymmetry[port]
+        items.append((gap, build_record(case.rng, port, offset, case.rng.randrange(*delays), skew)))
+    return items
+
+
+def settle_estimator(case, offset, asymmetry=None, rounds=3):
+    """Every port measures the same offset, so the combined offset is exact from its first frame."""
+    case.ts_go(common_records(case, pte.PORTS * rounds, offset, asymmetry=asymmetry, gap=2))
+    case.ts_wait()
+    case.wait(200)
+    case.poll(0x000C, 0x1, 0x1)
+    case.read(0x0020)
+    case.read(0x0024)
+
+
+def start_lines(case, references=range(pte.REFERENCES)):
+    case.syn_go(case.settle_lines(references))
+    case.drain()
+    case.read(0x0090)
+
+
+def window_registers(case, ports=range(pte.PORTS)):
+    for port in ports:
+        case.read(0x0800 + 8 * port)
+        case.read(0x0804 + 8 * port)
+        case.read(0x0C00 + 4 * port)
+
+
+def combined_checks(case, entries=()):
+    case.read(0x0020)
+    case.read(0x0024)
+    case.read(0x0028)
+    case.read(0x000C, mask=0x001F0003)
+    for entry in entries:
+        for word in range(4):
+            case.read(estimator_address(entry, word))
+    return case.model.estimator.combined_offset
+
+
+def replay(case, model, places):
+    """Control words that a copy of the model gives for the words at places."""
+    outputs = []
+    for place in places:
+        result = model.phase_word(case.word_times[place], case.words[place][1], case.resolve_word(place))
+        if result is not None:
+            outputs.append(result)
+    return outputs
+
+
+# ------------------------------------------------------------------------
+# workload
+# ------------------------------------------------------------------------
+
+def workload():
+    case = Case("workload", 11, 200)
+    asymmetry = [case.rng.randrange(-400, 400) for _ in range(pte.PORTS)]
+    for port in range(pte.PORTS):
+        case.write(0x0100 + 4 * port, asymmetry[port])
+    start_lines(case)
+    case.write(channel_register(1, 0x00), select_line(1))
+    case.write(channel_register(2, 0x00), select_line(5))
+    case.write(channel_register(2, 0x08), 0x0800)
+    case.write(channel_register(3, 0x00), select_line(6))
+    offset = 12345
+    settle_estimator(case, offset, asymmetry)
+    case.write(channel_register(0, 0x04), 0x00123456)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+
+    # full load: a record on every ts_clk cycle and a phase word on every syn_clk cycle
+    case.figure(FULL_START)
+    case.emit("ts_measure")
+    case.ts_mark()
+    case.ts_go(common_records(case, 3000, offset, asymmetry=asymmetry))
+    case.syn_go(case.traffic(1200))
+    for _ in range(6):
+        case.wait(900)
+        case.read(0x0020)
+        case.read(0x000C, mask=0x3)
+    case.ts_wait()
+    case.emit("ts_figure")
+    case.syn_wait()
+    case.figure(FULL_END)
+    case.drain()
+    case.control_check()
+    case.rx_check()
+
+    # idle: R1 to R3 gated, the phase path running
+    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
+    case.write(channel_register(3, 0x00), SELECT_HOLDOVER)
+    case.write(0x0008, REGION_IDLE)
+    case.wait(400)
+    case.read(channel_register(0, 0x1C))
+    case.read(channel_register(3, 0x1C))
+    case.figure(IDLE_START)
+    case.syn_go(case.traffic(500))
+    case.syn_wait()
+    case.figure(IDLE_END)
+    case.drain()
+    case.control_check()
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# window
+# ------------------------------------------------------------------------
+
+def window():
+    case = Case("window", 22, 200)
+    rng = case.rng
+    asymmetry = [0] * pte.PORTS
+    for port in (1, 4, 9, 14):
+        asymmetry[port] = rng.randrange(-(1 << 20), 1 << 20)
+        case.write(0x0100 + 4 * port, asymmetry[port])
+
+    # ingest arithmetic, signed delays, ties and reserved kinds
+    far = (1 << 28) - (1 << 17)
+    items = []
+    for port in range(pte.PORTS):
+        for _ in range(3):
+            if port < 8:
+                delay = rng.randrange(200, 5000)
+            else:
+                delay = rng.choice([rng.randrange(-5000, 5000), -far + rng.randrange(100), far])
+            items.append((0, build_record(rng, port, rng.randrange(-(1 << 24), 1 << 24), delay, asymmetry[port])))
+        tie = rng.randrange(-100, 100)
+        items.append((1, build_record(rng, port, rng.randrange(1 << 20), tie, asymmetry[port])))
+        items.append((0, build_record(rng, port, rng.randrange(1 << 20), tie, asymmetry[port])))
+    items.insert(5, (0, build_record(rng, 3, 5, -far, 0, kind=1)))
+    items.insert(20, (3, build_record(rng, 7, 5, -far, 0, kind=3)))
+    for _ in range(4):
+        times = [rng.randrange(1 << 30) for _ in range(4)]
+        items.append((0, pte.make_record(rng.randrange(16), *times)))
+    case.ts_mark()
+    case.ts_go(items)
+    case.ts_wait()
+    case.wait(100)
+    window_registers(case)
+    case.rx_check()
+    case.read(0x001C)
+
+    # full windows whose minimum is always the oldest entry
+    fill = []
+    for step in range(128):
+        for port in range(pte.PORTS):
+            fill.append((0, build_record(rng, port, rng.randrange(1 << 24), 1000 + step, asymmetry[port])))
+    case.ts_go(fill)
+    case.ts_wait()
+    case.wait(400)
+    window_registers(case)
+
+    # Overwriting the oldest entry, the minimum, starts a rescan. The second
+    # write lands on the entry that the rescan reads last, at a spacing that
+    # sweeps over the end of the rescan from port to port and round to round.
+    for round_number in range(24):
+        events = {}
+        for port in range(pte.PORTS):
+            events[3 * port] = (port, 60000)
+            events[3 * port + 50 + (port + round_number) % 9] = (port, 60001)
+        items = []
+        last = None
+        for slot in sorted(events):
+            port, delay = events[slot]
+            gap = rng.randrange(0, 7) if last is None else slot - last - 1
+            items.append((gap, build_record(rng, port, rng.randrange(1 << 24), delay, asymmetry[port])))
+            last = slot
+        case.ts_go(items)
+        case.ts_wait()
+        case.wait(300)
+        for port in range(pte.PORTS):
+            case.read(0x0800 + 8 * port)
+    window_registers(case)
+
+    # with R3 gated nothing is taken, and windows stay fresh
+    case.write(0x0008, 0x3B)
+    case.ts_go([(0, build_record(rng, port, 77, 2000, asymmetry[port])) for port in range(pte.PORTS)])
+    case.ts_wait()
+    case.wait(300)
+    for port in range(pte.PORTS):
+        case.read(0x0C00 + 4 * port)
+    case.write(0x0008, REGION_ALL)
+    case.wait(100)
+    for port in range(0, pte.PORTS, 5):
+        case.read(0x0C00 + 4 * port)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# estimator
+# ------------------------------------------------------------------------
+
+def tracking_chains(offsets, spacing, q_code, r_code, kf):
+    """State of one packet input after each sample, on every path with at most one elapsed count off by one."""
+    steps = len(offsets)
+    paths = 2 * steps + 1
+    table = [[None] * paths for _ in range(steps)]
+
+    def run(deviation):
+        estimator = pte.Estimator()
+        estimator.q_packet, estimator.r_packet, estimator.kf_packet = q_code, r_code, kf
+        item = estimator.inputs[0]
+        states = []
+        for step, offset in enumerate(offsets):
+            if step > 0:
+                elapsed = spacing + (deviation[1] if deviation and deviation[0] == step else 0)
+                item.n = elapsed - 1
+            estimator.visit(0, offset * (1 << 12))
+            states.append((item.x, item.f, item.p))
+        return states
+
+    nominal = run(None)
+    for step in range(steps):
+        table[step][0] = nominal[step]
+    for deviation_step in range(1, steps):
+        for sign, path in ((-1, 1 + 2 * deviation_step), (1, 2 + 2 * deviation_step)):
+            states = run((deviation_step, sign))
+            for step in range(deviation_step, steps):
+                table[step][path] = states[step]
+    return table, nominal
+
+
+def estimator():
+    case = Case("estimator", 33, 300)
+    rng = case.rng
+
+    # Port 0 alone, a sample every 20 frames: a frequency offset, then a step.
+    # The state is read back after every update.
+    spacing = 20
+    steps = 30
+    q_code = (13 << 11) | 1024
+    kf = 0x0040
+    case.write(0x0048, q_code)
+    case.write(0x0050, kf)
+    offsets = []
+    for step in range(steps):
+        if step < steps // 2:
+            offsets.append(40000 + step // 8)
+        else:
+            offsets.append(40000 + 1 + (step - steps // 2) // 3)
+    table, nominal = tracking_chains(offsets, spacing, q_code, 0x3400, kf)
+    base = len(case.expected)
+    for step in range(steps):
+        for path in range(2 * steps + 1):
+            x, f, p = table[step][path] or (0, 0, 0)
+            for value in (x, pte.asr(x, 32), f, p):
+                case.add_expected(pte.wrap(value, 32))
+    items = [(0 if step == 0 else spacing * 10 - 1, build_record(rng, 0, offsets[step], 900)) for step in range(steps)]
+    first = case.ts_go(items)
+    for step in range(steps):
+        case.ts_at(first + step + 1)
+        case.wait(3 * 24 + 30)
+        case.emit("est_step", argument=steps, a=0, b=base, c=step)
+        case.time += 4 * (8 * AXI + 30 * CORE)
+    case.ts_wait()
+    case.wait(100)
+    case.read(0x0C00)
+
+    # flush, then packet inputs against line references at other phases
+    case.write(0x0008, REGION_IDLE)
+    case.write(0x0048, 0x0001)
+    case.write(0x0050, 0x0000)
+    case.write(0x0054, 0x0000)
+    case.write(0x0008, REGION_ALL)
+    case.wait(20)
+    case.read(0x000C, mask=0x3)
+    for reference in range(pte.REFERENCES):
+        case.line_step[reference] = rng.randrange(-60000, 60000)
+    case.syn_go(case.settle_lines(extra=3))
+    case.syn_go(case.traffic(160, channels=(), hold=range(pte.REFERENCES)))
+    port_offsets = [rng.randrange(-30000, 30000) for _ in range(pte.PORTS)]
+    port_samples = [1 + (port * 7) % 12 for port in range(pte.PORTS)]
+    items = []
+    for sample in range(max(port_samples)):
+        for port in range(pte.PORTS):
+            if sample < port_samples[port]:
+                items.append((0, build_record(rng, port, port_offsets[port], 500 + sample)))
+        items.append((60, build_record(rng, 0, 0, 1 << 20, kind=2)))
+    case.ts_go(items)
+    case.ts_wait()
+    case.syn_wait()
+    case.syn_go(case.traffic(200, channels=(), hold=range(pte.REFERENCES)))
+    case.syn_wait()
+    case.wait(200)
+    combined = combined_checks(case, entries=range(pte.INPUTS))
+    print(f"estimator: frequency of port 0 after the offset {nominal[steps // 2 - 1][1]}, after the step {nominal[-1][1]}")
+    print(f"estimator: combined offset of the packet inputs {combined}")
+
+    # Input timeout. Every port takes one more sample, ports 8 to 15 another
+    # 3 us later, and the combined offset is read while only they are valid.
+    timeout_frames = 200
+    timeout = timeout_frames * pte.FRAME_FS
+    first = case.ts_go([(0, build_record(rng, port, port_offsets[port], 450)) for port in range(pte.PORTS)])
+    case.ts_wait()
+    refresh = case.record_times[first + pte.PORTS - 1]
+    case.wait(100)
+    case.write(0x0058, timeout_frames)
+    case.wait_until(refresh + 3 * US)
+    first = case.ts_go([(0, build_record(rng, port, port_offsets[port], 400)) for port in range(8, pte.PORTS)])
+    second = case.record_times[first]
+    case.ts_wait()
+    case.wait_until(refresh + timeout + 700 * NS)
+    combined_checks(case, entries=(0, 8))
+    case.ts_go([(0, build_record(rng, 0, port_offsets[0] + 5, 100))])
+    case.ts_wait()
+    case.wait(150)
+    combined_checks(case, entries=(0,))
+    assert case.time < second + timeout - 700 * NS, "the timeout checks ran too late"
+
+    # no packet input left: the estimator is invalid, and irq follows
+    case.write(0x0014, 0x1)
+    case.write(0x0010, 0xFFFFFFFF)
+    case.wait_until(case.time + timeout + 600 * NS)
+    case.read(0x000C, mask=0x1)
+    case.read(0x0010, mask=0x1)
+    case.irq(1)
+    case.read(0x0020)
+    case.read(0x0028)
+    case.write(0x0010, 0x1)
+    case.irq(0)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# dpll
+# ------------------------------------------------------------------------
+
+def dpll():
+    case = Case("dpll", 44, 250)
+    start_lines(case)
+    settle_estimator(case, -23456)
+    gains = [(0x0400, 0x0010, 0x0400, 0x0010), (0x1000, 0x0040, 0x0200, 0x0008),
+             (0x0300, 0x0002, 0x2000, 0x0100), (0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF)]
+    for channel, (kp_ref, ki_ref, kp_out, ki_out) in enumerate(gains):
+        case.write(channel_register(channel, 0x08), kp_ref)
+        case.write(channel_register(channel, 0x0C), ki_ref)
+        case.write(channel_register(channel, 0x10), kp_out)
+        case.write(channel_register(channel, 0x14), ki_out)
+        case.read(channel_register(channel, 0x14))
+    case.write(channel_register(0, 0x04), 0x80000001)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+    case.write(channel_register(1, 0x00), select_line(3))
+    case.write(channel_register(2, 0x00), select_line(5))
+    case.write(channel_register(3, 0x00), select_line(0))
+    case.read(channel_register(3, 0x00))
+    case.syn_go(case.traffic(400))
+    case.drain()
+    case.control_check()
+    case.read(0x000C, mask=0x3F03)
+
+    # A slip on reference 3 (cycle 6) drops channel 1 to holdover at its next
+    # update (cycle 11), and it stays there after the reference settles.
+    case.write(0x0014, 0x00FF3F03)
+    case.write(0x0010, 0xFFFFFFFF)
+    case.line_base[3] += 1 << 20
+    case.syn_go(case.traffic(200, pause={1: (12, 80)}))
+    case.drain()
+    case.control_check()
+    case.read(0x0088)
+    case.read(0x0090)
+    case.read(0x0010, mask=0x00FF3F03)
+    case.irq(1)
+    case.read(0x000C, mask=0x3F03)
+    case.read(channel_register(1, 0x18))
+    case.read(channel_register(1, 0x1C))
+    case.write(0x0010, 0x00FF3F03)
+    case.irq(0)
+
+    # back to its source only when SELECT is written
+    case.write(channel_register(1, 0x00), select_line(3))
+    case.write(channel_register(2, 0x00), select_line(7))
+    case.write(channel_register(0, 0x04), 0x00000400)
+    case.syn_go(case.traffic(300))
+    case.drain()
+    case.control_check()
+    case.read(0x000C, mask=0x3F03)
+
+    # packet inputs time out, the estimator goes invalid and channel 0 falls back
+    case.write(0x0058, 40)
+    case.wait(2000)
+    case.read(0x000C, mask=0x1)
+    case.syn_go(case.traffic(300, pause={0: (2, 80)}))
+    case.drain()
+    case.control_check()
+    case.read(0x000C, mask=0x3F03)
+    case.read(0x0010, mask=0x00000101)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# holdover
+# ------------------------------------------------------------------------
+
+def holdover():
+    case = Case("holdover", 55, 250)
+    case.write(0x00A0, 0x0302)
+    case.read(0x00A0)
+    case.read(0x0004)
+    for reference in range(pte.REFERENCES):
+        case.line_step[reference] = case.rng.randrange(-20000, 20000)
+    start_lines(case)
+    for channel, reference in enumerate((1, 2, 4, 6)):
+        case.write(channel_register(channel, 0x00), select_line(reference))
+
+    # channel 2 alone until its pointer has wrapped to 3
+    case.syn_go(case.traffic(2 * 131 * 4, channels=(2,), references=(4,)))
+    case.drain()
+    case.control_check()
+    case.read(channel_register(2, 0x18))
+    # channel 0 writes five records, channel 1 makes three updates, channel 3 writes twenty
+    case.syn_go(case.traffic(40, channels=(0,), references=(1,)))
+    case.syn_go(case.traffic(6, channels=(1,), references=(2,)))
+    case.syn_go(case.traffic(160, channels=(3,), references=(6,)))
+    case.drain()
+    case.control_check()
+    for channel in range(pte.CHANNELS):
+        case.read(channel_register(channel, 0x18))
+    for store, record in ((0, 0), (0, 4), (0, 5), (0, 128), (1, 0), (1, 2), (1, 3), (1, 127), (1, 128), (1, 147)):
+        case.read(holdover_address(store, record, 0))
+        case.read(holdover_address(store, record, 1))
+
+    # holdover by SELECT: the mean of the valid records only, across the wrap for channel 2
+    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
+    case.write(channel_register(2, 0x00), SELECT_HOLDOVER)
+    case.wait(400)
+    case.read(channel_register(0, 0x1C))
+    case.read(channel_register(2, 0x1C))
+
+    # holdover by fall-back with no record: a slip on reference 2
+    case.line_base[2] += 1 << 25
+    case.syn_go(case.traffic(80, channels=(0, 1, 2), references=(2,)))
+    case.drain()
+    case.control_check()
+    case.read(channel_register(1, 0x18))
+    case.read(channel_register(1, 0x1C))
+    case.read(0x000C, mask=0x0F00)
+
+    # averaging restarts on return and the partial sum is dropped in holdover
+    case.write(channel_register(0, 0x00), select_line(1))
+    case.syn_go(case.traffic(22, channels=(0,), references=(1,)))
+    case.drain()
+    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
+    case.wait(400)
+    case.write(channel_register(0, 0x00), select_line(1))
+    case.syn_go(case.traffic(40, channels=(0, 3), references=(1, 6)))
+    case.drain()
+    case.control_check()
+    for channel in (0, 3):
+        case.read(channel_register(channel, 0x18))
+    for record in range(5, 12):
+        case.read(holdover_address(0, record, 0))
+        case.read(holdover_address(0, record, 1))
+
+    # the store with R6 gated, then running again
+    case.write(0x0008, 0x1F)
+    case.read(holdover_address(0, 0, 0))
+    case.write(0x0008, REGION_ALL)
+    case.read(holdover_address(1, 2, 1))
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# idle
+# ------------------------------------------------------------------------
+
+def idle():
+    case = Case("idle", 66, 250)
+    rng = case.rng
+    start_lines(case)
+    settle_estimator(case, 3000)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+    case.write(channel_register(1, 0x00), select_line(2))
+    case.write(channel_register(2, 0x00), select_line(4))
+    case.syn_go(case.traffic(200))
+    case.drain()
+    case.control_check()
+
+    # Enter idle while records arrive, with channel 0 still on the estimator.
+    first = case.ts_go(common_records(case, 200, 3000, gap=1))
+    case.ts_at(first + 100)
+    case.write(0x0008, REGION_IDLE)
+    case.ts_wait()
+    case.wait(20)
+    case.read(0x1000, response=pte.SLVERR, value=0)
+    case.read(holdover_address(0, 0, 0))
+    # Records while idle carry an offset of their own and the smallest delays,
+    # so one that reached a window would show as its minimum.
+    case.ts_go([(0, build_record(rng, port % 16, 9999, 1 + port)) for port in range(200)])
+    case.syn_go(case.traffic(400, pause={0: (2, 80)}))
+    case.ts_wait()
+    case.drain()
+    case.control_check()
+    case.read(0x000C, mask=0x0F03)
+
+    # exit while records arrive; records near the gate opening are never a minimum
+    after = -4444
+    first = case.ts_go([(0, build_record(rng, port % 16, after, 50000 + port)) for port in range(64)])
+    case.ts_at(first + 20)
+    case.write(0x0008, REGION_ALL)
+    case.ts_wait()
+    case.ts_go([(1, build_record(rng, port % 16, after, 5000 + port)) for port in range(64)])
+    case.ts_wait()
+    case.wait(200)
+    for port in range(pte.PORTS):
+        case.read(0x0800 + 8 * port)
+        case.read(0x0804 + 8 * port)
+    case.poll(0x000C, 0x3, 0x3)
+    case.read(0x0020)
+    case.read(0x0024)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+    case.syn_go(case.traffic(200))
+    case.drain()
+    case.control_check()
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# axi
+# ------------------------------------------------------------------------
+
+def axi():
+    case = Case("axi", 77, 150)
+    rng = case.rng
+
+    # defined registers: reset values, every writable bit, then back to reset values
+    for address in sorted(pte.RW_REGISTERS):
+        case.read(address)
+    for address in (0x0000, 0x0004, 0x000C, 0x0010, 0x0018, 0x001C, 0x0020, 0x0024, 0x0028, 0x0088, 0x008C, 0x0090):
+        case.read(address)
+    for channel in range(pte.CHANNELS):
+        for offset in range(0, 0x20, 4):
+            case.read(channel_register(channel, offset))
+    sweep = [address for address in sorted(pte.RW_REGISTERS) if address not in (0x0008, 0x0058, 0x005C, 0x00A0)]
+    for address in sweep:
+        case.write(address, 0xFFFFFFFF, late=address % 8 == 4)
+        case.read(address, late=address % 8 == 0)
+        case.write(address, rng.randrange(1 << 32))
+        case.read(address, ready_delay=address % 3)
+    case.write(0x00A0, 0x080F)
+    case.read(0x00A0)
+    for channel in range(pte.CHANNELS):
+        for offset in (0x04, 0x08, 0x0C, 0x10, 0x14):
+            case.write(channel_register(channel, offset), rng.randrange(1 << 32), ready_delay=offset % 4)
+            case.read(channel_register(channel, offset))
+    for address in sweep + [0x00A0]:
+        case.write(address, pte.RW_REGISTERS[address][1])
+    for channel in range(pte.CHANNELS):
+        for offset in (0x04, 0x08, 0x0C, 0x10, 0x14):
+            case.write(channel_register(channel, offset), pte.CHANNEL_RW[offset][1])
+
+    # read-only registers and the indirect windows refuse writes, with no effect
+    for address in (0x0000, 0x0004, 0x000C, 0x0018, 0x0020, 0x0090, channel_register(2, 0x18),
+                    channel_register(1, 0x1C), 0x0808, 0x0C3C, 0x1000, 0x11F0, 0x4000, 0x4FFC):
+        case.write(address, 0x5A5A5A5A)
+        case.read(address)
+
+    # addresses outside the map
+    for address in (0x002C, 0x003C, 0x0064, 0x007C, 0x0094, 0x00A4, 0x00FC, 0x0140, 0x01FC,
+                    channel_register(4, 0x00), 0x02FC, 0x0880, 0x0BFC, 0x0C40, 0x0FFC, 0x1200,
+                    0x3FFC, 0x5000, 0x8000, 0xFFFC):
+        case.read(address)
+        case.write(address, 0x12345678)
+    case.read(0x0003)
+    case.write(0x0046, 0x00001234)
+    case.read(0x0044)
+    case.write(0x0044, 0x3400)
+
+    # a write and a read waiting together: the write goes first
+    case.emit("pair", a=0x0084, b=0x000000A5, c=0xFF)
+    case.time += 12 * AXI
+    case.at(case.time, lambda when: case.model.write(when, 0x0084, 0xA5))
+    case.emit("split", argument=pte.OKAY, a=0x0060, b=0x13, c=5)
+    case.time += 12 * AXI
+    case.at(case.time, lambda when: case.model.write(when, 0x0060, 0x13))
+    case.read(0x0060)
+    case.read(0x0084)
+    case.write(0x0084, 0x04)
+
+    # estimator entries: running, reserved, gated, and as the gate opens
+    start_lines(case)
+    settle_estimator(case, (1 << 21) + 777)
+    case.wait(200)
+    case.read(0x0020)
+    case.read(0x0024)
+    case.read(0x0024)
+    for entry in range(32):
+        for word in range(4):
+            case.read(estimator_address(entry, word), late=(entry + word) % 2 == 1)
+    for entry in (3, 18, 7, 22, 0, 23, 11, 16):
+        case.read(estimator_address(entry, entry % 4))
+    case.write(0x0008, 0x3B)
+    case.read(estimator_address(4, 0))
+    case.write(0x0008, REGION_ALL)
+    case.read(estimator_address(4, 0))
+    case.write(0x0008, 0x3B)
+    case.read(estimator_address(24, 0))
+    case.write(0x0008, REGION_ALL)
+
+    # holdover store: running and gated
+    case.write(channel_register(0, 0x00), select_line(0))
+    case.write(0x00A0, 0x0300)
+    case.syn_go(case.traffic(40, channels=(0,), references=(0,)))
+    case.drain()
+    case.control_check()
+    for record in range(6):
+        case.read(holdover_address(0, record, record % 2))
+    case.write(0x0008, 0x1F)
+    case.read(holdover_address(0, 1, 0))
+    case.write(0x0008, REGION_ALL)
+    case.read(holdover_address(0, 1, 0))
+
+    # W1C and irq, from both core_clk phases
+    case.write(0x0010, 0xFFFFFFFF)
+    case.write(0x0014, 0x00020000)
+    case.line_base[1] += 1 << 24
+    case.syn_go([case.line_word(1), case.line_word(1)])
+    case.drain()
+    case.read(0x0010, mask=0x00020000)
+    case.irq(1)
+    case.write(0x0010, 0x00020000, late=True)
+    case.read(0x0010, mask=0x00020000, late=True)
+    case.irq(0)
+    case.write(0x0014, 0)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
+# resets
+# ------------------------------------------------------------------------
+
+def reset_traffic(case, offset, count):
+    records = common_records(case, count, offset, delays=(3000, 9000))
+    words = case.traffic(count * TS // SYN + 20)
+    return records, words
+
+
+def reset_core():
+    case = Case("reset_core", 88, 200)
+    case.write(channel_register(2, 0x04), 0x1234)
+    case.write(channel_register(1, 0x08), 0x0123)
+    start_lines(case)
+    settle_estimator(case, 500)
+    case.write(channel_register(1, 0x00), select_line(3))
+    records, words = reset_traffic(case, 500, 600)
+    # A gap before record 300, so that it is offered only once the reset is on.
+    records[300] = (8, records[300][1])
+    case.ts_mark()
+    ts_first = case.ts_go(records)
+    syn_first = case.syn_go(words)
+    syn_last = syn_first + len(words)
+
+    # core_rst_n while record 300 waits and an estimator read is open
+    cut = ts_first + 300
+    case.ts_at(cut)
+    reset_time = case.record_times[cut - 1] + TS // 2 + 300 * PS
+    hold = 40
+    release = reset_time + hold * CORE + 400 * PS
+    uncertain = [place for place in range(syn_first, syn_last)
+                 if reset_time - 6 * SYN <= case.word_times[place] < release + 8 * SYN]
+    before = [place for place in range(syn_first, syn_last) if case.word_times[place] < reset_time - 6 * SYN]
+    after = [place for place in range(syn_first, syn_last) if case.word_times[place] >= release + 8 * SYN]
+    case.drop_actions(lambda tag: not (tag and tag[0] == "word" and tag[1] in uncertain + after))
+    case.sync(reset_time - 1)
+    emitted = case.model.control_words[case.control_mark:]
+    maybe = replay(case, case.model.copy(), [place for place in uncertain if case.word_times[place] < reset_time])
+    assert len(before) > 50
+
+    case.emit("reset", argument=CORE_RESET, a=hold, b=3, c=estimator_address(9, 0))
+    case.control_check(slack=len(maybe) + 6, choices=[emitted + maybe])
+    case.mark_base = 0
+
+    # everything after the release starts from reset
+    case.model.now = release
+    case.model.reset_core()
+    case.control_mark = 0
+    case.reschedule_records(cut, release + 3 * TS)
+    case.time = release
+    case.read(0x0000)
+    for address in (0x0008, channel_register(2, 0x04), channel_register(1, 0x08), channel_register(1, 0x00)):
+        case.read(address)
+    case.read(0x000C, mask=0x3F00)
+    case.ts_wait()
+    case.syn_wait()
+    case.wait(300)
+    case.rx_check()
+    window_registers(case)
+    case.poll(0x000C, 0x1, 0x1)
+    case.read(0x0020)
+    choices = []
+    post = [place for place in uncertain if case.word_times[place] >= release]
+    for skip in range(len(post) + 1):
+        fresh = pte.Pte()
+        fresh.now = release
+        fresh.frame_start = release
+        result = replay(case, fresh, post[skip:] + after)
+        if result not in choices:
+            choices.append(result)
+    case.control_check(choices=choices)
+    case.end()
+    return case
+
+
+def reset_axi():
+    case = Case("reset_axi", 99, 200)
+    case.write(channel_register(2, 0x04), 0x00ABCDEF)
+    start_lines(case)
+    settle_estimator(case, 4321)
+    case.write(channel_register(0, 0x00), select_line(2))
+    case.write(channel_register(1, 0x00), SELECT_ESTIMATOR)
+    records, words = reset_traffic(case, 4321, 500)
+    case.ts_mark()
+    first = case.ts_go(records)
+    case.syn_go(words)
+
+    # axi_rst_n while an estimator read is open, then an access at once
+    case.ts_at(first + 200)
+    case.emit("reset", argument=AXI_RESET, a=30, b=1, c=estimator_address(5, 1))
+    case.time += 30 * CORE
+    case.read(0x0000)
+    case.read(channel_register(2, 0x04))
+    case.read(estimator_address(2, 0))
+    case.read(0x0024)
+    # a short pulse, with the slave idle
+    case.ts_at(first + 350)
+    case.emit("reset", argument=AXI_RESET, a=3, b=0, c=0)
+    case.time += 3 * CORE
+    case.read(channel_register(1, 0x00))
+    case.ts_wait()
+    case.drain()
+    case.control_check()
+    case.rx_check()
+    case.read(0x0020)
+    case.end()
+    return case
+
+
+def reset_ts():
+    case = Case("reset_ts", 111, 200)
+    start_lines(case)
+    settle_estimator(case, -777)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+    case.write(channel_register(3, 0x00), select_line(7))
+    records, words = reset_traffic(case, -777, 400)
+    tail = [(0, build_record(case.rng, port % 16, -777, 100 + port)) for port in range(48)]
+    case.ts_mark()
+    first = case.ts_go(records + tail)
+    case.syn_go(words)
+
+    # ts_rst_n while record 250 waits: records still in the FIFO are lost
+    cut = first + 250
+    case.ts_at(cut)
+    hold = 25
+    release = case.time + hold * CORE + 700 * PS
+    case.emit("reset", argument=TS_RESET, a=hold, b=0, c=0)
+    case.reschedule_records(cut, release + 3 * TS)
+    case.ts_wait()
+    case.drain()
+    case.wait(200)
+    case.control_check()
+    case.rx_check(tolerance=6)
+    for port in range(pte.PORTS):
+        case.read(0x0800 + 8 * port)
+        case.read(0x0804 + 8 * port)
+    case.read(0x0020)
+    case.read(0x000C, mask=0x3)
+    case.end()
+    return case
+
+
+def reset_syn():
+    case = Case("reset_syn", 122, 200)
+    start_lines(case)
+    settle_estimator(case, 2222)
+    case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
+    case.write(channel_register(1, 0x00), select_line(1))
+    case.write(channel_register(2, 0x00), select_line(4))
+    records, words = reset_traffic(case, 2222, 300)
+    case.ts_mark()
+    case.ts_go(records)
+    syn_first = case.syn_go(words)
+    syn_last = syn_first + len(words)
+
+    # syn_rst_n as word 120 goes out: words in both FIFOs are lost
+    cut = syn_first + 120
+    case.syn_at(cut)
+    reset_time = case.word_times[cut - 1] - SYN // 2 + 300 * PS
+    hold = 30
+    release = reset_time + hold * CORE + 400 * PS
+    uncertain = [place for place in range(syn_first, syn_last)
+                 if reset_time - 4 * SYN <= case.word_times[place] < release + 8 * SYN]
+    after = [place for place in range(syn_first, syn_last) if case.word_times[place] >= release + 8 * SYN]
+    pre = [place for place in uncertain if case.word_times[place] < reset_time]
+    post = [place for place in uncertain if case.word_times[place] >= release]
+    case.drop_actions(lambda tag: not (tag and tag[0] == "word" and tag[1] in uncertain + after))
+    case.sync(reset_time - 1)
+    emitted = case.model.control_words[case.control_mark:]
+    at_reset = case.model.copy()
+    for place in uncertain + after:
+        case.resolve_word(place)
+
+    case.emit("reset", argument=SYN_RESET, a=hold, b=0, c=0)
+    maybe = replay(case, at_reset.copy(), pre)
+    case.control_check(slack=len(maybe) + 6, choices=[emitted + maybe])
+    case.time = release
+    case.read(0x0000)
+    case.ts_wait()
+    case.drain()
+    choices = []
+    for taken in range(len(pre) + 1):
+        start = at_reset.copy()
+        replay(case, start, pre[:taken])
+        for skip in range(len(post) + 1):
+            result = replay(case, start.copy(), post[skip:] + after)
+            if result not in choices:
+                choices.append(result)
+    replay(case, case.model, pre + post[3:] + after)
+    case.control_mark = len(case.model.control_words)
+    case.control_check(choices=choices)
+    case.rx_check()
+    case.read(0x000C, mask=0x0F03)
+    case.end()
+    return case
+
+
+CASES = [workload, window, estimator, dpll, holdover, idle, axi, reset_core, reset_axi, reset_ts, reset_syn]
+
+
+def main():
+    names = sys.argv[1:]
+    for builder in CASES:
+        if names and builder.__name__ not in names:
+            continue
+        case = builder()
+        case.write_files()
+        print(f"{case.name}: {len(case.commands)} commands, {len(case.records)} records, "
+              f"{len(case.words)} phase words, {len(case.expected)} expected words, "
+              f"about {case.time / US:.1f} us")
+
+
+if __name__ == "__main__":
+    main()
