@@ -186,7 +186,7 @@ n (flip-flops)    24      frames since the last measurement, saturating
 ================  ======  ======================================================
 
 The frequency LSB moves x by one LSB in 2^22 frames (107 ms), which sets
-the resolution at 0.14 ppb and the range at +-76 ppm. A variance code p
+the resolution at 0.14 ppt and the range at +-76 ppm. A variance code p
 has the value val(p) = p[10:0] * 2^p[15:11] in units of 2^-16 ns^2. The
 encoder enc(v) of a non-negative value v gives the code of the largest
 representable value not above v: for v < 2^11 the exponent is 0 and the
