@@ -54,8 +54,9 @@ foreach inst [$block getInsts] {
 # Synthesis ties the test enable of the gates it infers low. Put them on
 # scan_en so that every register behind them shifts.
 set opened 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set unused_ties {}
+foreach inst $gates {
     set enable [$inst findITerm SE]
     set net [$enable getNet]
     if {$net ne "NULL"} {
@@ -63,12 +64,18 @@ foreach inst [$block getInsts] {
         if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
         $enable disconnect
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $net
+            lappend unused_ties [$driver getInst] $net
         }
     }
     $enable connect $scan_enable
     incr opened
+}
+
+# Tie cells are removed after the walk, because the list of gates was
+# taken before and a removed cell must not be visited.
+foreach {tie net} $unused_ties {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
 }
 
 puts "scan_swap: $swapped flops swapped, $opened leaf clock gates put on scan_en"

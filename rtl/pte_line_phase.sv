@@ -1,0 +1,161 @@
+// ==========================================================================
+// pte_line_phase.sv  TDC phase unwrapping of the line references
+// ==========================================================================
+
+module pte_line_phase (
+    input  logic            clk,
+    input  logic            rst,
+    input  logic            word_valid,
+    input  logic [2:0]      word_slot,
+    input  logic [34:0]     word_data,
+    input  logic [31:0]     cfg_slip_limit,
+    input  logic [7:0]      cfg_settle,
+    input  logic [23:0]     cfg_line_timeout,
+    output logic [7:0]      line_fresh,
+    output logic [7:0]      line_valid,
+    output logic [8*48-1:0] line_phase,
+    input  logic [7:0]      line_take,
+    output logic [7:0]      slip_pulse,
+    output logic [8*8-1:0]  slip_count
+);
+
+  localparam int REFERENCES = 8;
+  localparam int FRAME_SLOTS = 24;
+
+  logic [34:0] last_word [REFERENCES];
+  logic [REFERENCES-1:0] started;
+  logic [47:0] phase [REFERENCES];
+  logic [7:0] settle [REFERENCES];
+  logic [7:0] slips [REFERENCES];
+  logic [REFERENCES-1:0] settled;
+  logic [REFERENCES-1:0] fresh;
+
+  logic step_valid_q;
+  logic [2:0] step_slot_q;
+  logic step_first_q;
+  logic signed [34:0] step_q;
+  logic slip;
+
+  logic [4:0] frame_slot;
+  logic frame_tick;
+  logic [23:0] idle_frames [REFERENCES];
+  logic [REFERENCES-1:0] timed_out;
+
+  // Step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_valid_q <= 1'b0;
+      started <= '0;
+    end else begin
+      step_valid_q <= word_valid;
+      if (word_valid) begin
+        started[word_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      last_word[word_slot] <= word_data;
+      step_q <= word_data - last_word[word_slot];
+      step_slot_q <= word_slot;
+      step_first_q <= ~started[word_slot];
+    end
+  end
+
+  // Slip test
+  // |step| > limit, with -step taken as ~step + 1 so that no negation sits
+  // in front of the compare.
+  always_comb begin
+    if (step_q[34]) begin
+      slip = ~step_q[33:0] >= 34'(cfg_slip_limit);
+    end else begin
+      slip = step_q[33:0] > 34'(cfg_slip_limit);
+    end
+  end
+
+  // Unwrap
+  for (genvar r = 0; r < REFERENCES; r++) begin : g_reference
+    logic update;
+
+    assign update = step_valid_q & (step_slot_q == 3'(r));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase[r] <= '0;
+        settle[r] <= '0;
+        settled[r] <= 1'b0;
+        slips[r] <= '0;
+      end else if (update) begin
+        if (step_first_q) begin
+          phase[r] <= '0;
+          settle[r] <= cfg_settle;
+          settled[r] <= 1'b0;
+        end else if (slip) begin
+          settle[r] <= cfg_settle;
+          settled[r] <= 1'b0;
+          if (~&slips[r]) begin
+            slips[r] <= slips[r] + 8'd1;
+          end
+        end else begin
+          phase[r] <= phase[r] + 48'(step_q);
+          if (settle[r] != '0) begin
+            settle[r] <= settle[r] - 8'd1;
+          end
+          settled[r] <= (settle[r] <= 8'd1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fresh[r] <= 1'b0;
+      end else if (update & ~step_first_q & ~slip & (settle[r] <= 8'd1)) begin
+        fresh[r] <= 1'b1;
+      end else if (line_take[r]) begin
+        fresh[r] <= 1'b0;
+      end
+    end
+
+    assign slip_pulse[r] = update & ~step_first_q & slip;
+
+    // Timeout
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        idle_frames[r] <= '0;
+      end else if (word_valid & (word_slot == 3'(r))) begin
+        idle_frames[r] <= '0;
+      end else if (frame_tick & ~&idle_frames[r]) begin
+        idle_frames[r] <= idle_frames[r] + 24'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        timed_out[r] <= 1'b0;
+      end else begin
+        timed_out[r] <= idle_frames[r] > cfg_line_timeout;
+      end
+    end
+
+    assign line_phase[48*r +: 48] = phase[r];
+    assign slip_count[8*r +: 8] = slips[r];
+  end
+
+  assign line_valid = settled & ~timed_out;
+  assign line_fresh = fresh;
+
+  // Frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_slot <= '0;
+    end else if (frame_tick) begin
+      frame_slot <= '0;
+    end else begin
+      frame_slot <= frame_slot + 5'd1;
+    end
+  end
+
+  assign frame_tick = frame_slot == 5'(FRAME_SLOTS - 1);
+
+endmodule
