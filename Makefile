@@ -17,14 +17,21 @@ SHIFT_SDC = constraints/pte_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equivalence early
+.PHONY: synth floorplan place equivalence early FORCE
+
+# A stage is redone when the content of its inputs changes. Each stamp holds
+# a digest of the stage's own inputs and is rewritten only when it differs.
+STAMP = python3 scripts/stamp.py
 
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(run_synthesis)
 
 # --------------------------------------------------------------------------
@@ -39,35 +46,68 @@ ORFS_MAKE    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/con
 
 FLOORPLAN_DEF = $(DESIGN_DIR)/floorplan/pte.def
 PLACE_DEF     = $(DESIGN_DIR)/place/pte.def
+PLACE_NETLIST = $(DESIGN_DIR)/place/pte.v
 
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_NETLIST) $@
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cmp -s $(SYNTH_NETLIST) $@ || cp $(SYNTH_NETLIST) $@
+	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
-$(FLOORPLAN_DEF): $(ORFS_RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.tcl flow/pdn.tcl
+$(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
+	$(STAMP) $@ flow/config.mk flow/floorplan.tcl flow/pdn.tcl
+
+$(DESIGN_DIR)/place/inputs.stamp: FORCE
+	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl
+
+$(FLOORPLAN_DEF): $(ORFS_RESULTS)/1_2_yosys.v $(DESIGN_DIR)/floorplan/inputs.stamp
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
-$(PLACE_DEF): $(FLOORPLAN_DEF) flow/scan_swap.tcl flow/scan_stitch.tcl
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(DESIGN_DIR)/place/inputs.stamp
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS_MAKE) place
 	mkdir -p $(dir $@)
-	STAGE_DB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
+	STAGE_DB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ STAGE_VERILOG=$(PLACE_NETLIST) $(LAYOUT_TOOL) flow/write_def.tcl
 	python3 scripts/check_floorplan.py $@ --config flow/config.mk
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NETLIST ?= $(PLACE_NETLIST)
+
+$(PLACE_NETLIST): $(PLACE_DEF)
 
 equivalence: $(EQ_NETLIST)
 	$(call run_equivalence,$(EQ_NETLIST))
 
+
+# --------------------------------------------------------------------------
+# Model, unit benches and the continuous-integration set
+# --------------------------------------------------------------------------
+.PHONY: cases test signoff-function check-place ci
+
+cases:
+	python3 tests/gen_cases.py
+
+test:
+	python3 -m pytest -q model
+	bash tb/unit/run.sh
+
+SIGNOFF_FUNCTION = lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/pte.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+check-place: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/vt_mix.py $(PLACE_DEF)
+
 early: $(PLACE_DEF)
-	signoff run signoff/pte.toml --early $(PLACE_DEF)
+	signoff run signoff/pte.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+ci: test signoff-function place check-place equivalence early

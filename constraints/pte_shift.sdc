@@ -91,15 +91,15 @@ foreach clock {core_clk axi_clk ts_clk syn_clk} {
 }
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock core_clk
-    foreach pin [all_fanout -from [get_ports "scan_in\\[$chain\\]"] -endpoints_only -flat] {
+    foreach pin [all_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat] {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {[info exists chain_clock($cell)]} { set clock $chain_clock($cell) }
     }
     set chain_reference [at_mean_arrival $clock]
-    set_input_delay  {*}$chain_reference -max 1000 [get_ports "scan_in\\[$chain\\]"]
-    set_input_delay  {*}$chain_reference -min 0    [get_ports "scan_in\\[$chain\\]"]
-    set_output_delay {*}$chain_reference -max 1000 [get_ports "scan_out\\[$chain\\]"]
-    set_output_delay {*}$chain_reference -min 0    [get_ports "scan_out\\[$chain\\]"]
+    set_input_delay  {*}$chain_reference -max 1000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_reference -min 0    [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_reference -max 1000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_reference -min 0    [get_ports "scan_out\[$chain\]"]
 }
 
 # --------------------------------------------------------------------------

@@ -34,7 +34,39 @@ AXI slave           ``pte_axi_slave``         axi_clk                1
 ==================  ========================  =====================  ==========
 
 The parameter DPLL_CHANNELS sets the number of DPLL channels (2 to 6). The
-delivered value is 4.
+delivered value is 2, chosen from the first synthesis as section 1.1
+derives.
+
+1.1 Size
+--------
+
+Each unit was synthesized alone at the SS corner and a 1,066 ps clock. The
+cell counts below include scan-ready flip-flops and their output inverters,
+because ASAP7's scan flop has an inverted output only.
+
+=========================  ===========  ==========
+Unit                       Cells        Registers
+=========================  ===========  ==========
+Estimator                  24,861       6,025
+Filter windows (16)        10,880       2,848
+Registers                  6,645        1,362
+DPLL channel (each)        5,713        722
+Line phase                 5,321        1,061
+Holdover                   4,342        837
+Timestamp link             4,022        1,181
+Synthesizer link           3,448        1,223
+Ingest                     1,212        228
+AXI slave                  324          88
+=========================  ===========  ==========
+
+The whole design synthesized to 83,542 cells at four channels and 71,030 at
+two. Placement adds about 4,450 tap cells, and routing about 7,600 hold
+buffers at the SRAM inputs (five for each of 1,524 inputs) and a clock tree
+of some 1,500 cells, so the expected placed count is about 86,500 at two
+channels and 98,000 at four. Two channels, the smallest count accepted,
+come nearest the planned 50,000 instances. The estimate of 50,000 did not
+count the register depth that the 937.5 MHz pipelines need, nor the SRAM
+hold buffers.
 
 2. Notation
 ===========

@@ -1,5 +1,8 @@
 # ==========================================================================
-# write_def.tcl  Write one flow stage's database as DEF
+# write_def.tcl  Write one flow stage's database as DEF and Verilog
 # ==========================================================================
 read_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)
+if {[info exists ::env(STAGE_VERILOG)]} {
+    write_verilog $::env(STAGE_VERILOG)
+}
