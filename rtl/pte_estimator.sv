@@ -633,18 +633,18 @@ module pte_estimator (
 
   // The loop closes within its limit, so a read never finds a write-back of
   // its own entry still in the pipeline
-  function automatic logic write_pending(input logic [4:0] entry);
-    logic pending;
-    pending = state_write && write_index == entry;
+  logic read_collides;
+
+  always_comb begin
+    read_collides = state_write && write_index == index[READ_STAGE];
     for (int stage = READ_STAGE + 1; stage < WRITE_STAGE; stage++) begin
-      pending = pending || (live[stage] && index[stage] == entry);
+      read_collides = read_collides || (live[stage] && index[stage] == index[READ_STAGE]);
     end
-    return pending;
-  endfunction
+  end
 
   initial assert (STATE_LOOP <= 20);
 
   assert property (@(posedge clk) disable iff (rst || flush)
-    live[READ_STAGE] |-> !write_pending(index[READ_STAGE]));
+    live[READ_STAGE] |-> !read_collides);
 
 endmodule
