@@ -82,20 +82,15 @@ set_output_delay {*}$axi_reference -max 1000 $axi_outputs
 set_output_delay {*}$axi_reference -min 0    $axi_outputs
 
 # Scan chains
-# Each chain's ports take the clock of its flops, found from the flop that
-# its scan input drives. Before stitching the inputs drive nothing and
-# take core_clk. Registers behind the open clock gates are not found under
-# any clock here, and all of them are on core_clk.
-foreach clock {core_clk axi_clk ts_clk syn_clk} {
-    foreach cell [all_registers -clock $clock -cells] { set chain_clock([get_full_name $cell]) $clock }
+# The layout stitches chains 0 to 11 on core_clk, 12 on axi_clk, 13 and 14
+# on ts_clk and 15 on syn_clk. Each chain's ports count from its clock.
+set chain_clocks {
+    core_clk core_clk core_clk core_clk core_clk core_clk
+    core_clk core_clk core_clk core_clk core_clk core_clk
+    axi_clk  ts_clk   ts_clk   syn_clk
 }
 for {set chain 0} {$chain < 16} {incr chain} {
-    set clock core_clk
-    foreach pin [all_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat] {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[info exists chain_clock($cell)]} { set clock $chain_clock($cell) }
-    }
-    set chain_reference [at_mean_arrival $clock]
+    set chain_reference [at_mean_arrival [lindex $chain_clocks $chain]]
     set_input_delay  {*}$chain_reference -max 1000 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$chain_reference -min 0    [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_reference -max 1000 [get_ports "scan_out\[$chain\]"]

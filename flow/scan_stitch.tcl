@@ -40,23 +40,15 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 # Chains per clock
 # --------------------------------------------------------------------------
-# One chain at least for each clock, the rest by largest remainder of
-# flop count.
-set total 0
-foreach clock $clock_order { incr total [llength [dict get $flops $clock]] }
-set spare [expr {$chain_count - [llength $clock_order]}]
-set chains_of {}
-set remainders {}
-foreach clock $clock_order {
-    set share [expr {double($spare) * [llength [dict get $flops $clock]] / $total}]
-    dict set chains_of $clock [expr {1 + int($share)}]
-    lappend remainders [list $clock [expr {$share - int($share)}]]
+# The chains are split between the clocks by flop count (about 12,300 on
+# core_clk, 1,030 on ts_clk, 400 on syn_clk and 90 on axi_clk). The split is
+# fixed here because the shift constraints name each chain's clock.
+set chains_of {core_clk 12 axi_clk 1 ts_clk 2 syn_clk 1}
+if {[tcl::mathop::+ {*}[dict values $chains_of]] != $chain_count} {
+    error "scan_stitch: the split does not give $chain_count chains"
 }
-set left [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains_of]]}]
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$left == 0} break
-    dict incr chains_of [lindex $entry 0]
-    incr left -1
+foreach clock $clock_order {
+    if {![dict exists $chains_of $clock]} { error "scan_stitch: no chains for $clock" }
 }
 
 # --------------------------------------------------------------------------
