@@ -28,7 +28,9 @@ endef
 # --------------------------------------------------------------------------
 # The stock flow runs on laypnr, which reads OpenROAD's commands and
 # variables. Its databases are laypnr's own, so DEF is written from it.
-FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+# laypnr's own options for the later stages come in through one hook.
+FLOW_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+            ROUTER_SETTINGS_TCL=$(abspath tools/layout_options.tcl)
 LAYOUT_TOOL = $(LAYPNR) -no_init -threads $(THREADS) -exit
 
 # --------------------------------------------------------------------------
