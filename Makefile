@@ -17,7 +17,7 @@ SHIFT_SDC = constraints/pte_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equivalence early FORCE
+.PHONY: synth floorplan place cts route final picture clock-report equivalence early FORCE
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
 # a digest of the stage's own inputs and is rewritten only when it differs.
@@ -74,6 +74,58 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(DESIGN_DIR)/place/inputs.stamp
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ STAGE_VERILOG=$(PLACE_NETLIST) $(LAYOUT_TOOL) flow/write_def.tcl
 	python3 scripts/check_floorplan.py $@ --config flow/config.mk
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and final views
+# --------------------------------------------------------------------------
+CTS_DEF       = $(DESIGN_DIR)/cts/pte.def
+ROUTE_DEF     = $(DESIGN_DIR)/route/pte.def
+FINAL_DEF     = $(DESIGN_DIR)/final/pte.def
+FINAL_NETLIST = $(DESIGN_DIR)/final/pte.v
+FINAL_GDS     = $(DESIGN_DIR)/final/pte.gds
+
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_GDS)
+
+$(DESIGN_DIR)/cts/inputs.stamp: FORCE
+	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl tools/layout_options.tcl
+
+$(DESIGN_DIR)/final/inputs.stamp: FORCE
+	$(STAMP) $@ flow/final_report.tcl
+
+$(CTS_DEF): $(PLACE_DEF) $(DESIGN_DIR)/cts/inputs.stamp
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) cts
+	mkdir -p $(dir $@)
+	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
+
+$(ROUTE_DEF): $(CTS_DEF)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) route
+	mkdir -p $(dir $@)
+	STAGE_DB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
+
+# The final DEF keeps the reserved M7 tracks' obstructions, which the
+# flow's own DEF drops. The netlist leaves out taps and fillers.
+$(FINAL_GDS): $(ROUTE_DEF) $(DESIGN_DIR)/final/inputs.stamp
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) finish
+	mkdir -p $(dir $@)
+	STAGE_DB=$(ORFS_RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) $(LAYOUT_TOOL) flow/write_def.tcl
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
+
+# The picture of doc/ is drawn from the final DEF by the open tools.
+picture: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout.png \
+	    openroad -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl
+
+clock-report: $(CTS_DEF)
+	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc \
+	    $(LAYOUT_TOOL) flow/clock_report.tcl | tee $(DESIGN_DIR)/cts/clock_report.txt
 
 # --------------------------------------------------------------------------
 # Checks

@@ -72,7 +72,9 @@ Holdover store     face to face on the south edge, west of     low MY, high R0
                    the clock pins, with rows between them
 =================  ==========================================  ===========================
 
-Each window channel is at least 24 um wide. It is widened where the eight
+The four windows of a column stand two rows (0.54 um) apart, because the
+lowest pin of a window that sits directly on another cannot be routed
+within M4 spacing. Each window channel is at least 24 um wide. It is widened where the eight
 windows' own cells and hold buffers, at 52%, need more than 24 um over the
 column's 86.4 um height. The holdover channel and the rows at the estimator
 pins are at least 14 um wide, because the flow places no tap in a shorter
@@ -166,7 +168,51 @@ per chain, and each strip is walked north and south in bands of 10 um. No
 chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 The chains are numbered core_clk first, then axi_clk, ts_clk and syn_clk.
 
-6. Checks
+6. Clock tree
+=============
+
+The core_clk trunk is built by ``flow/cts.tcl`` before the tree builder
+runs. A root buffer at the core_clk pin drives a wire north to a hub
+buffer one row south of the six regional gates, which are placed in one
+row just south of the estimator state. The hub buffer drives the six gate
+clock pins and the branch buffer of the ungated register region, all
+within a few microns. The trunk cells are listed below.
+
+========================  ===========  ==========================================
+Instance                  Cell         Place
+========================  ===========  ==========================================
+core_clk_trunk_root       BUFx12f, L   first row, above the core_clk pin
+core_clk_trunk_hub        BUFx12f, L   one row south of the regional gates
+core_clk_ungated_branch   BUFx12f, L   two rows south of the regional gates
+u_gate_*.u_icg            ICGx2, L     the hub row, side by side
+========================  ===========  ==========================================
+
+The trunk cells and nets are dont_touch. The tree builder then builds one
+tree for core_clk below the hub, and balances the regions and the leaf
+clock gates against each other. It uses LVT buffers only, estimates clock
+wires with the resistance and capacitance of M5 and keeps the skew within
+30 ps by its own estimate. axi_clk, ts_clk and syn_clk get trees of their
+own from their pins.
+
+The SRAM clock pins are taken off their nets before the tree is built,
+because the builder would give the macros a tree of their own and clock
+them ahead of their flops. Afterwards each pin is connected to the input
+net of the leaf buffer nearest to it, below its own regional gate, or
+higher up where that net drives registers itself. A macro is therefore
+clocked about one buffer ahead of the registers round it.
+
+``flow/cts_repair.tcl`` then pads two branches with delay buffers at
+their root. The ungated branch is padded towards the mean register
+arrival of the six gated regions, and the axi_clk tree towards that of
+the ungated region, which holds the crossing registers. Padding stops
+when a further buffer would overshoot by more than the miss it cures.
+The constraints are read again with the tree in place, so that the port
+budgets count from the mean clock arrival, and timing is repaired at SS
+and FF. ``flow/clock_report.tcl`` (``make clock-report``) prints the
+arrival at each trunk pin, the register arrivals of each region and the
+SRAM clock pins against their region.
+
+7. Checks
 =========
 
 ``scripts/check_floorplan.py`` holds the placed DEF and the flow settings to

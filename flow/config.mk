@@ -68,3 +68,22 @@ export HOLD_SLACK_MARGIN   = 20
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# cts.tcl builds the core_clk trunk and names the nets for the tree
+# builder. Port budgets follow the tree, so timing is repaired only after
+# cts_repair.tcl has read the constraints again. SDC_FILE is unset by
+# then, so the path goes under a name of its own.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/pte_func.sdc
+
+# --------------------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's power grid analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -138,7 +138,12 @@ proc unit_area {pattern} {
 # outer column of each pair lies on the die edge and the inner one faces
 # it, pins to pins, across a channel that holds the windows' own logic and
 # the SRAM hold buffers at 52%. The channel is never below 24 um.
-set column_height [expr {4 * $window_height}]
+# Windows in a column stand two rows apart. Abutted, the lowest pin of
+# the upper window can only be reached within M4 spacing of the lower
+# window's obstruction, and the router leaves a violation there.
+set window_gap    [expr {2 * $row_height}]
+set window_pitch  [expr {$window_height + $window_gap}]
+set column_height [expr {4 * $window_height + 3 * $window_gap}]
 set column_bottom [expr {$core_top - $column_height}]
 set window_inputs 0
 foreach mterm [[[ord::get_db] findMaster $window_master] getMTerms] {
@@ -161,7 +166,7 @@ set east_inner  [expr {$east_outer - $channel_of(east) - $window_width}]
 set east_left   $east_inner
 
 for {set row 0} {$row < 4} {incr row} {
-    set y [expr {$column_bottom + $row * $window_height}]
+    set y [expr {$column_bottom + $row * $window_pitch}]
     place_macro -macro_name [[dict get $windows $row] getName]            -location [list $west_outer $y] -orientation MY
     place_macro -macro_name [[dict get $windows [expr {$row + 4}]] getName]  -location [list $west_inner $y] -orientation R0
     place_macro -macro_name [[dict get $windows [expr {$row + 8}]] getName]  -location [list $east_outer $y] -orientation R0

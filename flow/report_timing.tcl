@@ -1,28 +1,16 @@
 # ==========================================================================
 # report_timing.tcl  Timing summary of a saved stage
 # ==========================================================================
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs     $platform/lib/NLDM
-
-# Corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach vt {L R SL} {
-        foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_${tag}_nldm_2*.lib.gz] {
-            if {![string match *250407* $lib]} { read_liberty -corner $corner $lib }
-        }
-        read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-    }
-    foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
-        read_liberty -corner $corner $libs/$macro.lib
-    }
-}
+source [file join [file dirname [info script]] libraries.tcl]
 
 # Design
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 source $platform/setRC.tcl
-if {[info exists ::env(PROPAGATED)]} {
+if {[info exists ::env(EXTRACTED)]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[info exists ::env(PROPAGATED)]} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
 } else {

@@ -11,7 +11,9 @@ Milkwort-PTE runs
 
 Every layout run is listed below with the stage it reached. Slack is at the
 SS corner in functional mode, from the flow's own timing unless the row
-names a sign-off run. Area is the standard-cell area.
+names a sign-off run. From r03 on, setup and hold are read on the final
+database with extracted parasitics, hold at SS and FF. Area is the
+standard-cell area without fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +48,36 @@ names a sign-off run. Area is the standard-cell area.
      - not routed
      - 12,100
      - 75,399 cells, 4,445 taps, 20 macros
+   * - r03
+     - after 1e36982
+     - GDS, 12 router violations
+     - +66.9
+     - 0.00
+     - -15.9
+     - 0
+     - 12
+     - 13,446
+     - 92,490 cells, 4,445 taps, 20 macros
+   * - r04
+     - after 1e36982
+     - GDS
+     - +78.7
+     - 0.00
+     - -11.7
+     - 0
+     - 0
+     - 13,309
+     - 91,487 cells, 4,454 taps, 20 macros
+   * - r05
+     - after 1e36982
+     - GDS
+     - +75.0
+     - 0.00
+     - -11.7
+     - 0
+     - 0
+     - 14,529
+     - 105,679 cells, 4,454 taps, 20 macros
 
 2. Records
 ==========
@@ -54,3 +86,6 @@ The runs that decided something have a short record each.
 
 * ``r01.rst``: first placement of the full RTL, stopped by the scan swap.
 * ``r02.rst``: first full placement at two DPLL channels.
+* ``r03.rst``: clock tree trials and the first routed layout.
+* ``r04.rst``: window gap and clean detailed routing.
+* ``r05.rst``: a larger hold margin, set back.

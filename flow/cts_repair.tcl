@@ -1,0 +1,173 @@
+# ==========================================================================
+# cts_repair.tcl  SRAM clocks, axi_clk balance and repair after CTS
+# ==========================================================================
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# Each macro clock pin joins the register tree below its old net. The
+# leaf buffer nearest the pin is found, and the pin goes on that buffer's
+# input net, or higher up where that net drives registers itself, so the
+# macro is clocked a buffer ahead of the registers round it. Only buffers
+# and inverters are followed, so a macro never comes behind a leaf clock
+# gate, and only nets of the clock's own polarity are taken.
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+                if {$output eq "" || [$output getNet] eq "NULL"} continue
+                lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                incr registers
+            }
+        }
+        if {$registers && !$inverted} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc register_pins {net} {
+    lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }
+}
+
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return {}
+}
+
+set leaves_of {}
+foreach entry $::sram_clocks {
+    lassign $entry inst_name pin_name net_name
+    if {![dict exists $leaves_of $net_name]} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "cts_repair: clock net $net_name is gone" }
+        set drivers {}
+        foreach leaf [register_leaves $net] {
+            set driver [leaf_driver $leaf]
+            if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} { lappend drivers $driver }
+        }
+        dict set leaves_of $net_name $drivers
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance inf
+    foreach driver [dict get $leaves_of $net_name] {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} { error "cts_repair: no leaf buffer below $net_name for $inst_name/$pin_name" }
+    set feed [[$best findITerm A] getNet]
+    while {[llength [register_pins $feed]]} {
+        set upper [leaf_driver $feed]
+        if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
+        set feed [[$upper findITerm A] getNet]
+    }
+    $iterm connect $feed
+    puts [format "cts_repair: %s/%s on %s, ahead of %s at %.1f um" $inst_name $pin_name [$feed getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# --------------------------------------------------------------------------
+# Branch balance
+# --------------------------------------------------------------------------
+# The ungated register region lies nearer the hub than the gated regions,
+# and axi_clk has no trunk at all. Each gets delay buffers in front of
+# its tree while they bring its registers' mean arrival at SS nearer the
+# mean of the regions it meets. The branch buffer is dont_touch, so the
+# buffers go before the loads, not after the driver.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pad_branch {net_name target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_register_arrival [$block findNet $net_name] slow]
+    set added 0
+    while {$mean < $target && $added < 12} {
+        set driver [lindex [lmap iterm [[$block findNet $net_name] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found x y
+        } else {
+            set box [[lindex [[$block findBTerm $net_name] getBPins] 0] getBBox]
+            set x [$box xMin]
+            set y [expr {[$box yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        }
+        set net [$block findNet $net_name]
+        set load_terms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+        insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${net_name}_delay -net_name ${net_name}_delay
+        estimate_parasitics -placement
+        set padded [mean_register_arrival $net slow]
+
+        # A buffer that overshoots by more than the miss it cures comes
+        # out again, by hand, because remove_buffers with a name that
+        # matches nothing strips every buffer.
+        if {$padded - $target > $target - $mean} {
+            set new_net [[lindex $load_terms 0] getNet]
+            set buffer [lindex [lmap iterm [$new_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+            foreach iterm $load_terms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $new_net
+            estimate_parasitics -placement
+            break
+        }
+        set mean $padded
+        incr added
+    }
+    puts [format "cts_repair: %s mean %.1f ps against %.1f ps, %d delay buffers" $net_name $mean $target $added]
+}
+
+set gated {}
+foreach region {ingest filter estimator phase dpll holdover} {
+    set gate [$block findInst u_gate_$region.u_icg]
+    if {$gate eq "NULL"} { set gate [$block findInst u_gate_$region/u_icg] }
+    lappend gated [mean_register_arrival [[$gate findITerm GCLK] getNet] slow]
+}
+pad_branch core_clk_ungated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+pad_branch axi_clk [mean_register_arrival [$block findNet core_clk_ungated] slow]
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Constraints after the tree
+# --------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
