@@ -163,3 +163,15 @@ early: $(PLACE_DEF)
 	signoff run signoff/pte.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
 ci: test signoff-function place check-place equivalence early
+
+# --------------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------------
+# The netlist is not a prerequisite, so that a scan check never starts the
+# layout. A missing netlist fails the check.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+.PHONY: scan-shift
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --build $(DESIGN_DIR)/scan_shift --threads $(THREADS)

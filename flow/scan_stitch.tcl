@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 # Chains per clock
 # --------------------------------------------------------------------------
-# The chains are split between the clocks by flop count (about 12,300 on
+# The chains are split between the clocks by flop count (about 14,400 on
 # core_clk, 1,030 on ts_clk, 400 on syn_clk and 90 on axi_clk). The split is
 # fixed here because the shift constraints name each chain's clock.
 set chains_of {core_clk 12 axi_clk 1 ts_clk 2 syn_clk 1}
