@@ -1,27 +1,22 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# gatesim.sh  Gate-level testbench run on the simulator
+# gatesim.sh  Four-state gate-level testbench run on the simulator
 # ==========================================================================
-set -euo pipefail
+set -u
 
-if [ $# -lt 5 ]; then
-    echo "usage: gatesim.sh FILE_LIST TOP LOG THREADS SEED [+PLUSARG ...]" >&2
+if [ $# -lt 4 ]; then
+    echo "usage: gatesim.sh TOP LOG THREADS FILE... [+PLUSARG ...]" >&2
     exit 2
 fi
-file_list=$1
-top=$2
-log=$3
-threads=$4
-seed=$5
-shift 5
+top=$1
+log=$2
+threads=$3
+shift 3
 
 POPPY=${POPPY:-poppy}
 if ! command -v "$POPPY" > /dev/null; then
-    echo "gatesim.sh: $POPPY not found" >&2
+    echo "gatesim: $POPPY not found" > "$log"
     exit 2
 fi
 
-# Cells run with no delay. Flops start from a seeded random state and plain
-# variables, the macro arrays among them, from 0, so no net stays unknown.
-"$POPPY" sim --threads "$threads" -nospecify -initreg "random:$seed" --x-initial 0 \
-    --top "$top" -f "$file_list" "$@" > "$log" 2>&1
+"$POPPY" sim --threads "$threads" --timescale 1ns/1ps -nospecify --top "$top" "$@" > "$log" 2>&1
