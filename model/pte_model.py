@@ -4,7 +4,7 @@
 
 import copy
 
-CHANNELS = 4
+CHANNELS = 2
 PORTS = 16
 REFERENCES = 8
 INPUTS = PORTS + REFERENCES
@@ -721,6 +721,9 @@ class Pte:
             if place[1] == 0x18:
                 return OKAY, int(channel.holdover) | (self.holdover.valid_count[place[0]] << 16)
             if place[1] == 0x1C:
+                # HOLD_FREQ is defined from the entry to holdover on only
+                if not channel.holdover:
+                    return OKAY, None
                 return OKAY, wrap(channel.hold_freq, 32)
         if 0x0800 <= address < 0x0880:
             window = self.windows[(address - 0x0800) // 8]

@@ -190,10 +190,15 @@ def test_holdover_pointer_wraps_at_depth():
 def test_register_map_responses():
     top = model.Pte()
     assert top.read(0, 0x0000) == (model.OKAY, 0x50544531)
-    assert top.read(0, 0x0004) == (model.OKAY, 0x8004)
+    assert top.read(0, 0x0004) == (model.OKAY, 0x10002)
     assert top.write(0, 0x0000, 1) == model.SLVERR
     assert top.read(0, 0x002C) == (model.SLVERR, 0)
     assert top.read(0, 0x1000 + 16 * 24) == (model.SLVERR, 0)
     assert top.write(0, 0x0008, 0x3B) == model.OKAY
     assert top.read(0, 0x1000) == (model.SLVERR, 0)
     assert top.read(0, 0x0280) == (model.SLVERR, 0)
+    assert top.read(0, 0x0200 + 0x20 * model.CHANNELS) == (model.SLVERR, 0)
+    assert top.write(0, 0x0200 + 0x20 * model.CHANNELS, 1) == model.SLVERR
+    assert top.read(0, 0x021C) == (model.OKAY, 0)
+    assert top.write(0, 0x0200, 0x11) == model.OKAY
+    assert top.read(0, 0x021C) == (model.OKAY, None)

@@ -444,7 +444,7 @@ module pte_tb;
         response = s_axi_bresp;
         break;
       end
-      if (ready_delay > 0) begin
+      if (s_axi_bvalid && ready_delay > 0) begin
         ready_delay = ready_delay - 1;
         if (ready_delay == 0) begin
           after_edge(0);
@@ -485,7 +485,7 @@ module pte_tb;
         response = s_axi_rresp;
         break;
       end
-      if (ready_delay > 0) begin
+      if (s_axi_rvalid && ready_delay > 0) begin
         ready_delay = ready_delay - 1;
         if (ready_delay == 0) begin
           after_edge(0);
@@ -612,20 +612,30 @@ module pte_tb;
 
   // A read open as the reset starts (open_read) must end as the table of
   // responses says. During core_rst_n alone the master may also offer a read
-  // of ID, which waits for the slave's ready after the reset.
+  // of ID, which waits for the slave's ready after the reset. An offered
+  // access (offer 1 a write, 2 a read) is cut by axi_rst_n in the cycle in
+  // which its ready is high, so it is never taken.
   task automatic reset_with_access(input int unsigned which, input int unsigned cycles,
-                                   input bit open_read, input logic [15:0] address, input bit read_during);
+                                   input bit open_read, input logic [15:0] address, input bit read_during,
+                                   input int unsigned offer);
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
     fork
       begin
         if (open_read) axi_read(address, 0, 0, data, response, aborted);
+        else if (offer == 1) axi_write(address, 32'hA5A5_A5A5, 0, 0, response, aborted);
+        else if (offer == 2) axi_read(address, 0, 0, data, response, aborted);
       end
       begin
         if (open_read) begin
           do @(axi_sample); while (!(s_axi_arvalid && s_axi_arready));
           @(posedge axi_clk);
+        end else if (offer != 0) begin
+          do begin
+            @(posedge axi_clk);
+            #(0.05);
+          end while (!(offer == 1 ? s_axi_awready : s_axi_arready));
         end
         pulse_reset(which, cycles);
       end
@@ -646,6 +656,8 @@ module pte_tb;
       fail($sformatf("read open at core_rst_n answered %0d data %h, not SLVERR and 0", response, data));
     if (open_read && which == 1 && !aborted)
       fail("read open at axi_rst_n was answered before the reset");
+    if (offer != 0 && which == 1 && !aborted)
+      fail("access offered at axi_rst_n was taken");
   endtask
 
   task automatic start_watchdog(input int unsigned microseconds);
@@ -748,7 +760,7 @@ module pte_tb;
             fail($sformatf("RX_COUNT is %0d, expected %0d (less up to %0d)", data, b + ts_taken, c));
         end
 
-        OP_RESET: reset_with_access(argument[1:0], a, b[0], c[15:0], b[1]);
+        OP_RESET: reset_with_access(argument[1:0], a, b[0], c[15:0], b[1], b[3:2]);
 
         OP_FIGURE: case (a)
           0: $display("FIGURE full_start_ns %0.1f", $realtime);

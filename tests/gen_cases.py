@@ -443,10 +443,8 @@ def workload():
     for port in range(pte.PORTS):
         case.write(0x0100 + 4 * port, asymmetry[port])
     start_lines(case)
-    case.write(channel_register(1, 0x00), select_line(1))
-    case.write(channel_register(2, 0x00), select_line(5))
-    case.write(channel_register(2, 0x08), 0x0800)
-    case.write(channel_register(3, 0x00), select_line(6))
+    case.write(channel_register(1, 0x00), select_line(5))
+    case.write(channel_register(1, 0x08), 0x0800)
     offset = 12345
     settle_estimator(case, offset, asymmetry)
     case.write(channel_register(0, 0x04), 0x00123456)
@@ -472,11 +470,9 @@ def workload():
 
     # idle: R1 to R3 gated, the phase path running
     case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
-    case.write(channel_register(3, 0x00), SELECT_HOLDOVER)
     case.write(0x0008, REGION_IDLE)
     case.wait(400)
     case.read(channel_register(0, 0x1C))
-    case.read(channel_register(3, 0x1C))
     case.figure(IDLE_START)
     case.syn_go(case.traffic(500))
     case.syn_wait()
@@ -555,6 +551,22 @@ def window():
         case.wait(300)
         for port in range(pte.PORTS):
             case.read(0x0800 + 8 * port)
+    window_registers(case)
+
+    # A rescan beside a burst of losing writes. The minimum sits tenth from
+    # the newest end, so its read returns while the writes of other entries go on.
+    fill = []
+    for step in range(128):
+        for port in range(pte.PORTS):
+            delay = 100 if step == 0 else 200 if step == 118 else 5000 + step
+            fill.append((0, build_record(rng, port, rng.randrange(1 << 24), delay, asymmetry[port])))
+    case.ts_go(fill)
+    case.ts_wait()
+    case.wait(400)
+    for port in range(pte.PORTS):
+        case.ts_go([(0, build_record(rng, port, rng.randrange(1 << 24), 9000 + step, asymmetry[port])) for step in range(20)])
+        case.ts_wait()
+        case.wait(300)
     window_registers(case)
 
     # with R3 gated nothing is taken, and windows stay fresh
@@ -647,6 +659,8 @@ def estimator():
     case.write(0x0048, 0x0001)
     case.write(0x0050, 0x0000)
     case.write(0x0054, 0x0000)
+    # A line variance 25 octaves above the packets' puts the line inputs at the smallest weight
+    case.write(0x0044, 0xFC00)
     case.write(0x0008, REGION_ALL)
     case.wait(20)
     case.read(0x000C, mask=0x3)
@@ -704,6 +718,29 @@ def estimator():
     case.read(0x0028)
     case.write(0x0010, 0x1)
     case.irq(0)
+
+    # Gains at the edges of the divider. R = 0x3601 with this Q makes the
+    # first quotient estimate one too high for 29 to 31 frames, and a
+    # measurement variance of 0 gives a gain that saturates at 65535.
+    case.write(0x0048, q_code)
+    case.write(0x0058, 0xFFFFFF)
+    for r_code, port in ((0x3601, 6), (0x0000, 5)):
+        case.write(0x0040, r_code)
+        case.write(0x0008, REGION_IDLE)
+        case.write(0x0008, REGION_ALL)
+        case.ts_go([(0 if step == 0 else 300, build_record(rng, port, 777 + 3 * step, 600)) for step in range(4)])
+        case.ts_wait()
+        case.wait(150)
+        combined_checks(case, entries=(port,))
+
+    # the largest frequency gain drives f to both limits
+    case.write(0x0050, 0xFFFF)
+    offsets = (0, 1 << 20, (1 << 20) - 15, -(1 << 20))
+    first = case.ts_go([(300, build_record(rng, 7, offset, 600)) for offset in offsets])
+    for step in range(len(offsets)):
+        case.ts_at(first + step + 1)
+        case.wait(3 * 24 + 30)
+        case.read(estimator_address(7, 2))
     case.end()
     return case
 
@@ -716,8 +753,7 @@ def dpll():
     case = Case("dpll", 44, 250)
     start_lines(case)
     settle_estimator(case, -23456)
-    gains = [(0x0400, 0x0010, 0x0400, 0x0010), (0x1000, 0x0040, 0x0200, 0x0008),
-             (0x0300, 0x0002, 0x2000, 0x0100), (0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF)]
+    gains = [(0x1000, 0x0040, 0x0200, 0x0008), (0x0300, 0x0002, 0x2000, 0x0100)]
     for channel, (kp_ref, ki_ref, kp_out, ki_out) in enumerate(gains):
         case.write(channel_register(channel, 0x08), kp_ref)
         case.write(channel_register(channel, 0x0C), ki_ref)
@@ -727,20 +763,18 @@ def dpll():
     case.write(channel_register(0, 0x04), 0x80000001)
     case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
     case.write(channel_register(1, 0x00), select_line(3))
-    case.write(channel_register(2, 0x00), select_line(5))
-    case.write(channel_register(3, 0x00), select_line(0))
-    case.read(channel_register(3, 0x00))
+    case.read(channel_register(1, 0x00))
     case.syn_go(case.traffic(400))
     case.drain()
     case.control_check()
     case.read(0x000C, mask=0x3F03)
 
     # A slip on reference 3 (cycle 6) drops channel 1 to holdover at its next
-    # update (cycle 11), and it stays there after the reference settles.
+    # update (cycle 7), and it stays there after the reference settles.
     case.write(0x0014, 0x00FF3F03)
     case.write(0x0010, 0xFFFFFFFF)
     case.line_base[3] += 1 << 20
-    case.syn_go(case.traffic(200, pause={1: (12, 80)}))
+    case.syn_go(case.traffic(200, pause={1: (8, 80)}))
     case.drain()
     case.control_check()
     case.read(0x0088)
@@ -753,14 +787,64 @@ def dpll():
     case.write(0x0010, 0x00FF3F03)
     case.irq(0)
 
+    # 260 slips in a row on reference 5: its count stops at 255
+    case.line_step[5] = 1 << 20
+    case.syn_go([case.line_word(5) for _ in range(260)])
+    case.drain()
+    case.read(0x008C)
+    case.line_step[5] = 1000
+    case.syn_go(case.settle_lines(references=(5,)))
+    case.drain()
+    case.read(0x0090)
+    case.read(0x0010, mask=0x00FF0000)
+    case.write(0x0010, 0x00FF0000)
+
+    # reference 1 slips and gets no further word: its input leaves the frequency sum
+    case.line_base[1] += 1 << 24
+    case.syn_go([case.line_word(1)])
+    case.syn_go(case.traffic(200, references=(0, 2, 3, 4, 5, 6, 7)))
+    case.drain()
+    case.control_check()
+    case.read(0x0090)
+    case.read(0x0028)
+    case.read(0x000C, mask=0x001F0003)
+    case.syn_go(case.settle_lines(references=(1,)))
+    case.drain()
+
     # back to its source only when SELECT is written
     case.write(channel_register(1, 0x00), select_line(3))
-    case.write(channel_register(2, 0x00), select_line(7))
     case.write(channel_register(0, 0x04), 0x00000400)
     case.syn_go(case.traffic(300))
     case.drain()
     case.control_check()
     case.read(0x000C, mask=0x3F03)
+
+    # every gain at its largest, on another reference: the loops saturate
+    for offset in (0x08, 0x0C, 0x10, 0x14):
+        case.write(channel_register(1, offset), 0xFFFF)
+    case.write(channel_register(1, 0x00), select_line(7))
+    case.syn_go(case.traffic(300))
+    case.drain()
+    case.control_check()
+
+    # Reference 7 falls silent for longer than LINE_TIMEOUT. It turns invalid,
+    # channel 1 falls back at its next update, and the next word revives it.
+    case.write(0x005C, 40)
+    case.syn_go(case.traffic(300, channels=(0,), references=range(7)))
+    case.drain()
+    case.control_check()
+    case.read(0x0090)
+    case.syn_go(case.traffic(100, channels=(1,), references=range(7), pause={1: (2, 90)}))
+    case.drain()
+    case.control_check()
+    case.read(0x000C, mask=0x3F03)
+    case.read(0x0010, mask=0x00000200)
+    case.read(channel_register(1, 0x18))
+    case.read(channel_register(1, 0x1C))
+    case.syn_go([case.line_word(7)])
+    case.drain()
+    case.read(0x0090)
+    case.write(0x005C, 0xFFFFFF)
 
     # packet inputs time out, the estimator goes invalid and channel 0 falls back
     case.write(0x0058, 40)
@@ -771,6 +855,14 @@ def dpll():
     case.control_check()
     case.read(0x000C, mask=0x3F03)
     case.read(0x0010, mask=0x00000101)
+
+    # a timed-out reference stays invalid until its next word, whatever LINE_TIMEOUT becomes
+    case.write(0x005C, 40)
+    case.syn_go(case.traffic(300, channels=(1,), references=range(7)))
+    case.drain()
+    case.read(0x0090)
+    case.write(0x005C, 0xFFFFFF)
+    case.read(0x0090)
     case.end()
     return case
 
@@ -781,63 +873,87 @@ def dpll():
 
 def holdover():
     case = Case("holdover", 55, 250)
-    case.write(0x00A0, 0x0302)
+    case.write(0x00A0, 0x0301)
     case.read(0x00A0)
     case.read(0x0004)
     for reference in range(pte.REFERENCES):
         case.line_step[reference] = case.rng.randrange(-20000, 20000)
     start_lines(case)
-    for channel, reference in enumerate((1, 2, 4, 6)):
-        case.write(channel_register(channel, 0x00), select_line(reference))
+    case.write(channel_register(0, 0x00), select_line(2))
+    case.write(channel_register(1, 0x00), select_line(4))
 
-    # channel 2 alone until its pointer has wrapped to 3
-    case.syn_go(case.traffic(2 * 131 * 4, channels=(2,), references=(4,)))
-    case.drain()
-    case.control_check()
-    case.read(channel_register(2, 0x18))
-    # channel 0 writes five records, channel 1 makes three updates, channel 3 writes twenty
-    case.syn_go(case.traffic(40, channels=(0,), references=(1,)))
-    case.syn_go(case.traffic(6, channels=(1,), references=(2,)))
-    case.syn_go(case.traffic(160, channels=(3,), references=(6,)))
+    # channel 0 makes one update, then channel 1 runs alone until its pointer has wrapped to 3
+    case.syn_go(case.traffic(2, channels=(0,), references=(2,)))
+    case.syn_go(case.traffic(2 * 2 * 259, channels=(1,), references=(4,)))
     case.drain()
     case.control_check()
     for channel in range(pte.CHANNELS):
         case.read(channel_register(channel, 0x18))
-    for store, record in ((0, 0), (0, 4), (0, 5), (0, 128), (1, 0), (1, 2), (1, 3), (1, 127), (1, 128), (1, 147)):
+    for store, record in ((0, 0), (1, 0), (1, 2), (1, 3), (1, 128), (1, 254), (1, 255)):
         case.read(holdover_address(store, record, 0))
         case.read(holdover_address(store, record, 1))
 
-    # holdover by SELECT: the mean of the valid records only, across the wrap for channel 2
-    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
-    case.write(channel_register(2, 0x00), SELECT_HOLDOVER)
+    # holdover by SELECT: the newest eight records, across the wrap
+    case.write(channel_register(1, 0x00), SELECT_HOLDOVER)
     case.wait(400)
-    case.read(channel_register(0, 0x1C))
-    case.read(channel_register(2, 0x1C))
+    case.read(channel_register(1, 0x1C))
 
     # holdover by fall-back with no record: a slip on reference 2
     case.line_base[2] += 1 << 25
-    case.syn_go(case.traffic(80, channels=(0, 1, 2), references=(2,)))
+    case.syn_go(case.traffic(80, channels=(0,), references=(2,)))
     case.drain()
     case.control_check()
-    case.read(channel_register(1, 0x18))
-    case.read(channel_register(1, 0x1C))
+    case.read(channel_register(0, 0x18))
+    case.read(channel_register(0, 0x1C))
     case.read(0x000C, mask=0x0F00)
+
+    # five records, of which the newest four make the mean
+    case.write(channel_register(0, 0x00), select_line(1))
+    case.syn_go(case.traffic(20, channels=(0,), references=(1,)))
+    case.drain()
+    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
+    case.wait(400)
+    case.read(channel_register(0, 0x1C))
 
     # averaging restarts on return and the partial sum is dropped in holdover
     case.write(channel_register(0, 0x00), select_line(1))
-    case.syn_go(case.traffic(22, channels=(0,), references=(1,)))
+    case.syn_go(case.traffic(6, channels=(0,), references=(1,)))
     case.drain()
     case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
     case.wait(400)
     case.write(channel_register(0, 0x00), select_line(1))
-    case.syn_go(case.traffic(40, channels=(0, 3), references=(1, 6)))
+    case.write(channel_register(1, 0x00), select_line(6))
+    case.syn_go(case.traffic(40, channels=(0, 1), references=(1, 6)))
     case.drain()
     case.control_check()
-    for channel in (0, 3):
+    for channel in range(pte.CHANNELS):
         case.read(channel_register(channel, 0x18))
     for record in range(5, 12):
         case.read(holdover_address(0, record, 0))
         case.read(holdover_address(0, record, 1))
+
+    # The largest means, with each channel entering while the other's records
+    # are read back, then the smallest, of the newest record alone. Channel 0
+    # first moves to another reference, so its last FR is not its mean.
+    case.write(channel_register(0, 0x00), select_line(3))
+    case.syn_go(case.traffic(560, channels=(0,), references=(3,)))
+    case.drain()
+    case.write(0x00A0, 0x0801)
+    for first, second in ((1, 0), (0, 1)):
+        case.write(channel_register(0, 0x00), select_line(3))
+        case.write(channel_register(1, 0x00), select_line(6))
+        case.syn_go(case.traffic(8, channels=(0, 1), references=(3, 6)))
+        case.drain()
+        case.write(channel_register(first, 0x00), SELECT_HOLDOVER)
+        case.write(channel_register(second, 0x00), SELECT_HOLDOVER)
+        case.wait(400)
+        case.read(channel_register(1, 0x1C))
+        case.read(channel_register(0, 0x1C))
+    case.write(0x00A0, 0x0001)
+    case.write(channel_register(0, 0x00), select_line(1))
+    case.write(channel_register(0, 0x00), SELECT_HOLDOVER)
+    case.wait(400)
+    case.read(channel_register(0, 0x1C))
 
     # the store with R6 gated, then running again
     case.write(0x0008, 0x1F)
@@ -859,7 +975,6 @@ def idle():
     settle_estimator(case, 3000)
     case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
     case.write(channel_register(1, 0x00), select_line(2))
-    case.write(channel_register(2, 0x00), select_line(4))
     case.syn_go(case.traffic(200))
     case.drain()
     case.control_check()
@@ -930,7 +1045,7 @@ def axi():
     case.read(0x00A0)
     for channel in range(pte.CHANNELS):
         for offset in (0x04, 0x08, 0x0C, 0x10, 0x14):
-            case.write(channel_register(channel, offset), rng.randrange(1 << 32), ready_delay=offset % 4)
+            case.write(channel_register(channel, offset), rng.randrange(1 << 32), ready_delay=offset // 4 % 3)
             case.read(channel_register(channel, offset))
     for address in sweep + [0x00A0]:
         case.write(address, pte.RW_REGISTERS[address][1])
@@ -939,15 +1054,17 @@ def axi():
             case.write(channel_register(channel, offset), pte.CHANNEL_RW[offset][1])
 
     # read-only registers and the indirect windows refuse writes, with no effect
-    for address in (0x0000, 0x0004, 0x000C, 0x0018, 0x0020, 0x0090, channel_register(2, 0x18),
+    for address in (0x0000, 0x0004, 0x000C, 0x0018, 0x0020, 0x0090, channel_register(0, 0x18),
                     channel_register(1, 0x1C), 0x0808, 0x0C3C, 0x1000, 0x11F0, 0x4000, 0x4FFC):
         case.write(address, 0x5A5A5A5A)
         case.read(address)
 
     # addresses outside the map
-    for address in (0x002C, 0x003C, 0x0064, 0x007C, 0x0094, 0x00A4, 0x00FC, 0x0140, 0x01FC,
-                    channel_register(4, 0x00), 0x02FC, 0x0880, 0x0BFC, 0x0C40, 0x0FFC, 0x1200,
-                    0x3FFC, 0x5000, 0x8000, 0xFFFC):
+    # Every channel block above the last channel is unmapped, one word of each.
+    unmapped = [channel_register(channel, 4 * (channel % 8)) for channel in range(pte.CHANNELS, 8)]
+    for address in [0x002C, 0x003C, 0x0064, 0x007C, 0x0094, 0x00A4, 0x00FC, 0x0140, 0x01FC] + unmapped + \
+            [0x02FC, 0x0880, 0x0A00, 0x0BFC, 0x0C40, 0x0D00, 0x0E00, 0x0E3C, 0x0FFC, 0x1200, 0x3FFC, 0x5000,
+             0x8000, 0xFFFC]:
         case.read(address)
         case.write(address, 0x12345678)
     case.read(0x0003)
@@ -1027,7 +1144,7 @@ def reset_traffic(case, offset, count):
 
 def reset_core():
     case = Case("reset_core", 88, 200)
-    case.write(channel_register(2, 0x04), 0x1234)
+    case.write(channel_register(0, 0x04), 0x1234)
     case.write(channel_register(1, 0x08), 0x0123)
     start_lines(case)
     settle_estimator(case, 500)
@@ -1067,7 +1184,7 @@ def reset_core():
     case.reschedule_records(cut, release + 3 * TS)
     case.time = release
     case.read(0x0000)
-    for address in (0x0008, channel_register(2, 0x04), channel_register(1, 0x08), channel_register(1, 0x00)):
+    for address in (0x0008, channel_register(0, 0x04), channel_register(1, 0x08), channel_register(1, 0x00)):
         case.read(address)
     case.read(0x000C, mask=0x3F00)
     case.ts_wait()
@@ -1093,7 +1210,7 @@ def reset_core():
 
 def reset_axi():
     case = Case("reset_axi", 99, 200)
-    case.write(channel_register(2, 0x04), 0x00ABCDEF)
+    case.write(channel_register(0, 0x04), 0x00ABCDEF)
     start_lines(case)
     settle_estimator(case, 4321)
     case.write(channel_register(0, 0x00), select_line(2))
@@ -1108,7 +1225,7 @@ def reset_axi():
     case.emit("reset", argument=AXI_RESET, a=30, b=1, c=estimator_address(5, 1))
     case.time += 30 * CORE
     case.read(0x0000)
-    case.read(channel_register(2, 0x04))
+    case.read(channel_register(0, 0x04))
     case.read(estimator_address(2, 0))
     case.read(0x0024)
     # a short pulse, with the slave idle
@@ -1116,6 +1233,14 @@ def reset_axi():
     case.emit("reset", argument=AXI_RESET, a=3, b=0, c=0)
     case.time += 3 * CORE
     case.read(channel_register(1, 0x00))
+
+    # axi_rst_n in the cycle in which a write, then a read, is offered: neither is taken
+    case.emit("reset", argument=AXI_RESET, a=6, b=1 << 2, c=0x0054)
+    case.time += 4 * AXI + 6 * CORE
+    case.read(0x0054)
+    case.emit("reset", argument=AXI_RESET, a=6, b=2 << 2, c=0x0000)
+    case.time += 4 * AXI + 6 * CORE
+    case.read(0x0000)
     case.ts_wait()
     case.drain()
     case.control_check()
@@ -1130,7 +1255,7 @@ def reset_ts():
     start_lines(case)
     settle_estimator(case, -777)
     case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
-    case.write(channel_register(3, 0x00), select_line(7))
+    case.write(channel_register(1, 0x00), select_line(7))
     records, words = reset_traffic(case, -777, 400)
     tail = [(0, build_record(case.rng, port % 16, -777, 100 + port)) for port in range(48)]
     case.ts_mark()
@@ -1164,7 +1289,6 @@ def reset_syn():
     settle_estimator(case, 2222)
     case.write(channel_register(0, 0x00), SELECT_ESTIMATOR)
     case.write(channel_register(1, 0x00), select_line(1))
-    case.write(channel_register(2, 0x00), select_line(4))
     records, words = reset_traffic(case, 2222, 300)
     case.ts_mark()
     case.ts_go(records)

@@ -4,9 +4,10 @@
 
 `timescale 1ns/1ps
 
-module dpll_unit_tb;
+module dpll_unit_tb #(
+  parameter int CHANNELS = 2
+);
 
-  localparam int CHANNELS = 4;
   localparam int LATENCY_LIMIT = 12;
   localparam int WORDS = 64;
 
@@ -130,9 +131,9 @@ module dpll_unit_tb;
       $display("%0d control words for %0d feedback words", seen, WORDS);
       failures++;
     end
-    $display("dpll latency: worst %0d cycles", worst);
-    if (failures == 0) $display("UNIT PASS dpll");
-    else $display("UNIT FAIL dpll");
+    $display("dpll at %0d channels: worst latency %0d cycles", CHANNELS, worst);
+    if (failures == 0) $display("UNIT PASS dpll %0d", CHANNELS);
+    else $display("UNIT FAIL dpll %0d", CHANNELS);
     $finish;
   end
 

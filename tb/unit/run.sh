@@ -30,7 +30,9 @@ run_bench() {
 }
 
 run_bench estimator estimator_unit_tb
-run_bench dpll dpll_unit_tb
+for channels in 2 6; do
+    run_bench "dpll$channels" dpll_unit_tb -GCHANNELS=$channels
+done
 for channels in 2 3 6; do
     run_bench "holdover$channels" holdover_unit_tb -GCHANNELS=$channels
 done
