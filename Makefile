@@ -175,3 +175,14 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --build $(DESIGN_DIR)/scan_shift --threads $(THREADS)
+
+# --------------------------------------------------------------------------
+# Idle power
+# --------------------------------------------------------------------------
+.PHONY: idle-power
+
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_THREADS ?= 4
+
+idle-power: $(POWER_NETLIST)
+	python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --out $(DESIGN_DIR)/power --threads $(POWER_THREADS)
