@@ -17,7 +17,7 @@ SHIFT_SDC = constraints/pte_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final picture clock-report equivalence early FORCE
+.PHONY: synth floorplan place cts route eco final picture clock-report equivalence early FORCE
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
 # a digest of the stage's own inputs and is rewritten only when it differs.
@@ -80,12 +80,15 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(DESIGN_DIR)/place/inputs.stamp
 # --------------------------------------------------------------------------
 CTS_DEF       = $(DESIGN_DIR)/cts/pte.def
 ROUTE_DEF     = $(DESIGN_DIR)/route/pte.def
+ROUTE_DB      = $(DESIGN_DIR)/route/pte.odb
+ECO_DEF       = $(DESIGN_DIR)/eco/pte.def
 FINAL_DEF     = $(DESIGN_DIR)/final/pte.def
 FINAL_NETLIST = $(DESIGN_DIR)/final/pte.v
 FINAL_GDS     = $(DESIGN_DIR)/final/pte.gds
 
 cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
+eco: $(ECO_DEF)
 final: $(FINAL_GDS)
 
 $(DESIGN_DIR)/cts/inputs.stamp: FORCE
@@ -104,11 +107,23 @@ $(ROUTE_DEF): $(CTS_DEF)
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) route
 	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/5_route.odb $(ROUTE_DB)
+	STAGE_DB=$(ROUTE_DB) STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
+
+# The ECO starts from the routed database as the router left it, and
+# hands its result to the finishing stage in the flow's own place.
+$(DESIGN_DIR)/eco/inputs.stamp: FORCE
+	$(STAMP) $@ flow/eco.tcl $(SHIFT_SDC)
+
+$(ECO_DEF): $(ROUTE_DEF) $(DESIGN_DIR)/eco/inputs.stamp
+	mkdir -p $(dir $@)
+	ECO_START_DB=$(ROUTE_DB) ECO_END_DB=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(SHIFT_SDC) \
+	    $(LAYOUT_TOOL) flow/eco.tcl > $(DESIGN_DIR)/eco/eco.log 2>&1 || (tail -20 $(DESIGN_DIR)/eco/eco.log; exit 1)
 	STAGE_DB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
 # The final DEF keeps the reserved M7 tracks' obstructions, which the
 # flow's own DEF drops. The netlist leaves out taps and fillers.
-$(FINAL_GDS): $(ROUTE_DEF) $(DESIGN_DIR)/final/inputs.stamp
+$(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) finish
 	mkdir -p $(dir $@)
