@@ -101,8 +101,10 @@ scan_in            in     16     scan chain inputs
 scan_out           out    16     scan chain outputs
 =================  =====  =====  ===============================================
 
-In functional mode test_mode and scan_en must be 0, and scan_out is 0 in the
-RTL. Scan chains are stitched in the layout.
+In functional mode test_mode and scan_en must be 0. The scan chains are
+stitched in the layout, and scan_out then carries the last flop of each
+chain, so its value in functional mode is not defined. The RTL ties it to
+0.
 
 2. Transfers and ordering
 =========================

@@ -306,10 +306,6 @@ module pte_tb;
         fail("syn_ctrl_valid unknown");
     end
 
-  always @(negedge core_clk)
-    if (checks_on && core_rst_n && scan_out != 16'h0)
-      fail("scan_out is not 0 in functional mode");
-
   // ------------------------------------------------------------------------
   // Timestamp link driver
   // ------------------------------------------------------------------------
