@@ -201,3 +201,27 @@ POWER_THREADS ?= 4
 
 idle-power: $(POWER_NETLIST)
 	python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --out $(DESIGN_DIR)/power --threads $(POWER_THREADS)
+
+# --------------------------------------------------------------------------
+# Sign-off and the project's own target checks
+# --------------------------------------------------------------------------
+# The sign-off command reads the views that signoff/pte.toml names under
+# build/, so this target runs with the default BUILD. The own checks run
+# after it whatever its verdict, and any failure fails the target.
+.PHONY: signoff own-checks
+
+SIGNOFF_OUT = $(BUILD)/signoff/pte
+
+own-checks:
+	DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef DESIGN_SDC=$(FUNC_SDC) \
+	    openroad -no_init -threads $(THREADS) -exit scripts/clock_targets.tcl
+	python3 scripts/m7_tracks.py $(FINAL_DEF)
+	python3 scripts/vt_mix.py $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/reset_xstate.py --log $(DESIGN_DIR)/reset_xstate.log
+	$(MAKE) scan-shift
+	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
+
+signoff: $(FINAL_GDS)
+	signoff run signoff/pte.toml -j 4 --out $(SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) -k own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0

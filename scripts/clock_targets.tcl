@@ -1,0 +1,152 @@
+# ==========================================================================
+# clock_targets.tcl  Clock-tree targets of the specification
+# ==========================================================================
+# Reads a DEF with a built tree, and its SPEF where one exists, at the SS
+# corner, and prints one FIGURE line a target. Any target that misses, or
+# that finds nothing to measure, ends the run with exit 1.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libs     $platform/lib/NLDM
+
+# Limits
+set insertion_limit 350.0
+set skew_limit      80.0
+set crossing_limit  80.0
+set trunk_limit     25.0
+
+# Kit, with the cells first because the first Liberty sets the units
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach vt {L R SL} {
+    foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_SS_nldm_2*.lib.gz] {
+        if {![string match *250407* $lib]} { read_liberty $lib }
+    }
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
+    read_lef $platform/lef/$macro.lef
+    read_liberty $libs/$macro.lib
+}
+
+# Design
+read_def $::env(DESIGN_DEF)
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
+    read_spef $::env(DESIGN_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+set failures 0
+proc judge {name value limit sense} {
+    global failures
+    puts [format "FIGURE %s %.1f" $name $value]
+    if {($sense eq "max" && $value > $limit) || ($sense eq "min" && $value < $limit)} {
+        puts [format "clock_targets: FAIL %s %.1f, limit %.1f" $name $value $limit]
+        incr failures
+    }
+}
+
+proc latency {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { return "" }
+    return [expr {double($value)}]
+}
+
+# --------------------------------------------------------------------------
+# core_clk insertion delay and skew
+# --------------------------------------------------------------------------
+set sinks [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins]
+if {[llength $sinks] == 0} {
+    puts "clock_targets: FAIL no core_clk sinks found"
+    exit 1
+}
+set latencies {}
+set missing 0
+foreach pin $sinks {
+    set value [latency $pin]
+    if {$value eq ""} { incr missing; continue }
+    dict set latencies [get_full_name $pin] $value
+}
+if {$missing > 0 || [dict size $latencies] == 0} {
+    puts "clock_targets: FAIL $missing core_clk sinks have no clock arrival"
+    exit 1
+}
+set values [dict values $latencies]
+set latest [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$values]
+if {$latest <= 0.0} {
+    puts "clock_targets: FAIL core_clk has no built tree (largest insertion delay $latest ps)"
+    exit 1
+}
+puts [format "clock_targets: %d core_clk sinks, insertion %.1f to %.1f ps" [dict size $latencies] $earliest $latest]
+judge core_clk_insertion_ps $latest $insertion_limit max
+judge core_clk_skew_ps [expr {$latest - $earliest}] $skew_limit max
+
+# --------------------------------------------------------------------------
+# Trunk balance and gate enables
+# --------------------------------------------------------------------------
+set gates {u_gate_ingest u_gate_filter u_gate_estimator u_gate_phase u_gate_dpll u_gate_holdover}
+set arrivals {}
+set worst_enable ""
+foreach gate $gates {
+    set clock_pin [get_pins -quiet "$gate.u_icg/CLK"]
+    set enable_pin [get_pins -quiet "$gate.u_icg/ENA"]
+    if {[llength $clock_pin] != 1 || [llength $enable_pin] != 1} {
+        puts "clock_targets: FAIL regional gate $gate not found"
+        exit 1
+    }
+    set arrival [latency $clock_pin]
+    set slack [get_property $enable_pin slack_max]
+    if {$arrival eq "" || $slack eq "" || $slack eq "INF"} {
+        puts "clock_targets: FAIL $gate has no clock arrival or enable slack"
+        exit 1
+    }
+    puts [format "clock_targets: %-18s clock arrival %7.1f ps, enable slack %7.1f ps" $gate $arrival $slack]
+    lappend arrivals $arrival
+    if {$worst_enable eq "" || $slack < $worst_enable} { set worst_enable $slack }
+}
+judge trunk_balance_ps [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $trunk_limit max
+judge gate_enable_slack_ps $worst_enable 0.0 min
+
+# --------------------------------------------------------------------------
+# axi_clk to core_clk at crossing registers
+# --------------------------------------------------------------------------
+# Registers at the crossing are the endpoints of the paths between the two
+# clocks, taken both ways. The spread of their arrivals bounds the skew of
+# every pair among them.
+set crossing {}
+foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+    set report [file join [pwd] clock_targets_$from.rpt]
+    report_checks -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 2000 -endpoint_path_count 1 -format end > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    file delete $report
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> cell pin]} continue
+        set cell [get_cells -quiet [string map {[ \[ ] \]} $cell]]
+        if {[llength $cell] != 1} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+        if {[llength $clock_pin] != 1} continue
+        set value [latency $clock_pin]
+        if {$value ne ""} { dict set crossing [get_full_name $clock_pin] $value }
+    }
+}
+if {[dict size $crossing] == 0} {
+    puts "clock_targets: FAIL no axi_clk to core_clk crossing registers found"
+    exit 1
+}
+set values [dict values $crossing]
+puts "clock_targets: [dict size $crossing] crossing registers"
+judge axi_core_skew_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $crossing_limit max
+
+if {$failures > 0} {
+    puts "clock_targets: FAIL $failures targets missed"
+    exit 1
+}
+puts "clock_targets: PASS"
+exit 0
