@@ -5,6 +5,10 @@
 include = "signoff/pte.limits.toml"
 design  = "design.json"
 
+# axi_clk is core_clk divided by two in the chip clock generator and is
+# timed both ways with it.
+related_clocks = [["axi_clk", "core_clk"]]
+
 # --------------------------------------------------------------------------
 # Built views
 # --------------------------------------------------------------------------
@@ -59,3 +63,53 @@ name      = ["ts_rec_*", "syn_phase_*", "syn_ctrl_*", "s_axi_*", "irq", "scan_in
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# --------------------------------------------------------------------------
+# Netlist structure
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so the low response bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb"]
+reason = "accesses are whole words, and protection and strobes are ignored, as the interface specifies"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ts_link.u_fifo.write_gray", "u_ts_link.u_fifo.read_gray",
+          "u_syn_link.u_phase_fifo.write_gray", "u_syn_link.u_phase_fifo.read_gray",
+          "u_syn_link.u_control_fifo.write_gray", "u_syn_link.u_control_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, two flip-flops on the far side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.enable_q[0]"]
+reason = "the ingest enable reaches the timestamp link through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ts_link.u_fifo.storage", "u_syn_link.u_phase_fifo.storage", "u_syn_link.u_control_fifo.storage"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "axi_rst_n", "ts_rst_n", "syn_rst_n",
+          "u_ts_link.u_reset_core_side.release_second", "u_ts_link.u_reset_core_side.settle_second",
+          "u_ts_link.u_reset_ts_side.release_second", "u_ts_link.u_reset_ts_side.settle_second",
+          "u_syn_link.u_reset_core_side.release_second", "u_syn_link.u_reset_core_side.settle_second",
+          "u_syn_link.u_reset_syn_side.release_second", "u_syn_link.u_reset_syn_side.settle_second"]
+reason = "each reset pin clears its own and its partner domain's reset synchronizers, and a FIFO side's synchronized reset holds the other side's synchronizer until both are out of reset"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["ts_rst_n", "syn_rst_n", "core_rst_n", "axi_rst_n"]
+reason = "a reset pin closes its port's ready, valid and FIFO write enable at once; the registers behind the gate are held in reset by the same pin's synchronizer before the gate opens again"
