@@ -203,6 +203,22 @@ idle-power: $(POWER_NETLIST)
 	python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --out $(DESIGN_DIR)/power --threads $(POWER_THREADS)
 
 # --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+HANDOFF_DIR = $(DESIGN_DIR)/handoff
+
+.PHONY: handoff
+
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(ORFS_RESULTS)/6_final.odb \
+	    HANDOFF_SDC=$(abspath $(FUNC_SDC)) $(LAYOUT_TOOL) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+
+# --------------------------------------------------------------------------
 # Sign-off and the project's own target checks
 # --------------------------------------------------------------------------
 # The sign-off command reads the views that signoff/pte.toml names under
