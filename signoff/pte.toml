@@ -78,6 +78,11 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
           "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb"]
 reason = "accesses are whole words, and protection and strobes are ignored, as the interface specifies"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ts_rec_data[120]", "ts_rec_data[121]"]
+reason = "bits 121:120 of a timestamp record are written as 0 and ignored, as the record format specifies"
+
 # --------------------------------------------------------------------------
 # Clock-domain crossings
 # --------------------------------------------------------------------------
@@ -107,9 +112,3 @@ from   = ["core_rst_n", "axi_rst_n", "ts_rst_n", "syn_rst_n",
           "u_syn_link.u_reset_core_side.release_second", "u_syn_link.u_reset_core_side.settle_second",
           "u_syn_link.u_reset_syn_side.release_second", "u_syn_link.u_reset_syn_side.settle_second"]
 reason = "each reset pin clears its own and its partner domain's reset synchronizers, and a FIFO side's synchronized reset holds the other side's synchronizer until both are out of reset"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["ts_rst_n", "syn_rst_n", "core_rst_n", "axi_rst_n"]
-reason = "a reset pin closes its port's ready, valid and FIFO write enable at once; the registers behind the gate are held in reset by the same pin's synchronizer before the gate opens again"
