@@ -201,3 +201,31 @@ and each is fixed in the specification.
      - While R1 is off the link accepts and drops every record. On exit
        the FIFO's core side and the ingest pipeline are flushed.
      - Run idle.
+
+4. Found in the layout runs
+===========================
+
+The sign-off crossing check of the first routed layout found the case
+below. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The AXI slave's state logic reads the link status that a reset pin
+       drops at once. When core_rst_n falls within the setup window of an
+       axi_clk edge on which a handshake completes, the state registers
+       can take part of the transition, and the slave can be left in a
+       state that no handshake leads to.
+     - medium
+     - None yet. The slave should decide from a synchronized status and
+       keep the port gating at once, with a recovery from any unused
+       state encoding.
+     - Sign-off crossing check, where the paths are listed as an open
+       hazard. No test reaches the setup window.
