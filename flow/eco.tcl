@@ -1,11 +1,12 @@
 # ==========================================================================
-# eco.tcl  Scan-port buffers, slew and shift hold after routing
+# eco.tcl  Scan-port buffers, shift hold and slew after routing
 # ==========================================================================
-# The routed database is repaired in place of a new route: scan inputs get
-# the port buffers that their late stitching left out, nets over the slew
-# limit are repaired, and hold is repaired with the shift constraints,
-# which the flow's own repair does not read. Only the nets whose pins were
-# added, resized or moved lose their wires and are routed again.
+# The routed database is repaired in place of a new route: scan ports get
+# the buffers that their late stitching left out, and hold is repaired with
+# the shift constraints, which the flow's own repair does not read. A
+# second round repairs slew on the extracted wires of the first. Only the
+# nets whose pins were added, resized or moved lose their wires and are
+# routed again.
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ECO_START_DB)
@@ -14,76 +15,86 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
 
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
+}
+
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# Legalize, then route again the nets of every cell that is new, resized or
+# moved since the snapshot.
+proc route_changes {before} {
+    global fillers
+    detailed_placement
+    check_placement
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1
+    filler_placement $fillers
+    global_connect
+}
+
 # --------------------------------------------------------------------------
-# Shift constraints and routed parasitics
+# Shift constraints
 # --------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
 puts "eco: before"
 report_worst_slack -min
-report_check_types -max_slew -violators
 
 # --------------------------------------------------------------------------
-# Snapshot
+# Round 1: scan port buffers and hold
 # --------------------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
+set before [snapshot]
 remove_fillers
 global_route -start_incremental
 
-# --------------------------------------------------------------------------
-# Scan input buffers
-# --------------------------------------------------------------------------
+# A chain can start far from its pin, so the input buffer is a strong one.
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_R \
         -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
 }
 
-# --------------------------------------------------------------------------
-# Slew and hold
-# --------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
-
-detailed_placement
-check_placement
+route_changes $before
 
 # --------------------------------------------------------------------------
-# Nets to route again
+# Round 2: slew on extracted wires
 # --------------------------------------------------------------------------
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
-
-set fillers {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fillers
-global_connect
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+route_changes $before
 
 # --------------------------------------------------------------------------
 # Result
@@ -91,5 +102,5 @@ global_connect
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts "eco: after"
 report_worst_slack -min
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
 write_db $::env(ECO_END_DB)
