@@ -454,8 +454,10 @@ reset pin rises.
 
 In functional mode test_mode and scan_en are 0. In shift mode every clock
 runs at 200 MHz, test_mode and scan_en are 1, the six regional gates are
-held open through the clock gates' test enable, and the reset synchronizers
-are bypassed to their pins. There are 16 scan chains, and no chain mixes
+held open through the clock gates' test enable, and the asynchronous
+stages of the reset synchronizers are bypassed to their pins. Each
+synchronous reset still comes from its synchronizer's two plain flops, so
+it follows its pin two edges late. There are 16 scan chains, and no chain mixes
 clocks.
 
 5. Memories

@@ -436,6 +436,7 @@ module pte #(
   // ------------------------------------------------------------------------
 
   logic phase_valid;
+  logic phase_pending;
   logic phase_ready;
   logic [3:0] phase_slot;
   logic [34:0] phase_data;
@@ -456,6 +457,7 @@ module pte #(
       .syn_ctrl_slot   (syn_ctrl_slot),
       .syn_ctrl_data   (syn_ctrl_data),
       .phase_valid     (phase_valid),
+      .phase_pending   (phase_pending),
       .phase_ready     (phase_ready),
       .phase_slot      (phase_slot),
       .phase_data      (phase_data),
@@ -470,6 +472,7 @@ module pte #(
       .clk              (clk_r4),
       .rst              (core_rst),
       .word_valid       (phase_valid & ~phase_slot[3]),
+      .word_pending     (phase_pending & ~phase_slot[3]),
       .word_slot        (phase_slot[2:0]),
       .word_data        (phase_data),
       .cfg_slip_limit   (cfg_slip_limit),
@@ -490,6 +493,7 @@ module pte #(
       .clk            (clk_r5),
       .rst            (core_rst),
       .phase_valid    (phase_valid),
+      .phase_pending  (phase_pending),
       .phase_ready    (phase_ready),
       .phase_slot     (phase_slot),
       .phase_data     (phase_data),

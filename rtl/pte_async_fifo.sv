@@ -48,6 +48,7 @@ module pte_async_fifo #(
   logic                    read_side_seen;
   logic                    full;
   logic                    push;
+  logic                    store;
 
   pte_sync #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
     .clk      (write_clk),
@@ -68,6 +69,11 @@ module pte_async_fifo #(
   assign write_ready = write_active && read_side_seen && !full;
   assign push = write_enable && write_ready;
 
+  // The storage write leaves out write_active, which comes from a reset pin
+  // and would keep the clock gate of the storage off. A word stored while
+  // the side is in reset lies beyond the write pointer and is never read.
+  assign store = write_enable && read_side_seen && !full;
+
   always_ff @(posedge write_clk) begin
     if (!write_active) begin
       write_pointer <= '0;
@@ -79,7 +85,7 @@ module pte_async_fifo #(
   end
 
   always_ff @(posedge write_clk) begin
-    if (push) begin
+    if (store) begin
       storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
     end
   end
@@ -93,6 +99,7 @@ module pte_async_fifo #(
   logic                    write_side_seen;
   logic                    empty;
   logic                    load;
+  logic                    fetch;
 
   pte_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
     .clk      (read_clk),
@@ -108,6 +115,10 @@ module pte_async_fifo #(
 
   assign empty = read_gray == write_gray_seen;
   assign load = read_active && write_side_seen && !read_flush && !empty && (!read_valid || read_ready);
+
+  // The data register is loaded without read_active for the same reason.
+  // Data loaded in reset is never shown, because read_valid is then low.
+  assign fetch = write_side_seen && !read_flush && !empty && (!read_valid || read_ready);
 
   // A flush moves the read pointer to the write pointer in one step. The
   // write side may see a mixed Gray value for one cycle, which can only show
@@ -136,7 +147,7 @@ module pte_async_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (load) begin
+    if (fetch) begin
       read_data <= storage[read_pointer[ADDRESS_BITS-1:0]];
     end
   end

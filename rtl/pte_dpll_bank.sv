@@ -8,6 +8,9 @@ module pte_dpll_bank #(
     input  logic                   clk,
     input  logic                   rst,
     input  logic                   phase_valid,
+    // Left open, phase_pending counts every word as pending, which only
+    // widens the capture enables.
+    input  logic                   phase_pending = 1'b1,
     output logic                   phase_ready,
     input  logic [3:0]             phase_slot,
     input  logic [34:0]            phase_data,
@@ -38,6 +41,7 @@ module pte_dpll_bank #(
   logic feedback_word;
   logic [3:0] channel_index;
   logic [CHANNELS-1:0] take;
+  logic [CHANNELS-1:0] load;
   logic [CHANNELS-1:0] busy;
   logic [CHANNELS-1:0] control_valid;
   logic [CHANNELS*43-1:0] control_word;
@@ -60,6 +64,7 @@ module pte_dpll_bank #(
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       take[c] = phase_valid & feedback_word & (channel_index == 4'(c)) & ~busy[c];
+      load[c] = phase_pending & feedback_word & (channel_index == 4'(c)) & ~busy[c];
     end
   end
 
@@ -69,6 +74,7 @@ module pte_dpll_bank #(
         .clk            (clk),
         .rst            (rst),
         .take           (take[c]),
+        .load           (load[c]),
         .feedback       (phase_data),
         .busy           (busy[c]),
         .est_phase      (est_phase),

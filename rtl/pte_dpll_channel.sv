@@ -6,6 +6,7 @@ module pte_dpll_channel (
     input  logic            clk,
     input  logic            rst,
     input  logic            take,
+    input  logic            load,
     input  logic [34:0]     feedback,
     output logic            busy,
     input  logic [35:0]     est_phase,
@@ -122,8 +123,11 @@ module pte_dpll_channel (
   assign busy = |stage | control_valid;
 
   // Word capture
+  // The capture registers load on every word for the channel, taken or not,
+  // because load has no reset pin term and can drive a clock gate. Their
+  // contents are read only in the stages that follow a take.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       feedback_q <= feedback;
       est_phase_q <= est_phase;
       phase_offset_q <= phase_offset;
@@ -208,7 +212,7 @@ module pte_dpll_channel (
   // One multiplier set serves both loops, because a channel never holds
   // more than one update.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       proportional_gain_q <= kp_ref;
       integral_gain_q <= ki_ref;
     end else if (stage[3]) begin

@@ -74,6 +74,7 @@ module pte_holdover
   logic [31:0] read_mean;
   logic read_done;
   logic read_abort;
+  logic read_start;
   logic [3:0] count_log;
   logic [3:0] start_shift;
 
@@ -240,6 +241,7 @@ module pte_holdover
   assign read_issue = reading & (read_remaining != '0) & ~(record_valid_q & (record_store == read_store));
   assign read_abort = reading & ~in_holdover[read_channel];
   assign read_done = reading & (read_remaining == '0) & ~read_issued_q & ~read_returned_q;
+  assign read_start = ~reading & ~record_valid_q & (|pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,7 +253,7 @@ module pte_holdover
       read_issued_q <= 1'b0;
       read_returned_q <= 1'b0;
     end else begin
-      if (~reading & ~record_valid_q & (|pending)) begin
+      if (read_start) begin
         reading <= 1'b1;
       end
       read_issued_q <= read_issue;
@@ -259,8 +261,10 @@ module pte_holdover
     end
   end
 
+  // The read-back registers load only as a read-back starts. Between
+  // read-backs they are not read.
   always_ff @(posedge clk) begin
-    if (~reading) begin
+    if (read_start) begin
       read_channel <= next_channel;
       read_remaining <= 9'd1 << start_shift;
       read_shift <= start_shift;

@@ -6,6 +6,7 @@ module pte_line_phase (
     input  logic            clk,
     input  logic            rst,
     input  logic            word_valid,
+    input  logic            word_pending,
     input  logic [2:0]      word_slot,
     input  logic [34:0]     word_data,
     input  logic [31:0]     cfg_slip_limit,
@@ -32,6 +33,8 @@ module pte_line_phase (
 
   logic step_valid_q;
   logic [2:0] step_slot_q;
+  logic [34:0] step_word_q;
+  logic [34:0] previous_word;
   logic step_first_q;
   logic signed [34:0] step_q;
   logic slip;
@@ -54,10 +57,17 @@ module pte_line_phase (
     end
   end
 
+  // word_pending is word_valid without the reset pin term, so it can drive
+  // clock gates. The step registers are read only after a valid word.
+  // A reference's last word is written one edge after its word, from
+  // step_word_q, and a word of the same reference in that cycle takes it
+  // from there.
+  assign previous_word = (step_valid_q & (step_slot_q == word_slot)) ? step_word_q : last_word[word_slot];
+
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      last_word[word_slot] <= word_data;
-      step_q <= word_data - last_word[word_slot];
+    if (word_pending) begin
+      step_q <= word_data - previous_word;
+      step_word_q <= word_data;
       step_slot_q <= word_slot;
       step_first_q <= ~started[word_slot];
     end
@@ -79,6 +89,13 @@ module pte_line_phase (
     logic update;
 
     assign update = step_valid_q & (step_slot_q == 3'(r));
+
+    // Last word
+    always_ff @(posedge clk) begin
+      if (update) begin
+        last_word[r] <= step_word_q;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -120,11 +137,15 @@ module pte_line_phase (
     assign slip_pulse[r] = update & ~step_first_q & slip;
 
     // Timeout
+    // The count restarts one edge after the word, on update, and counts a
+    // frame that ends in that cycle. Its value in the update cycle is
+    // stale, so the timeout treats that cycle as a count of 0. A timeout
+    // holds until the reference's next word.
     always_ff @(posedge clk) begin
       if (rst) begin
         idle_frames[r] <= '0;
-      end else if (word_valid & (word_slot == 3'(r))) begin
-        idle_frames[r] <= '0;
+      end else if (update) begin
+        idle_frames[r] <= 24'(frame_tick);
       end else if (frame_tick & ~&idle_frames[r]) begin
         idle_frames[r] <= idle_frames[r] + 24'd1;
       end
@@ -133,8 +154,10 @@ module pte_line_phase (
     always_ff @(posedge clk) begin
       if (rst) begin
         timed_out[r] <= 1'b0;
-      end else begin
-        timed_out[r] <= idle_frames[r] > cfg_line_timeout;
+      end else if (update | (idle_frames[r] == '0)) begin
+        timed_out[r] <= 1'b0;
+      end else if (idle_frames[r] > cfg_line_timeout) begin
+        timed_out[r] <= 1'b1;
       end
     end
 

@@ -43,6 +43,11 @@ module pte_reset_sync (
   // Ports close at once on a reset and open with the end of the synchronous
   // reset
   assign active = released && settle_second;
-  assign rst = test_mode ? !rst_n : !settle_second;
+
+  // The synchronous reset is taken from the settle flop in both modes. A pin
+  // path into it would reach every load enable behind the reset, and
+  // synthesis leaves such enables without a clock gate. In scan test the
+  // settle flops follow the bypassed pin two edges late.
+  assign rst = !settle_second;
 
 endmodule

@@ -17,6 +17,7 @@ module pte_syn_link (
     output logic [42:0] syn_ctrl_data,
 
     output logic        phase_valid,
+    output logic        phase_pending,
     input  logic        phase_ready,
     output logic [3:0]  phase_slot,
     output logic [34:0] phase_data,
@@ -79,7 +80,10 @@ module pte_syn_link (
       .read_data    ({phase_slot, phase_data})
   );
 
+  // phase_pending is the FIFO's own valid flop without the reset pin term,
+  // for load enables that synthesis can gate.
   assign phase_valid = phase_fifo_valid & core_active;
+  assign phase_pending = phase_fifo_valid;
 
   // Control words
   pte_async_fifo #(
