@@ -165,7 +165,7 @@ test:
 	python3 -m pytest -q model
 	bash tb/unit/run.sh
 
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/pte.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function

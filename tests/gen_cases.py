@@ -863,6 +863,15 @@ def dpll():
     case.read(0x0090)
     case.write(0x005C, 0xFFFFFF)
     case.read(0x0090)
+
+    # every reference falls silent and times out, each on its own counter
+    case.syn_go([case.line_word(reference) for reference in range(pte.REFERENCES)])
+    case.drain()
+    case.write(0x005C, 40)
+    case.syn_go(case.traffic(300, channels=(1,), references=()))
+    case.drain()
+    case.read(0x0090)
+    case.write(0x005C, 0xFFFFFF)
     case.end()
     return case
 
