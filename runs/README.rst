@@ -78,6 +78,16 @@ standard-cell area without fill and taps.
      - 0
      - 14,529
      - 105,679 cells, 4,454 taps, 20 macros
+   * - r06
+     - ecf14e3
+     - GDS after ECO, sign-off run
+     - +32.1 (sign-off, SS)
+     - 0.00
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 13,312
+     - 91,547 cells, 4,454 taps, 20 macros
 
 2. Records
 ==========
@@ -89,3 +99,5 @@ The runs that decided something have a short record each.
 * ``r03.rst``: clock tree trials and the first routed layout.
 * ``r04.rst``: window gap and clean detailed routing.
 * ``r05.rst``: a larger hold margin, set back.
+* ``r06.rst``: the ECO after routing, and the first whole sign-off run.
+* ``grid-trials.rst``: power grid trials after the IR failure of r06.
