@@ -128,7 +128,7 @@ def model_outputs(paths):
 # --------------------------------------------------------------------------
 def read_netlist(path):
     """Cells of a flat netlist as name -> (cell type, {pin: [nets]})."""
-    start = re.compile(r"^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+    start = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
     pin = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
     cells = {}
     current = None
@@ -139,16 +139,20 @@ def read_netlist(path):
                 match = start.match(line)
                 if match and match.group(1) not in ("module", "input", "output", "wire"):
                     current = (match.group(1), match.group(2).lstrip("\\"))
-                    body = []
-                continue
-            if line.strip() == ");":
+                    body = [match.group(3)]
+                    if not match.group(3).rstrip().endswith(");"):
+                        continue
+                else:
+                    continue
+            else:
+                body.append(line)
+            # A cell ends on a line of its own or after its last pin.
+            if "".join(body).rstrip().endswith(");"):
                 pins = {}
                 for name, nets in pin.findall(" ".join(body)):
                     pins[name] = [net.strip().lstrip("\\") for net in nets.strip("{} ").split(",") if net.strip()]
                 cells[current[1]] = (current[0], pins)
                 current = None
-            else:
-                body.append(line)
     if not cells:
         fail(f"no cells read from {path}")
     return cells
