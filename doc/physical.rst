@@ -2,9 +2,9 @@
 .. physical.rst  Floorplan, pins, power grid and reserved tracks of pte
 .. ==========================================================================
 
-===========================
+============================
 Milkwort-PTE physical design
-===========================
+============================
 
 1. Floorplan
 ============

@@ -2,9 +2,9 @@
 .. specification.rst  Milkwort-PTE functional specification
 .. ==========================================================================
 
-==================================
+=====================================
 Milkwort-PTE functional specification
-==================================
+=====================================
 
 1. Design
 =========

@@ -67,7 +67,8 @@ Mutant     Place                                  Reason
                                                   divisor gives the same quotient
 18         timestamp link, ready while R1 is off  the FIFO cannot fill in the two ts_clk cycles
                                                   that the enable takes to cross
-99         filter window, min_valid at scan start by the last rescan cycle min_valid is already 1
+99         filter window, min_valid at scan       by the last rescan cycle min_valid is
+           start                                  already 1
 102        DPLL channel, holdover term of the     differs only for an update in flight when
            tracking strobe                        SELECT leaves holdover, which the
                                                   specification does not fix

@@ -109,7 +109,7 @@ reason = "a FIFO word is read only once the synchronized write pointer shows it 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["axi_rst_n", "core_rst_n"]
+from   = ["axi_rst_n"]
 to     = ["u_axi_slave.*"]
 reason = "a reset pin closes the AXI readies at once, as the specification requires, and the slave's state logic reads the same status, so a pin that falls within the setup window of an axi_clk edge can leave part of a handshake taken; this hazard is open"
 
