@@ -56,4 +56,4 @@ Nets routed again           --          154
 Router violations           0           0
 ==========================  ==========  ==========
 
-The sign-off figures of r06 are in ``runs/signoff-r06.rst``.
+The verdict lines of its sign-off run are in ``runs/signoff-r06.txt``.
