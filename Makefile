@@ -62,8 +62,10 @@ $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
 	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl
 
+# The flow's own database of the netlist is removed too, because the flow
+# takes 1_2_yosys.v as old and would otherwise keep a stale 1_synth.odb.
 $(FLOORPLAN_DEF): $(ORFS_RESULTS)/1_2_yosys.v $(DESIGN_DIR)/floorplan/inputs.stamp
-	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
