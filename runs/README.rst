@@ -90,13 +90,13 @@ standard-cell area without fill and taps.
      - 91,547 cells, 4,454 taps, 20 macros
    * - r07
      - 57dac4e
-     - GDS after ECO, sign-off run
+     - GDS after the second ECO, r06's netlist (stale flow database)
      - met (sign-off, all corners)
      - 0.00
      - met (sign-off, all corners)
      - 0
      - 0
-     - see r07.rst
+     - 13,312
      - 91,585 cells without taps and fill
 
 2. Records
@@ -111,4 +111,4 @@ The runs that decided something have a short record each.
 * ``r05.rst``: a larger hold margin, set back.
 * ``r06.rst``: the ECO after routing, and the first whole sign-off run.
 * ``grid-trials.rst``: power grid trials after the IR failure of r06.
-* ``r07.rst``: the layout of the gated RTL and its whole sign-off run.
+* ``r07.rst``: the second ECO, on a layout that the flow made from a stale netlist database.
