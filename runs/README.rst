@@ -98,6 +98,16 @@ standard-cell area without fill and taps.
      - 0
      - 13,312
      - 91,585 cells without taps and fill
+   * - r08
+     - 5d258b3
+     - GDS after ECO, gated RTL, sign-off run
+     - met (sign-off, all corners)
+     - 0.00
+     - met (sign-off, all corners)
+     - 10 tracks
+     - 0
+     - see r08.rst
+     - 71,148 placed components, 202.176 x 155.520 um die
 
 2. Records
 ==========
@@ -112,3 +122,4 @@ The runs that decided something have a short record each.
 * ``r06.rst``: the ECO after routing, and the first whole sign-off run.
 * ``grid-trials.rst``: power grid trials after the IR failure of r06.
 * ``r07.rst``: the second ECO, on a layout that the flow made from a stale netlist database.
+* ``r08.rst``: the first layout of the gated RTL.
