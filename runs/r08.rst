@@ -29,6 +29,10 @@ this record was written.
    OPEN  crossings    6 of 7 items passed (reset/core_rst_n listed)
    OPEN  electrical   11 of 13 items passed
          fail slew/func/SS: 13 pins over; worst _089925_/A1 0.4425 ns (at most 0.32)
+   PASS  power, macros
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 5.5123 % (at most 3), 38.6 mV at u_estimator.u_state_offset.u_macro
+         fail drop/VSS: 59.699 % (at most 3), 418 mV at g_window[3].u_window.u_sram.u_macro
 
 The project's own checks on r08 are compared with r06 below.
 
@@ -62,6 +66,5 @@ are buffered.
 4. Not finished
 ===============
 
-The power, IR, clocks, drc, mutants and gatesim checks of the sign-off run
-had not ended when the record was written. Static IR drop is taken from
-r06 and r07, whose grid is the same.
+The clocks, drc, mutants and gatesim checks of the sign-off run had not
+ended when the record was written.
