@@ -205,8 +205,7 @@ and each is fixed in the specification.
 4. Found in the layout runs
 ===========================
 
-The sign-off crossing check of the first routed layout found the case
-below. It is open.
+The sign-off crossing checks of the routed layouts found the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +223,23 @@ below. It is open.
        can take part of the transition, and the slave can be left in a
        state that no handshake leads to.
      - medium
-     - None yet. The slave should decide from a synchronized status and
-       keep the port gating at once, with a recovery from any unused
-       state encoding.
-     - Sign-off crossing check, where the paths are listed as an open
-       hazard. No test reaches the setup window.
+     - The slave samples the core synchronizer's settled status on
+       axi_clk and reads only that, in its state logic and in its readies,
+       which now close on the second axi_clk edge. The core's synchronous
+       reset waits two more core_clk cycles, so no access is accepted while
+       the core registers are in reset. Gating the readies at once could
+       not stay, because the master samples them on the same edge and
+       meets the same hazard. An unused state encoding returns to idle.
+     - Sign-off crossing check, with no listed exception for the slave.
+       Runs reset_core and axi.
+   * - 21
+     - In scan test each reset synchronizer's port-gating output takes the
+       reset pin through the test-mode bypass. Synthesis merged that
+       bypass into the functional logic, so core_rst_n reached the data
+       pins of core registers, such as a DPLL channel's stage register,
+       without a flip-flop between (run r08).
+     - medium
+     - The bypass feeds only the first settle flip-flop. The port-gating
+       output takes the cleared stage and the settled status, which scan
+       test controls through the reset pin and the chains.
+     - Sign-off crossing check.

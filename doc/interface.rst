@@ -154,10 +154,14 @@ while the read waits
 access accepted before or during a core_rst_n pulse         SLVERR, data 0
 ==========================================================  ==================
 
-While core_rst_n or axi_rst_n is asserted, and until both domains are out of
-reset, awready, wready and arready are low. axi_rst_n cancels a waiting
-core-side access, so a completion from before the reset never answers an
-access after it.
+awready, wready and arready are low while axi_rst_n is asserted, from the
+second axi_clk edge after core_rst_n falls for as long as core_rst_n is
+asserted, and until both domains are out of reset. A handshake can
+therefore still complete on the first or second axi_clk edge after
+core_rst_n falls, and that access completes with SLVERR, data 0. The core
+registers enter reset only after the second edge. axi_rst_n cancels a
+waiting core-side access, so a completion from before the reset never
+answers an access after it.
 
 3. Registers
 ============

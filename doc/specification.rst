@@ -425,6 +425,15 @@ asynchronous output at once. Each side of an asynchronous FIFO has a
 synchronizer that both domains' reset pins clear, so a reset on either side
 takes effect on both at once.
 
+The AXI slave stays live through a core_clk reset, so it must never read
+the core reset pin's path. It samples the core synchronizer's settled
+status on axi_clk, to which core_clk is related, and closes its readies on
+the second axi_clk edge after core_rst_n falls. The core's synchronous
+reset passes two more flip-flops after the settled status, so the core
+registers enter reset only after that edge, and no access is accepted while
+they are in reset. The slave's state logic reads only this status, and an
+unused state encoding returns to idle.
+
 The table below gives what a reset of one domain alone does. No port
 accepts a transfer while the logic behind it is in reset.
 
@@ -433,9 +442,9 @@ Reset         Effect
 ============  ==================================================================
 core_rst_n    Every core_clk register and the register file are reset. Both
               FIFOs are reset on both sides, ts_rec_ready is low,
-              syn_ctrl_valid is low, and every AXI ready is low. An AXI
-              access accepted before or during the reset completes at once
-              with SLVERR.
+              syn_ctrl_valid is low, and every AXI ready is low from the
+              second axi_clk edge on. An AXI access accepted before then
+              completes with SLVERR.
 axi_rst_n     The AXI slave is reset and every AXI ready is low. A pending
               core-side access is cancelled before ready returns. The
               register file keeps its contents.
@@ -456,8 +465,8 @@ In functional mode test_mode and scan_en are 0. In shift mode every clock
 runs at 200 MHz, test_mode and scan_en are 1, the six regional gates are
 held open through the clock gates' test enable, and the asynchronous
 stages of the reset synchronizers are bypassed to their pins. Each
-synchronous reset still comes from its synchronizer's two plain flops, so
-it follows its pin two edges late. There are 16 scan chains, and no chain mixes
+synchronous reset still comes from its synchronizer's plain flops, so it
+follows its pin two edges late, and four on core_clk. There are 16 scan chains, and no chain mixes
 clocks.
 
 5. Memories

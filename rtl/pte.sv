@@ -70,17 +70,22 @@ module pte #(
 
   logic core_rst;
   logic core_active_unused;
+  logic core_settled;
   logic axi_rst;
   logic axi_active;
-  logic link_active;
-  logic link_reset_unused;
+  logic axi_settled_unused;
 
-  pte_reset_sync u_reset_core (
+  // The core's synchronous reset waits two cycles behind its settled
+  // status, which the AXI slave reads to close its readies first
+  pte_reset_sync #(
+      .HOLD_STAGES (2)
+  ) u_reset_core (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
       .clear_n   (1'b1),
       .test_mode (test_mode),
       .active    (core_active_unused),
+      .settled   (core_settled),
       .rst       (core_rst)
   );
 
@@ -90,17 +95,8 @@ module pte #(
       .clear_n   (1'b1),
       .test_mode (test_mode),
       .active    (axi_active),
+      .settled   (axi_settled_unused),
       .rst       (axi_rst)
-  );
-
-  // The AXI readies need both domains out of reset
-  pte_reset_sync u_reset_axi_link (
-      .clk       (axi_clk),
-      .rst_n     (axi_rst_n),
-      .clear_n   (core_rst_n),
-      .test_mode (test_mode),
-      .active    (link_active),
-      .rst       (link_reset_unused)
   );
 
   // ------------------------------------------------------------------------
@@ -213,7 +209,8 @@ module pte #(
       .clk             (axi_clk),
       .rst             (axi_rst),
       .axi_active      (axi_active),
-      .link_active     (link_active),
+      .core_settled    (core_settled),
+      .core_rst        (core_rst),
       .s_axi_awvalid   (s_axi_awvalid),
       .s_axi_awready   (s_axi_awready),
       .s_axi_awaddr    (s_axi_awaddr[15:2]),

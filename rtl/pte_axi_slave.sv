@@ -6,7 +6,8 @@ module pte_axi_slave (
     input  logic        clk,
     input  logic        rst,
     input  logic        axi_active,
-    input  logic        link_active,
+    input  logic        core_settled,
+    input  logic        core_rst,
 
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
@@ -51,6 +52,7 @@ module pte_axi_slave (
 
   slave_state_t state;
 
+  logic link_open;
   logic write_ready_q;
   logic read_ready_q;
   logic write_accepted;
@@ -67,15 +69,30 @@ module pte_axi_slave (
     end
   end
 
+  // Core status
+  // The core's settled status is sampled on axi_clk, to which it is
+  // related, so the state logic never reads a reset pin's path. It falls
+  // no later than the core's synchronous reset starts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_open <= 1'b0;
+    end else begin
+      link_open <= core_settled & ~core_rst;
+    end
+  end
+
   // Handshakes
   // Readies are registered and rise for one cycle after the valids are
-  // seen. The reset synchronizers close them at once.
-  assign s_axi_awready = write_ready_q & link_active;
-  assign s_axi_wready = write_ready_q & link_active;
-  assign s_axi_arready = read_ready_q & link_active;
+  // seen. axi_rst_n closes them at once, and core_rst_n through the core
+  // status.
+  assign s_axi_awready = write_ready_q & link_open & axi_active;
+  assign s_axi_wready = write_ready_q & link_open & axi_active;
+  assign s_axi_arready = read_ready_q & link_open & axi_active;
 
-  assign write_accepted = write_ready_q & link_active & s_axi_awvalid & s_axi_wvalid;
-  assign read_accepted = read_ready_q & link_active & s_axi_arvalid;
+  // A handshake is taken exactly as the port shows it. axi_active reaches
+  // the state only here, and its reset clears the slave two edges later.
+  assign write_accepted = write_ready_q & link_open & axi_active & s_axi_awvalid & s_axi_wvalid;
+  assign read_accepted = read_ready_q & link_open & axi_active & s_axi_arvalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,10 +103,10 @@ module pte_axi_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (link_active & s_axi_awvalid & s_axi_wvalid) begin
+          if (link_open & s_axi_awvalid & s_axi_wvalid) begin
             state <= ACCEPT_WRITE;
             write_ready_q <= 1'b1;
-          end else if (link_active & s_axi_arvalid) begin
+          end else if (link_open & s_axi_arvalid) begin
             state <= ACCEPT_READ;
             read_ready_q <= 1'b1;
           end
@@ -113,7 +130,7 @@ module pte_axi_slave (
           end
         end
         CORE: begin
-          if (complete | ~link_active) begin
+          if (complete | ~link_open) begin
             request <= 1'b0;
             if (request_write) begin
               state <= RESPOND_WRITE;
@@ -127,10 +144,17 @@ module pte_axi_slave (
             state <= IDLE;
           end
         end
-        default: begin
+        RESPOND_READ: begin
           if (s_axi_rready) begin
             state <= IDLE;
           end
+        end
+        // Recovery from an unused encoding
+        default: begin
+          state <= IDLE;
+          write_ready_q <= 1'b0;
+          read_ready_q <= 1'b0;
+          request <= 1'b0;
         end
       endcase
     end
@@ -153,8 +177,8 @@ module pte_axi_slave (
     if (rst) begin
       error_q <= 1'b0;
       read_data_q <= '0;
-    end else if ((state == CORE) & (complete | ~link_active)) begin
-      if (~link_active) begin
+    end else if ((state == CORE) & (complete | ~link_open)) begin
+      if (~link_open) begin
         error_q <= 1'b1;
         read_data_q <= '0;
       end else begin

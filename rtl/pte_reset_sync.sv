@@ -2,12 +2,15 @@
 // pte_reset_sync.sv  Reset synchronizer with a second clearing pin
 // ==========================================================================
 
-module pte_reset_sync (
+module pte_reset_sync #(
+    parameter int HOLD_STAGES = 0
+) (
     input  logic clk,
     input  logic rst_n,
     input  logic clear_n,
     input  logic test_mode,
     output logic active,
+    output logic settled,
     output logic rst
 );
 
@@ -17,6 +20,7 @@ module pte_reset_sync (
   logic released;
   logic settle_first;
   logic settle_second;
+  logic [HOLD_STAGES:0] hold;
 
   // Scan test drives every reset from its own pin
   assign clear_all_n = test_mode ? rst_n : rst_n && clear_n;
@@ -31,6 +35,8 @@ module pte_reset_sync (
     end
   end
 
+  // The pin bypass feeds the first settle flop alone, which it reaches as
+  // a synchronizer's first stage does
   assign released = test_mode ? rst_n : release_second;
 
   // Two plain flops between the synchronizer and the synchronous reset, so a
@@ -40,14 +46,27 @@ module pte_reset_sync (
     settle_second <= settle_first;
   end
 
-  // Ports close at once on a reset and open with the end of the synchronous
-  // reset
-  assign active = released && settle_second;
+  // Hold stages delay the synchronous reset behind the settled status, so
+  // that a partner domain can close its ports first
+  assign hold[0] = settle_second;
 
-  // The synchronous reset is taken from the settle flop in both modes. A pin
-  // path into it would reach every load enable behind the reset, and
-  // synthesis leaves such enables without a clock gate. In scan test the
-  // settle flops follow the bypassed pin two edges late.
-  assign rst = !settle_second;
+  for (genvar stage = 1; stage <= HOLD_STAGES; stage++) begin : g_hold
+    always_ff @(posedge clk) begin
+      hold[stage] <= hold[stage-1];
+    end
+  end
+
+  // Ports close at once on a reset and open with the end of the synchronous
+  // reset. The pin bypass stays out of this path, so that a reset pin
+  // reaches logic only through the cleared stages.
+  assign active = release_second && hold[HOLD_STAGES];
+
+  // Settled status, which changes on clock edges only
+  assign settled = hold[0];
+
+  // The synchronous reset is taken from the last plain flop in both modes.
+  // A pin path into it would reach every load enable behind the reset, and
+  // synthesis leaves such enables without a clock gate.
+  assign rst = !hold[HOLD_STAGES];
 
 endmodule

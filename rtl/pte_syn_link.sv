@@ -35,7 +35,9 @@ module pte_syn_link (
   logic syn_active;
   logic core_active;
   logic syn_reset_unused;
+  logic syn_settled_unused;
   logic core_reset_unused;
+  logic core_settled_unused;
   logic phase_room_unused;
   logic control_room_unused;
   logic phase_fifo_valid;
@@ -50,6 +52,7 @@ module pte_syn_link (
       .clear_n   (core_rst_n),
       .test_mode (test_mode),
       .active    (syn_active),
+      .settled   (syn_settled_unused),
       .rst       (syn_reset_unused)
   );
 
@@ -59,6 +62,7 @@ module pte_syn_link (
       .clear_n   (syn_rst_n),
       .test_mode (test_mode),
       .active    (core_active),
+      .settled   (core_settled_unused),
       .rst       (core_reset_unused)
   );
 

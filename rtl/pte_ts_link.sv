@@ -24,7 +24,9 @@ module pte_ts_link (
   logic ts_active;
   logic core_active;
   logic ts_reset_unused;
+  logic ts_settled_unused;
   logic core_reset_unused;
+  logic core_settled_unused;
 
   pte_reset_sync u_reset_ts_side (
     .clk       (ts_clk),
@@ -32,6 +34,7 @@ module pte_ts_link (
     .clear_n   (core_rst_n),
     .test_mode (test_mode),
     .active    (ts_active),
+    .settled   (ts_settled_unused),
     .rst       (ts_reset_unused)
   );
 
@@ -41,6 +44,7 @@ module pte_ts_link (
     .clear_n   (ts_rst_n),
     .test_mode (test_mode),
     .active    (core_active),
+    .settled   (core_settled_unused),
     .rst       (core_reset_unused)
   );
 

@@ -103,16 +103,6 @@ scheme = "qualified"
 from   = ["u_ts_link.u_fifo.storage", "u_syn_link.u_phase_fifo.storage", "u_syn_link.u_control_fifo.storage"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written"
 
-# Known hazard: when a reset pin falls within a setup window of an axi_clk
-# edge, the slave's state may take part of a handshake. It is listed here,
-# and not verified, until the slave decides from a synchronized status.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["axi_rst_n"]
-to     = ["u_axi_slave.*"]
-reason = "a reset pin closes the AXI readies at once, as the specification requires, and the slave's state logic reads the same status, so a pin that falls within the setup window of an axi_clk edge can leave part of a handshake taken; this hazard is open"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
