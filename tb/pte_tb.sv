@@ -272,6 +272,16 @@ module pte_tb;
     if (!syn_rst_n || !core_rst_n) syn_quiet <= 0;
     else if (syn_quiet < 1000) syn_quiet <= syn_quiet + 1;
 
+  // axi_clk edges since core_rst_n last fell. The slave may still take an
+  // access on the first two and answers it with SLVERR and data 0, and its
+  // readies are low from the second on.
+  int unsigned core_fall_edges = 1000;
+
+  always @(negedge core_rst_n) core_fall_edges = 0;
+
+  always @(posedge axi_clk)
+    if (!core_rst_n && core_fall_edges < 1000) core_fall_edges = core_fall_edges + 1;
+
   always @(ts_sample)
     if (checks_on) begin
       if ((!ts_rst_n || !core_rst_n) && ts_rec_ready)
@@ -284,8 +294,10 @@ module pte_tb;
 
   always @(axi_sample)
     if (checks_on) begin
-      if ((!axi_rst_n || !core_rst_n) && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("AXI ready high while a reset pin is asserted");
+      if (!axi_rst_n && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high while axi_rst_n is asserted");
+      if (!core_rst_n && core_fall_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high before axi_clk edge %0d after core_rst_n fell", core_fall_edges + 1));
       if (axi_rst_n && core_rst_n && axi_quiet < 3
           && ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)))
         fail($sformatf("AXI access taken on axi_clk edge %0d after reset", axi_quiet + 1));
@@ -294,6 +306,14 @@ module pte_tb;
       if (core_rst_n && axi_rst_n && axi_quiet > 8
           && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}))
         fail("AXI control output unknown");
+    end
+
+  // axi_rst_n closes the readies at once, not on the next edge
+  always @(negedge axi_rst_n)
+    if (checks_on) begin
+      #(0.01);
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail("AXI ready still high after axi_rst_n fell");
     end
 
   always @(syn_sample)
@@ -389,21 +409,41 @@ module pte_tb;
   int unsigned reads_open;
   int unsigned writes_open;
 
+  // Edge after the fall of core_rst_n on which the open access was taken, or 0
+  int unsigned read_cut_edge;
+  int unsigned write_cut_edge;
+
   always @(axi_sample)
     if (!axi_rst_n) begin
       reads_open = 0;
       writes_open = 0;
+      read_cut_edge = 0;
+      write_cut_edge = 0;
     end else begin
       if (s_axi_rvalid && s_axi_rready) begin
         if (reads_open == 0) fail("read response without a read");
         else reads_open = reads_open - 1;
+        if (read_cut_edge != 0 && (s_axi_rresp != 2'b10 || s_axi_rdata != 0))
+          fail($sformatf("read taken on axi_clk edge %0d after core_rst_n fell answered %0d data %h",
+                         read_cut_edge, s_axi_rresp, s_axi_rdata));
+        read_cut_edge = 0;
       end
       if (s_axi_bvalid && s_axi_bready) begin
         if (writes_open == 0) fail("write response without a write");
         else writes_open = writes_open - 1;
+        if (write_cut_edge != 0 && s_axi_bresp != 2'b10)
+          fail($sformatf("write taken on axi_clk edge %0d after core_rst_n fell answered %0d",
+                         write_cut_edge, s_axi_bresp));
+        write_cut_edge = 0;
       end
-      if (s_axi_arvalid && s_axi_arready) reads_open = reads_open + 1;
-      if (s_axi_awvalid && s_axi_awready) writes_open = writes_open + 1;
+      if (s_axi_arvalid && s_axi_arready) begin
+        reads_open = reads_open + 1;
+        if (!core_rst_n) read_cut_edge = core_fall_edges + 1;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        writes_open = writes_open + 1;
+        if (!core_rst_n) write_cut_edge = core_fall_edges + 1;
+      end
       if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready))
         fail("write address and write data taken on different edges");
     end
