@@ -32,6 +32,7 @@ module pte_tb;
   localparam logic [7:0] OP_PAIR        = 8'h15;
   localparam logic [7:0] OP_SPLIT       = 8'h16;
   localparam logic [7:0] OP_TS_AT       = 8'h17;
+  localparam logic [7:0] OP_RESET_EDGE  = 8'h18;
   localparam logic [7:0] OP_SYN_AT      = 8'h19;
 
   localparam int COMMANDS = 8192;
@@ -409,9 +410,10 @@ module pte_tb;
   int unsigned reads_open;
   int unsigned writes_open;
 
-  // Edge after the fall of core_rst_n on which the open access was taken, or 0
+  // Edge after the fall of core_rst_n on which an open access was taken, or 0
   int unsigned read_cut_edge;
   int unsigned write_cut_edge;
+  int unsigned last_cut_edge;
 
   always @(axi_sample)
     if (!axi_rst_n) begin
@@ -438,11 +440,17 @@ module pte_tb;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         reads_open = reads_open + 1;
-        if (!core_rst_n) read_cut_edge = core_fall_edges + 1;
+        if (!core_rst_n) begin
+          read_cut_edge = core_fall_edges + 1;
+          last_cut_edge = read_cut_edge;
+        end
       end
       if (s_axi_awvalid && s_axi_awready) begin
         writes_open = writes_open + 1;
-        if (!core_rst_n) write_cut_edge = core_fall_edges + 1;
+        if (!core_rst_n) begin
+          write_cut_edge = core_fall_edges + 1;
+          last_cut_edge = write_cut_edge;
+        end
       end
       if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready))
         fail("write address and write data taken on different edges");
@@ -696,6 +704,56 @@ module pte_tb;
       fail("access offered at axi_rst_n was taken");
   endtask
 
+  // core_rst_n falls so that an offered access is taken on the first or the
+  // second axi_clk edge after it (edge_number 1 or 2), in the first or, with
+  // late, the second core_clk cycle of an axi_clk cycle. The observer checks
+  // the SLVERR answer. With edge_number 3 the valids rise one axi_clk cycle
+  // after the fall, so the access waits for the release and must end OKAY,
+  // a read with data value.
+  task automatic reset_at_handshake(input int unsigned edge_number, input bit late, input bit write,
+                                    input logic [15:0] address, input logic [31:0] value,
+                                    input int unsigned cycles);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    last_cut_edge = 0;
+    fork
+      begin
+        if (edge_number == 3) @(posedge axi_clk);
+        if (write) axi_write(address, value, 0, 0, response, aborted);
+        else axi_read(address, 0, 0, data, response, aborted);
+      end
+      begin
+        // For the first edge the pin falls once the ready is up, for the
+        // second before the slave has seen the valids.
+        if (edge_number == 1) begin
+          do begin
+            @(posedge axi_clk);
+            #(0.05);
+          end while (!(write ? s_axi_awready : s_axi_arready));
+        end else begin
+          @(posedge axi_clk);
+        end
+        if (late) @(posedge core_clk);
+        pulse_reset(0, cycles);
+      end
+    join
+    if (aborted) fail($sformatf("access to %h cut by axi_rst_n", address));
+    if (edge_number == 3) begin
+      if (last_cut_edge != 0)
+        fail($sformatf("access to %h offered after core_rst_n fell was taken on edge %0d of the pulse",
+                       address, last_cut_edge));
+      if (response != 2'b00 || (!write && data != value))
+        fail($sformatf("access to %h held over core_rst_n answered %0d data %h", address, response, data));
+    end else if (last_cut_edge == 0) begin
+      fail($sformatf("access to %h meant for axi_clk edge %0d after core_rst_n fell was taken outside the pulse",
+                     address, edge_number));
+    end else if (last_cut_edge != edge_number) begin
+      fail($sformatf("access to %h meant for axi_clk edge %0d after core_rst_n fell was taken on edge %0d",
+                     address, edge_number, last_cut_edge));
+    end
+  endtask
+
   task automatic start_watchdog(input int unsigned microseconds);
     fork
       begin
@@ -797,6 +855,8 @@ module pte_tb;
         end
 
         OP_RESET: reset_with_access(argument[1:0], a, b[0], c[15:0], b[1], b[3:2]);
+
+        OP_RESET_EDGE: reset_at_handshake(argument[1:0], argument[8], argument[12], c[15:0], b, a);
 
         OP_FIGURE: case (a)
           0: $display("FIGURE full_start_ns %0.1f", $realtime);

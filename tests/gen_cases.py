@@ -30,7 +30,7 @@ OP = {"wait": 0x01, "write": 0x02, "read": 0x03, "poll": 0x04, "ts_go": 0x05, "t
       "syn_go": 0x07, "syn_wait": 0x08, "cw_check": 0x09, "rx_check": 0x0B,
       "ts_mark": 0x0C, "reset": 0x0D, "figure": 0x0E, "ts_figure": 0x0F, "ts_measure": 0x10,
       "est_step": 0x11, "irq": 0x12, "watchdog": 0x13, "end": 0x14, "pair": 0x15, "split": 0x16,
-      "ts_at": 0x17, "syn_at": 0x19}
+      "ts_at": 0x17, "reset_edge": 0x18, "syn_at": 0x19}
 
 FULL_START, FULL_END, IDLE_START, IDLE_END = range(4)
 CORE_RESET, AXI_RESET, TS_RESET, SYN_RESET = range(4)
@@ -188,6 +188,25 @@ class Case:
             self.time += 50 * NS
             assert self.time < limit, (self.name, "the model never meets the poll", hex(address))
         self.time += 8 * AXI
+
+    def reset_edge(self, edge, late, address, data=None, hold=20):
+        """core_rst_n timed to an access taken on edge 1 or 2 after the fall,
+        or offered after edge 1 and held over the pulse (edge 3)."""
+        self.sync()
+        write = data is not None
+        release = self.time + 3 * AXI + hold * CORE
+        self.model.now = release
+        self.model.reset_core()
+        self.control_mark = 0
+        value = data
+        if edge == 3 and write:
+            assert self.model.write(release, address, data) == pte.OKAY
+        elif edge == 3:
+            response, value = self.model.read(release, address)
+            assert response == pte.OKAY
+        self.emit("reset_edge", argument=edge | (int(late) << 8) | (int(write) << 12),
+                  a=hold, b=value or 0, c=address)
+        self.time = release + 8 * AXI
 
     def irq(self, level):
         self.emit("irq", a=level)
@@ -1213,6 +1232,20 @@ def reset_core():
         if result not in choices:
             choices.append(result)
     case.control_check(choices=choices)
+
+    # core_rst_n as an access is taken on the first or second axi_clk edge
+    # after the fall, from both core_clk phases. The access answers SLVERR
+    # and data 0, a write leaves its register at the reset value, and the
+    # next access is offered in the first axi_clk cycle after the release.
+    # An access offered later in the pulse waits for the release.
+    cuts = [(1, False, 0x0040, 0x1234), (1, True, channel_register(1, 0x04), 0x00C0FFEE),
+            (2, False, 0x0060, 0x13), (2, True, 0x0084, 0xA5),
+            (1, False, 0x0000, None), (1, True, 0x0004, None),
+            (2, False, channel_register(0, 0x08), None), (2, True, 0x0044, None),
+            (3, False, 0x0048, 0x0077), (3, True, 0x0000, None)]
+    for number, (edge, late, address, data) in enumerate(cuts):
+        case.reset_edge(edge, late, address, data, hold=12 + 3 * number)
+        case.read(address, late=number % 2 == 1)
     case.end()
     return case
 
