@@ -1321,6 +1321,17 @@ def reset_ts():
         case.read(0x0804 + 8 * port)
     case.read(0x0020)
     case.read(0x000C, mask=0x3)
+
+    # ts_rst_n with the ingest region off, where ts_rec_ready follows the
+    # link's reset alone: the waiting record is not taken before the fourth
+    # ts_clk edge after the release
+    case.write(0x0008, REGION_ALL & ~0x1)
+    first = case.ts_go([(0, build_record(case.rng, port % 16, -777, 100 + port)) for port in range(64)])
+    case.ts_at(first + 20)
+    hold = 10
+    case.emit("reset", argument=TS_RESET, a=hold, b=0, c=0)
+    case.reschedule_records(first + 20, case.time + hold * CORE + 5 * TS)
+    case.ts_wait()
     case.end()
     return case
 
