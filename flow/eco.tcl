@@ -89,6 +89,10 @@ route_changes $before
 # --------------------------------------------------------------------------
 # Round 2: slew on extracted wires
 # --------------------------------------------------------------------------
+# The test controls are constant under case analysis, and repair skips
+# constant nets. Their slew limits hold in every mode, so the case analysis
+# is lifted for this round.
+unset_case_analysis [get_ports {test_mode scan_en}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set before [snapshot]
 remove_fillers
