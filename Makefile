@@ -238,7 +238,8 @@ own-checks:
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
 	python3 scripts/reset_xstate.py --log $(DESIGN_DIR)/reset_xstate.log
 	$(MAKE) scan-shift
-	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
+	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \
+	    --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
 
 signoff: $(FINAL_GDS)
 	signoff run signoff/pte.toml -j 4 --out $(SIGNOFF_OUT); status=$$?; \

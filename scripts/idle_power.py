@@ -410,11 +410,13 @@ def read_instance_report(path, cells):
     return powers
 
 
-def read_sta_log(path, clocks):
+def read_sta_log(path, clocks, spef, cells):
     with open(need_file(path, "OpenSTA log")) as handle:
         text = handle.read()
     if "POWER_DONE" not in text:
         fail(f"OpenSTA did not finish, see {path}")
+    if spef:
+        check_parasitics(text, path, cells)
     periods = dict((name, float(value)) for name, value in re.findall(r"^CLOCK (\S+) (\S+)$", text, re.M))
     for clock in clocks:
         if clock["port"] not in periods:
@@ -434,6 +436,38 @@ def read_sta_log(path, clocks):
     if share < MIN_ANNOTATED_PCT:
         fail(f"activity reaches {share:.2f}% of pins, below {MIN_ANNOTATED_PCT}%")
     return share
+
+
+# Every net with a load must take its wire load from the SPEF. Drivers
+# without a load, such as unread inputs and unused outputs, have no wire.
+def check_parasitics(text, path, cells):
+    match = re.search(r"^PARASITICS_BEGIN$(.*?)^PARASITICS_END$", text, re.M | re.S)
+    if not match:
+        fail(f"no parasitic annotation report in {path}")
+    lines = [line.strip() for line in match.group(1).splitlines() if line.strip()]
+    counts = [line for line in lines if line.startswith("Found ")]
+    total = re.findall(r"^Found (\d+) unannotated drivers\.$", "\n".join(counts), re.M)
+    if len(total) != 1:
+        fail(f"the parasitic annotation report of {path} has no count of unannotated drivers")
+    drivers = [line for line in lines if not line.startswith("Found ")]
+    if len(drivers) != int(total[0]):
+        fail(f"the parasitic annotation report of {path} lists {len(drivers)} of {total[0]} drivers")
+    loads = defaultdict(int)
+    pin_nets = {}
+    for name, (_, pins) in cells.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                loads[net] += 1
+                pin_nets[f"{name}/{pin}"] = net
+    loaded = []
+    for driver in drivers:
+        net = pin_nets.get(driver.lstrip("\\"), driver)
+        # A port net counts its driver pin, a cell's output counts itself.
+        if loads.get(net, 0) > (0 if net == driver else 1):
+            loaded.append(driver)
+    if loaded:
+        fail(f"{len(loaded)} loaded drivers have no parasitics, such as {loaded[0]}, see {path}")
+    return len(drivers)
 
 
 def milliwatts(values):
@@ -527,6 +561,7 @@ def run_sta(args, design, out, netlist, liberty, activity_paths):
                            POWER_TOP=design["top"],
                            POWER_SDC=os.path.join(ROOT, design["flow"]["sdc"][0]),
                            POWER_ACTIVITY=path,
+                           POWER_SPEF=args.spef or "",
                            POWER_OUT=folder)
         log = open(os.path.join(folder, "sta.log"), "w")
         command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
@@ -548,9 +583,10 @@ def run_sta(args, design, out, netlist, liberty, activity_paths):
         fail(f"OpenSTA failed for {', '.join(failed)}, see {out}/*/sta.log")
 
 
-def report(results, units, limit):
+def report(results, units, limit, spef):
     print()
-    print("Standard-cell power by window (mW, TT corner)")
+    print("Standard-cell power by window (mW, TT corner, "
+          + ("wire loads from the parasitics)" if spef else "no wire loads)"))
     print(f"{'Window':8s}{'Start ns':>10s}{'End ns':>10s}{'Internal':>11s}{'Switching':>11s}"
           f"{'Leakage':>11s}{'Cells':>11s}{'Clock net':>11s}{'Macros':>11s}")
     for window, result in results.items():
@@ -587,6 +623,8 @@ def measure(args):
     with open(design_path) as handle:
         design = json.load(handle)
     netlist = os.path.abspath(need_file(args.netlist, "netlist"))
+    if args.spef:
+        args.spef = os.path.abspath(need_file(args.spef, "parasitics"))
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     for window in WINDOWS:
@@ -640,7 +678,7 @@ def measure(args):
     units = defaultdict(lambda: {"count": 0, "full": 0.0, "idle": 0.0})
     for window in WINDOWS:
         folder = os.path.join(out, window)
-        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"])
+        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"], args.spef, cells)
         groups = read_power_report(os.path.join(folder, "power.rpt"))
         cell_groups = [groups[row] for row in ("Sequential", "Combinational", "Clock", "Pad")]
         standard = milliwatts([sum(column) for column in zip(*cell_groups)])
@@ -654,7 +692,7 @@ def measure(args):
             units[key][window] += values[3] * 1e3
             if window == "full":
                 units[key]["count"] += 1
-    return report(results, units, args.limit)
+    return report(results, units, args.limit, args.spef)
 
 
 def main():
@@ -663,6 +701,7 @@ def main():
     parser.add_argument("--out", default="build/pte/power", help="work folder")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--run", help="plusargs of the bench run (default: the workload run)")
+    parser.add_argument("--spef", help="parasitics of the netlist, read before the activity")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1, help="seed of the flops' start state")
     parser.add_argument("--limit", type=float, default=18.0, help="idle power limit in percent of full load")

@@ -12,6 +12,14 @@ read_verilog $::env(POWER_NETLIST)
 link_design $::env(POWER_TOP)
 read_sdc $::env(POWER_SDC)
 
+# Wire loads come from the layout's parasitics where they are given
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    puts "PARASITICS_BEGIN"
+    report_parasitic_annotation -report_unannotated
+    puts "PARASITICS_END"
+}
+
 foreach clock [all_clocks] {
     puts "CLOCK [get_name $clock] [get_property $clock period]"
 }
