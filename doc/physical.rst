@@ -196,10 +196,14 @@ own from their pins.
 
 The SRAM clock pins are taken off their nets before the tree is built,
 because the builder would give the macros a tree of their own and clock
-them ahead of their flops. Afterwards each pin is connected to the input
-net of the leaf buffer nearest to it, below its own regional gate, or
-higher up where that net drives registers itself. A macro is therefore
-clocked about one buffer ahead of the registers round it.
+them ahead of their flops. Afterwards each macro gets a BUFx12f (L) of
+its own beside its clock pins. The leaf buffer nearest to the pins,
+below the macro's own regional gate, is found, and the macro's buffer
+is fed from the net one level above that buffer's input, or higher up
+where that net drives registers itself. A macro is therefore clocked
+about one buffer ahead of the registers round it. A macro clock pin
+loads 25 fF, as much as some fifty flops, and the buffer keeps that load
+off the leaves that the tree builder sized for the registers alone.
 
 ``flow/cts_repair.tcl`` then pads two branches with delay buffers at
 their root. The ungated branch is padded towards the mean register

@@ -7,12 +7,17 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # SRAM clock pins
 # --------------------------------------------------------------------------
-# Each macro clock pin joins the register tree below its old net. The
-# leaf buffer nearest the pin is found, and the pin goes on that buffer's
-# input net, or higher up where that net drives registers itself, so the
-# macro is clocked a buffer ahead of the registers round it. Only buffers
-# and inverters are followed, so a macro never comes behind a leaf clock
-# gate, and only nets of the clock's own polarity are taken.
+# Each macro joins the register tree below its old net. The leaf buffer
+# nearest its clock pin is found, and the net ahead of that buffer is
+# taken, or one higher up where that net drives registers itself. Only
+# buffers and inverters are followed, so a macro never comes behind a leaf
+# clock gate, and only nets of the clock's own polarity are taken.
+#
+# A macro clock pin loads 25 fF, as much as some fifty flops, and the tree
+# builder sized its cells without it. Each macro therefore gets a buffer
+# of its own at its clock pins, fed from the net above the one found, so
+# the macro is still clocked about a buffer ahead of its registers and the
+# registers' leaves keep the load that they were built for.
 proc register_leaves {root} {
     set leaves {}
     set queue [list [list $root 0]]
@@ -51,6 +56,7 @@ proc leaf_driver {net} {
 }
 
 set leaves_of {}
+set macro_pins {}
 foreach entry $::sram_clocks {
     lassign $entry inst_name pin_name net_name
     if {![dict exists $leaves_of $net_name]} {
@@ -82,10 +88,39 @@ foreach entry $::sram_clocks {
         if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
         set feed [[$upper findITerm A] getNet]
     }
-    $iterm connect $feed
-    puts [format "cts_repair: %s/%s on %s, ahead of %s at %.1f um" $inst_name $pin_name [$feed getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set upper [leaf_driver $feed]
+    if {$upper ne {} && [string match BUF* [[$upper getMaster] getName]]} { set feed [[$upper findITerm A] getNet] }
+    dict lappend macro_pins $inst_name [list $iterm $feed $best $best_distance]
 }
+
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {inst_name pins} $macro_pins {
+    lassign [lindex $pins 0] - feed best distance
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        set iterm [lindex $pin 0]
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins] - [$sram_buffer getWidth] / 2}]
+    set y [expr {$sum_y / [llength $pins] - [$sram_buffer getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %s on sram_clkbuf_%d from %s, ahead of %s at %.1f um" $inst_name $index [$feed getName] \
+        [$best getName] [expr {$distance / double($dbu)}]]
+    incr index
+}
+detailed_placement
 
 # --------------------------------------------------------------------------
 # Branch balance
