@@ -37,6 +37,8 @@ foreach region {ingest filter estimator phase dpll holdover} {
 
 set latency {}
 set macro_pins {}
+set latest_time -inf
+set latest_pin {}
 dict for {region root} $roots {
     if {![string match *dbNet* $root]} {
         set net [$block findNet $root]
@@ -53,6 +55,11 @@ dict for {region root} $roots {
                 dict lappend macro_pins $region [list $name $corner $time [lindex [clock_arrival $pin $corner] 1]]
             } else {
                 dict lappend latency $region,$corner $time
+                set late [lindex [clock_arrival $pin $corner] 1]
+                if {$corner eq "slow" && $region ni {axi ts syn} && $late > $latest_time} {
+                    set latest_time $late
+                    set latest_pin $name
+                }
             }
         }
     }
@@ -121,3 +128,30 @@ foreach region {ungated ingest filter estimator phase dpll holdover} {
     foreach time [dict get $latency $region,slow] { set insertion [expr {max($insertion, $time)}] }
 }
 puts [format "\nLargest core_clk insertion at slow (register mean, macro late): %.1f ps" $insertion]
+
+# --------------------------------------------------------------------------
+# Latest register
+# --------------------------------------------------------------------------
+puts "\nClock path to the latest core_clk register at slow (late arrival, ps)"
+set slash [string last / $latest_pin]
+set iterm [[$block findInst [string range $latest_pin 0 [expr {$slash - 1}]]] findITerm [string range $latest_pin [expr {$slash + 1}] end]]
+set path {}
+while {[set net [$iterm getNet]] ne "NULL"} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq {}} break
+    set path [linsert $path 0 $driver]
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+    if {$iterm eq "NULL"} break
+}
+foreach driver $path {
+    set inst [$driver getInst]
+    set name [$inst getName]/[[$driver getMTerm] getName]
+    puts [format "  %-40s %-22s fanout %3d %8.1f" $name [[$inst getMaster] getName] \
+        [expr {[llength [[$driver getNet] getITerms]] - 1}] [lindex [clock_arrival [get_pins $name] slow] 1]]
+}
+puts [format "  %-40s %-22s %10s %8.1f" $latest_pin register "" $latest_time]
