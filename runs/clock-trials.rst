@@ -94,17 +94,17 @@ extracted and timed by the sign-off items parasitics and slack. The
 clock targets, from ``scripts/clock_targets.tcl`` with that SS SPEF, are
 compared below with r06 and r08.
 
-==============================  ==========  ==========  ==========
-Check                           r06         r08         c1
-==============================  ==========  ==========  ==========
-core_clk insertion delay        304.7 ps    373.1 ps    297.9 ps
-core_clk skew                   73.6 ps     126.8 ps    62.4 ps
-Trunk balance                   0.6 ps      0.7 ps      0.7 ps
-Gate enable setup slack         +591.6 ps   +571.8 ps   +607.8 ps
-axi_clk to core_clk skew        25.5 ps     28.8 ps     30.6 ps
-Slack items of sign-off         42 of 42    42 of 42    42 of 42
-Idle power, routed netlist      --          19.2%       19.2%
-==============================  ==========  ==========  ==========
+==============================  ==============  ==============  ==============
+Check                           r06             r08             c1
+==============================  ==============  ==============  ==============
+core_clk insertion delay        304.7 ps        373.1 ps        297.9 ps
+core_clk skew                   73.6 ps         126.8 ps        62.4 ps
+Trunk balance                   0.6 ps          0.7 ps          0.7 ps
+Gate enable setup slack         +591.6 ps       +571.8 ps       +607.8 ps
+axi_clk to core_clk skew        25.5 ps         28.8 ps         30.6 ps
+Slack items of sign-off         42 of 42        42 of 42        42 of 42
+Idle power, routed netlist      not measured    19.2%           19.2%
+==============================  ==============  ==============  ==============
 
 The worst setup slack of c1 is +38.5 ps (func, SS) and the worst hold
 slack +5.4 ps (shift, FF, from scan_in[12]). The earliest core_clk sinks
