@@ -82,6 +82,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
         -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
 }
 
+# Repair after the tree may remove a port's input buffer, which leaves
+# the pin on logic. Every input that reaches a cell other than a buffer
+# gets one again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    puts "eco: input buffer for [$bterm getName]"
+    incr port_buffers
+}
+
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5
 route_changes $before
