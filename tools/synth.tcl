@@ -58,8 +58,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Leaf clock gates replace the enable muxes of register banks.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# Leaf clock gates replace the enable muxes of register banks. The x3 gate
+# drives about 13 registers where the x1 drove 6, so the running regions'
+# trees reach half as many gates and need no buffer behind most of them.
+set_clock_gating -cells ICGx3_ASAP7_75t_L -min_bits 4
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
