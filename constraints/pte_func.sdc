@@ -106,13 +106,6 @@ set_output_delay {*}$axi_reference -min 0   $axi_outputs
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# A reset pin also lowers its interface's ready and valid outputs at once.
-# Bound each such path to one period of the port's clock, counted after the
-# port's output budget, so the far side sees the port closed in one cycle.
-set_max_delay 2560 -ignore_clock_latency -from $reset_ports -to $ts_outputs
-set_max_delay 6400 -ignore_clock_latency -from $reset_ports -to $syn_outputs
-set_max_delay 2133 -ignore_clock_latency -from $reset_ports -to $axi_outputs
-
 # Scan ports carry no function data. scan_en is 0, so the chain inputs only
 # reach scan data pins, and the chain outputs repeat register contents.
 # Bound them like asynchronous pins, with no hold check.
