@@ -97,8 +97,17 @@ if {[llength [$block getRows]] == 0} {
     set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
     set core_height [snap [expr {$die_height - 2 * $core_margin}] $row_height]
     set core_width  [snap [expr {$aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin}] $site_width]
+    puts [format "floorplan: the netlist sizes the core to %.3f x %.3f um at %.0f%%" \
+        $core_width $core_height [expr {100 * $utilization}]]
+
+    # The outline was fixed at RTL freeze to the size above for the frozen
+    # netlist. Later netlists keep it, and the log shows their utilization.
+    set core_width  196.830
+    set core_height 150.390
     set die_width   [expr {$core_width + 2 * $core_margin}]
     set die_height  [expr {$core_height + 2 * $core_margin}]
+    puts [format "floorplan: fixed core %.3f x %.3f um, %.1f%% of its area outside the macros" \
+        $core_width $core_height [expr {100 * ($cell_area + $hold_area) / ($core_width * $core_height - $macro_area)}]]
 
     set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
     set ::env(CORE_AREA) [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
