@@ -57,7 +57,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
-	$(STAMP) $@ flow/config.mk flow/floorplan.tcl flow/pdn.tcl
+	$(STAMP) $@ flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/reserved_tracks.tcl
 
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
 	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl

@@ -13,8 +13,8 @@ pte is a flat ASAP7 block with 20 SRAM macros. The outline is a rectangle
 of aspect ratio 1.3, wider than tall, and the standard cells fill 52% of the
 core area outside the macros. The floorplan script (``flow/floorplan.tcl``)
 derives the outline from the synthesized netlist, places the macros, taps,
-regional clock gates and pins, and reserves the chip's M7 tracks. It finds
-every object by master or instance name.
+regional clock gates and pins. It finds every object by master or instance
+name. The chip's M7 tracks are reserved once the power grid is built.
 
 1.1 Outline
 -----------
@@ -141,7 +141,7 @@ M1     horizontal  0.018        0.54        rails on the cell rows
 M2     horizontal  0.018        0.54        rails over M1
 M5     vertical    0.12         5.4         straps, also over the macros
 M6     horizontal  0.288        5.4         straps
-M7     vertical    0.032        10.752      via columns on tracks 1 and 2 of a
+M7     vertical    0.032        0.768       via columns on tracks 1 and 2 of a
                                             group of three
 M8     horizontal  1.6          21.6        mesh
 M9     vertical    1.6          21.6        mesh, block supply pins
@@ -149,10 +149,14 @@ M9     vertical    1.6          21.6        mesh, block supply pins
 
 M7 carries no strap. A wire wider than 32 nm needs 72 nm of spacing, which
 does not fit between two reserved tracks, so the stack from M6 to M8 passes
-M7 on single minimum-width wires, VDD on track 1 and VSS on track 2 of every
-56th group of three tracks. Via arrays use a cut pitch of 0.078 um between
-M6, M7 and M8 and 0.114 um between M8 and M9. The SRAMs' M4 supply bars
-connect to the M5 straps that pass over them.
+M7 on single minimum-width wires centred on VDD's track 1 and VSS's track 2
+of every fourth group of three tracks. These take 2 of every 12 M7 tracks
+and leave 6 to signals. The reserved-track obstructions are made after the
+grid (``flow/reserved_tracks.tcl``), because the grid generator drops a
+strap that lies at exactly minimum spacing from an obstruction. Via arrays
+use a cut pitch of 0.078 um between M6, M7 and M8 and 0.114 um between M8
+and M9. The SRAMs' M4 supply bars connect to the M5 straps that pass over
+them.
 
 5. Scan
 =======

@@ -42,7 +42,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # --------------------------------------------------------------------------
 # floorplan.tcl sizes the outline before initialize_floorplan and places
-# macros, taps, clock gates and pins after it.
+# macros, taps, clock gates and pins after it. The reserved M7 tracks are
+# blocked after the power grid is built.
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export TAPCELL_TCL         = $(SCRIPTS_DIR)/noop.tcl
@@ -50,6 +51,7 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/reserved_tracks.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7

@@ -1,11 +1,10 @@
 # ==========================================================================
-# floorplan.tcl  Outline, macros, pins, taps and reserved tracks of pte
+# floorplan.tcl  Outline, macros, pins and taps of pte
 # ==========================================================================
 # The flow sources this file twice: before initialize_floorplan, where it
 # only sizes the outline, and after it, where it places everything else.
 
 set block    [ord::get_db_block]
-set tech     [[ord::get_db] getTech]
 set dbu      [$block getDbUnitsPerMicron]
 set platform $::env(PLATFORM_DIR)
 
@@ -338,22 +337,3 @@ place_edge $synthesizer_pins east $core_bottom $column_bottom
 place_edge $clock_pins south [expr {$die_centre - 2}] [expr {$die_centre + 2}]
 place_edge $test_pins south $core_left [expr {$die_centre - 4}]
 place_edge $scan_pins south [expr {$die_centre + 4}] $core_right
-
-# --------------------------------------------------------------------------
-# Reserved M7 tracks
-# --------------------------------------------------------------------------
-# Every third M7 track, counted from the die's west edge (tracks 0, 3, 6
-# and so on), carries the chip's time-of-day and pulse-per-second wiring.
-# An obstruction of one wire width over each keeps the router off them.
-set m7 [$tech findLayer M7]
-set track_grid [$block findTrackGrid $m7]
-set first_track  [lindex [$track_grid getGridX] 0]
-set track_pitch  [expr {[lindex [$track_grid getGridX] 1] - $first_track}]
-set half_width   [expr {[$m7 getWidth] / 2}]
-set die_box      [$block getDieArea]
-set reserved 0
-for {set x $first_track} {$x <= [$die_box xMax]} {incr x [expr {3 * $track_pitch}]} {
-    odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die_box yMin] [expr {$x + $half_width}] [$die_box yMax]
-    incr reserved
-}
-puts "floorplan: $reserved M7 tracks reserved, pitch [um [expr {3 * $track_pitch}]] um from [um $first_track] um"

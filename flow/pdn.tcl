@@ -21,18 +21,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 via columns
 # --------------------------------------------------------------------------
 # M7 tracks 0, 3, 6 and so on belong to the chip. VDD takes track 1 and
-# VSS track 2 of every 56th group of three, as single wires of minimum
-# width, so that a wider strap's spacing never reaches a reserved track.
-# The offset counts from the core's west edge, where the grid starts.
+# VSS track 2 of every fourth group of three, as single wires of minimum
+# width centred on the tracks, so that a wider strap's spacing never
+# reaches a reserved track. The generator centres a strap on its offset,
+# which counts from the core's west edge.
 set m7_grid     [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
 set m7_first    [expr {double([lindex [$m7_grid getGridX] 0]) / $dbu}]
 set m7_pitch    [expr {double([lindex [$m7_grid getGridX] 1] - [lindex [$m7_grid getGridX] 0]) / $dbu}]
 set m7_width    0.032
 set group       [expr {3 * $m7_pitch}]
 set core_left   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set track_one   [expr {$m7_first + $m7_pitch - $m7_width / 2}]
+set track_one   [expr {$m7_first + $m7_pitch}]
 set m7_offset   [expr {$track_one + ceil(($core_left - $track_one) / $group) * $group - $core_left}]
-set m7_strap_pitch [expr {56 * $group}]
+set m7_strap_pitch [expr {4 * $group}]
 
 # --------------------------------------------------------------------------
 # Core grid
@@ -43,7 +44,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
+add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
     -pitch $m7_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
