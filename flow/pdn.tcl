@@ -46,7 +46,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
     -pitch $m7_strap_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
 # Cut pitches keep the V6, V7 and V8 arrays within the deck's spacing.
@@ -61,6 +61,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # --------------------------------------------------------------------------
 # The SRAM supplies are M4 bars across each macro, reached by the core
-# grid's M5 straps that pass over it.
+# grid's M5 straps that pass over it. A register file is 6.08 um wide, so
+# only one strap of each rail would cross it. It gets M5 straps of its own
+# five times as dense, tied to M6.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
