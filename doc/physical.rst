@@ -139,11 +139,12 @@ Layer  Direction   Width (um)   Pitch (um)  Use
 =====  ==========  ===========  ==========  =====================================
 M1     horizontal  0.018        0.54        rails on the cell rows
 M2     horizontal  0.018        0.54        rails over M1
-M5     vertical    0.12         5.4         straps, also over the macros
+M5     vertical    0.12         5.4         straps, also over the SRAMs
+M5     vertical    0.12         1.08        straps over the register files
 M6     horizontal  0.288        5.4         straps
 M7     vertical    0.032        0.768       via columns on tracks 1 and 2 of a
                                             group of three
-M8     horizontal  1.6          21.6        mesh
+M8     horizontal  1.6          10.8        mesh
 M9     vertical    1.6          21.6        mesh, block supply pins
 =====  ==========  ===========  ==========  =====================================
 
@@ -156,7 +157,9 @@ grid (``flow/reserved_tracks.tcl``), because the grid generator drops a
 strap that lies at exactly minimum spacing from an obstruction. Via arrays
 use a cut pitch of 0.078 um between M6, M7 and M8 and 0.114 um between M8
 and M9. The SRAMs' M4 supply bars connect to the M5 straps that pass over
-them.
+them. A register file (fakeregfile_32x46) is only 6.08 um wide, so it has a
+macro grid of its own, whose M5 straps are five times as dense and connect
+to M6.
 
 5. Scan
 =======
