@@ -180,11 +180,12 @@ took 5 min 10 s and 5 min 33 s in two runs of g2 from synthesis to the
 GDS on 4 threads, which gave the same DEF, against 5 min 13 s for r08 on
 10 threads.
 
-The routing and drc checks were also signed off on g2:
+The routing, drc and lvs checks were also signed off on g2:
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 864 s
+   PASS  lvs          7 of 7 items passed, 138 s
    PASS  drc          3 of 3 items passed, 2241 s
            note: the deck ran on 68 of the die's 336 windows; --seed draws others
            note: 61216 markers lie in 12 rules that stock blocks break too, and are not judged
@@ -197,7 +198,7 @@ grid.
 5. Not checked
 ==============
 
-The lvs, power and timing checks were not run on g2, and the drc check
+The power and timing checks were not run on g2, and the drc check
 saw a fifth of the die, which may have left out the register files' own
 grid. The pending rows of both drop items in ``signoff/pending`` now fail
 the ir check, because nothing fails under them any more, and must be
