@@ -14,4 +14,10 @@ foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 600 $::env(LAYOUT_PNG)
+# The top straps and the reserved-track obstructions cover the whole die,
+# so the picture leaves them out and shows the macros, cells and routing.
+set hidden {}
+foreach control {Layers/M8 Layers/M9 Layers/V7 Layers/V8 Blockages/Routing} {
+    lappend hidden -display_option [list $control false]
+}
+save_image -width 600 {*}$hidden $::env(LAYOUT_PNG)
