@@ -12,7 +12,7 @@ Milkwort-PTE physical design
 pte is a flat ASAP7 block with 20 SRAM macros. The outline is a rectangle
 of aspect ratio 1.3, wider than tall, and the standard cells fill 52% of the
 core area outside the macros. The floorplan script (``flow/floorplan.tcl``)
-derives the outline from the synthesized netlist, places the macros, taps,
+sets the outline, places the macros, taps,
 regional clock gates and pins. It finds every object by master or instance
 name. The chip's M7 tracks are reserved once the power grid is built.
 
@@ -35,7 +35,20 @@ Die                    width = 1.3 x height, (width - 4.32)(height - 4.32) = A
 =====================  ===========================================================
 
 The core height is rounded up to whole rows (0.27 um) and the width to
-whole sites (0.054 um). The outline is fixed at RTL freeze.
+whole sites (0.054 um). The outline was fixed at RTL freeze to the figures
+below, which the rule gives the frozen netlist (C = 10,964.4 um2, with
+ICGx3 leaf clock gates). The floorplan script keeps them for every later
+netlist and reports the utilization they give.
+
+=====================  ==============================
+Figure                 Value
+=====================  ==============================
+Die                    201.150 x 154.710 um
+Core                   196.830 x 150.390 um
+Die area               31,119.9 um2
+Core area              29,601.3 um2
+Utilization            51.9% outside the macros
+=====================  ==============================
 
 1.2 Macros
 ----------

@@ -54,6 +54,13 @@ window must read its reset value. One write and one read are offered an
 axi_clk cycle after the fall, and these must wait for the release and
 answer OKAY.
 
+These checks leave three gaps. The rule that the core registers enter
+reset only after the second axi_clk edge cannot be seen at the ports: a
+copy of the RTL without the two hold stages of the core reset passes every
+run. Every reset in the runs falls 0.3 ns after a clock edge, so a fall
+within a setup window is never simulated. The readies are sampled just
+before each edge, so a glitch between sample points is not seen.
+
 Unit benches (``tb/unit/``) check the estimator loop (at most 20 cycles,
 13 seen), the DPLL latency (at most 12 cycles, 9 seen), one combined
 estimate per frame, and the holdover split at N = 2, 3 and 6.
