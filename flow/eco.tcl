@@ -15,6 +15,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
 
+# The flow's own list of barred cells, which this session does not inherit.
+# Without it hold repair takes the weak HB1xp67, whose long wires then
+# break the slew limit at sign-off.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
 set fillers {}
 foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
