@@ -241,6 +241,10 @@ own-checks:
 	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \
 	    --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_GDS)
-	signoff run signoff/pte.toml -j 4 --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/pte.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) -k own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
