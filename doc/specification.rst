@@ -508,7 +508,9 @@ register region. The gates sit within a few microns of the hub, so their
 clock pins arrive within 25 ps of each other. Each gate's output drives its
 region's subtree, which the tree builder makes from the gate's net. Below
 the regional gates, every register bank with a load enable sits behind a
-leaf clock gate that synthesis infers in place of a leaf buffer.
+leaf clock gate that synthesis infers in place of a leaf buffer. The leaf
+gates are ICGx3, which drive about 13 registers each without a buffer, so
+that the trees of the regions that run in idle reach few sinks.
 
 The regions and their gates are listed below.
 

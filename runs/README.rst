@@ -108,6 +108,66 @@ standard-cell area without fill and taps.
      - 0
      - see r08.rst
      - 71,148 placed components, 202.176 x 155.520 um die
+   * - c0 to c2
+     - dea15dc and trials
+     - clock tree trials, c1 to GDS
+     - +38.5 (c1, sign-off)
+     - 0.00
+     - +5.4 (c1, sign-off)
+     - --
+     - --
+     - see clock-trials.rst
+     - as r08
+   * - g1, g2
+     - 0e58ed3, 28047f0
+     - power grid trials to GDS
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - see grid-trials.rst
+     - as r08
+   * - r09
+     - f0d31f5
+     - GDS after ECO, sign-off run stopped before mutants
+     - met (sign-off, all corners)
+     - 0.00
+     - met (sign-off, all corners)
+     - 4 edges
+     - 0
+     - 12,328
+     - 76,548 cells, 4,362 taps, 20 macros, 201.852 x 155.250 um die
+   * - p0 to p5
+     - f0d31f5 and trials
+     - idle power trials to the clock tree, p3 to GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see power-trials.rst
+     - p3: 736 core_clk tree buffers
+   * - r10
+     - 5e41620
+     - GDS after ECO, ICGx3 leaf gates, not signed off
+     - not timed
+     - --
+     - not timed
+     - 463 edges before repair
+     - 0
+     - 12,053
+     - 75,300 cells, 201.150 x 154.710 um die
+   * - r11
+     - 0f9cdd7
+     - GDS after ECO, whole sign-off run
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +17.0 (sign-off, worst of all corners)
+     - 18 edges
+     - 0
+     - 12,222
+     - 76,397 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
 
 2. Records
 ==========
@@ -123,3 +183,7 @@ The runs that decided something have a short record each.
 * ``grid-trials.rst``: power grid trials after the IR failure of r06.
 * ``r07.rst``: the second ECO, on a layout that the flow made from a stale netlist database.
 * ``r08.rst``: the first layout of the gated RTL.
+* ``clock-trials.rst``: the SRAM clock buffers that restored insertion delay and skew.
+* ``r09.rst``: the reset fixes, and the port buffer and exceptions they exposed.
+* ``power-trials.rst``: ICGx3 leaf gates, which brought idle power within its limit.
+* ``r11.rst``: the first layout within every target; two slew misses left.
