@@ -68,15 +68,16 @@ estimate per frame, and the holdover split at N = 2, 3 and 6.
 2. Coverage and mutants
 =======================
 
-The sign-off command's function checks, run at commit 646dd9f, gave the
-figures below.
+The sign-off command's function checks, run at commit 646dd9f and again
+in a dry run of CI at commit 8ccfbde, gave the figures below. The mutant
+figures are those of the later run.
 
 ==========================  =============  ===============================
 Figure                      Bar            Result
 ==========================  =============  ===============================
 Lines                       90%            98.8% (1299 of 1315)
 Branches                    90%            98.2% (535 of 545)
-Mutants, all                26 of 30       26 caught
+Mutants, all                26 of 30       28 caught
 Mutants, control logic      14 of 20       17 caught
 ==========================  =============  ===============================
 
@@ -87,11 +88,9 @@ functional mode. Mutants 11, 14 and 20 were set aside by the command's rule
 for RAM pins and unused reads, and redrawn.
 
 The surviving mutants are listed below with the reason no test catches
-them. The reset_ts case with the ingest region off came after the run
-above. The mutated build of that run, with the testbench of commit
-29c7177, fails reset_ts on mutants 6 and 18 and passes every run with no
-mutant on, which would give 28 of 30 over all modules. A function run has
-not confirmed this yet.
+them. Mutants 6 and 18 survived the run at 646dd9f and are caught by the
+reset_ts case with the ingest region off (commit 29c7177), as the run at
+8ccfbde confirms.
 
 =========  =====================================  ==============================================
 Mutant     Place                                  Reason
