@@ -236,6 +236,24 @@ and FF. ``flow/clock_report.tcl`` (``make clock-report``) prints the
 arrival at each trunk pin, the register arrivals of each region and the
 SRAM clock pins against their region.
 
+The measured arrival at each tap of the trunk, at SS with the sign-off
+parasitics of run r12 (``scripts/clock_targets.tcl``), is listed below
+with the setup slack of each regional gate's enable.
+
+===========================  ===============  ====================
+Tap                          Arrival (ps)     Enable slack (ps)
+===========================  ===============  ====================
+u_gate_ingest.u_icg/CLK      58.6             +649.3
+u_gate_filter.u_icg/CLK      58.5             +600.8
+u_gate_estimator.u_icg/CLK   58.4             +541.6
+u_gate_phase.u_icg/CLK       58.3             +608.4
+u_gate_dpll.u_icg/CLK        58.4             +597.4
+u_gate_holdover.u_icg/CLK    58.4             +539.6
+===========================  ===============  ====================
+
+The taps lie within 0.3 ps of each other. The registers behind them
+arrive at 258.9 to 297.1 ps.
+
 7. Checks
 =========
 

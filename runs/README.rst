@@ -168,6 +168,16 @@ standard-cell area without fill and taps.
      - 0
      - 12,222
      - 76,397 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
+   * - r12
+     - 8e57d2e
+     - GDS after ECO, whole sign-off run: SIGNOFF PASS
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +17.0 (sign-off, worst of all corners)
+     - 18 edges
+     - 0
+     - 12,224
+     - 76,413 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
 
 2. Records
 ==========
@@ -187,3 +197,12 @@ The runs that decided something have a short record each.
 * ``r09.rst``: the reset fixes, and the port buffer and exceptions they exposed.
 * ``power-trials.rst``: ICGx3 leaf gates, which brought idle power within its limit.
 * ``r11.rst``: the first layout within every target; two slew misses left.
+* ``r12.rst``: the signed-off layout.
+
+3. Sign-off excerpts and figure record
+======================================
+
+``signoff-r06.txt``, ``signoff-r08.txt`` and ``signoff-r12.txt`` hold the
+verdict lines of those runs. ``signoff.csv`` is written by the sign-off
+command (``make signoff SIGNOFF_ARGS=--record``) and holds the main
+figures of r12, against which its record check compares later runs.

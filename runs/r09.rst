@@ -2,9 +2,9 @@
 .. r09.rst  Reset fixes and SRAM clock buffers
 .. ==========================================================================
 
-==========================================
+===========================================
 Run r09: reset fixes and SRAM clock buffers
-==========================================
+===========================================
 
 1. Change
 =========
