@@ -165,10 +165,8 @@ def unit_of(name):
     return re.sub(r"\[\d+\]$", "", head)
 
 
-def attribute(cells, outputs, macros):
-    """Synthesis keeps names on registers alone, so unnamed logic takes the
-    unit and clock region of the nearest register that it feeds, and a leaf
-    clock gate those of the registers that it clocks."""
+def connectivity(cells, outputs):
+    """Driving cell and loading pins of every net."""
     driver = {}
     loads = defaultdict(list)
     for name, (cell, pins) in cells.items():
@@ -178,7 +176,13 @@ def attribute(cells, outputs, macros):
                     driver[net] = name
                 else:
                     loads[net].append((name, pin))
+    return driver, loads
 
+
+def attribute(cells, outputs, macros, driver, loads):
+    """Synthesis keeps names on registers alone, so unnamed logic takes the
+    unit and clock region of the nearest register that it feeds, and a leaf
+    clock gate those of the registers that it clocks."""
     region_of_net = {}
 
     def clock_region(net):
@@ -410,13 +414,13 @@ def read_instance_report(path, cells):
     return powers
 
 
-def read_sta_log(path, clocks, spef, cells):
+def read_sta_log(path, clocks, spef, cells, loads):
     with open(need_file(path, "OpenSTA log")) as handle:
         text = handle.read()
     if "POWER_DONE" not in text:
         fail(f"OpenSTA did not finish, see {path}")
     if spef:
-        check_parasitics(text, path, cells)
+        check_parasitics(text, path, cells, loads)
     periods = dict((name, float(value)) for name, value in re.findall(r"^CLOCK (\S+) (\S+)$", text, re.M))
     for clock in clocks:
         if clock["port"] not in periods:
@@ -440,7 +444,7 @@ def read_sta_log(path, clocks, spef, cells):
 
 # Every net with a load must take its wire load from the SPEF. Drivers
 # without a load, such as unread inputs and unused outputs, have no wire.
-def check_parasitics(text, path, cells):
+def check_parasitics(text, path, cells, loads):
     match = re.search(r"^PARASITICS_BEGIN$(.*?)^PARASITICS_END$", text, re.M | re.S)
     if not match:
         fail(f"no parasitic annotation report in {path}")
@@ -452,22 +456,15 @@ def check_parasitics(text, path, cells):
     drivers = [line for line in lines if not line.startswith("Found ")]
     if len(drivers) != int(total[0]):
         fail(f"the parasitic annotation report of {path} lists {len(drivers)} of {total[0]} drivers")
-    loads = defaultdict(int)
-    pin_nets = {}
-    for name, (_, pins) in cells.items():
-        for pin, nets in pins.items():
-            for net in nets:
-                loads[net] += 1
-                pin_nets[f"{name}/{pin}"] = net
     loaded = []
     for driver in drivers:
-        net = pin_nets.get(driver.lstrip("\\"), driver)
-        # A port net counts its driver pin, a cell's output counts itself.
-        if loads.get(net, 0) > (0 if net == driver else 1):
+        # A cell's output pin as instance/pin, or a port by its net's name
+        name, _, pin = driver.lstrip("\\").rpartition("/")
+        nets = cells[name][1].get(pin, []) if name in cells else [driver]
+        if any(loads.get(net) for net in nets):
             loaded.append(driver)
     if loaded:
         fail(f"{len(loaded)} loaded drivers have no parasitics, such as {loaded[0]}, see {path}")
-    return len(drivers)
 
 
 def milliwatts(values):
@@ -673,12 +670,13 @@ def measure(args):
     run_sta(args, design, out, netlist, liberty, activity_paths)
     print(f"idle_power: power analysis took {time.time() - started:.0f} s", flush=True)
 
-    label = attribute(cells, outputs, set(macros))
+    driver, loads = connectivity(cells, outputs)
+    label = attribute(cells, outputs, set(macros), driver, loads)
     results = {}
     units = defaultdict(lambda: {"count": 0, "full": 0.0, "idle": 0.0})
     for window in WINDOWS:
         folder = os.path.join(out, window)
-        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"], args.spef, cells)
+        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"], args.spef, cells, loads)
         groups = read_power_report(os.path.join(folder, "power.rpt"))
         cell_groups = [groups[row] for row in ("Sequential", "Combinational", "Clock", "Pad")]
         standard = milliwatts([sum(column) for column in zip(*cell_groups)])
