@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_ts_accepted_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 201.150 x 154.710 um at 52% utilization outside the macros
+[[goal]]
+figure = "die_area_um2"
+min = 31119
+max = 31120
