@@ -248,3 +248,30 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	signoff run signoff/pte.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) -k own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
+
+# --------------------------------------------------------------------------
+# Reports on a sign-off run
+# --------------------------------------------------------------------------
+# hold-buffers sorts the layout's hold buffers by the endpoints they serve,
+# with the sign-off parasitics, three corners of one mode at a time.
+# worst-paths lists the worst endpoints from the sign-off timing reports.
+.PHONY: hold-buffers worst-paths
+
+HOLD_DIR = $(DESIGN_DIR)/hold
+
+hold-buffers:
+	mkdir -p $(HOLD_DIR)
+	for mode in func shift; do \
+	    pids=""; \
+	    for corner in SS TT FF; do \
+	        DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        DESIGN_SDC=constraints/pte_$$mode.sdc HOLD_CORNER=$$corner HOLD_OUT=$(abspath $(HOLD_DIR))/$${mode}_$$corner \
+	        openroad -no_init -threads 2 -exit scripts/hold_paths.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+	python3 scripts/hold_buffers.py $(HOLD_DIR) --views func_FF func_SS func_TT shift_SS shift_TT shift_FF
+
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)
