@@ -15,9 +15,8 @@ set block [ord::get_db_block]
 #
 # A macro clock pin loads 25 fF, as much as some fifty flops, and the tree
 # builder sized its cells without it. Each macro therefore gets a buffer
-# of its own at its clock pins, fed from the net above the one found, so
-# the macro is still clocked about a buffer ahead of its registers and the
-# registers' leaves keep the load that they were built for.
+# of its own at its clock pins, fed from a net higher up than the one
+# found, and the registers' leaves keep the load that they were built for.
 proc register_leaves {root} {
     set leaves {}
     set queue [list [list $root 0]]
@@ -55,6 +54,10 @@ proc leaf_driver {net} {
     return {}
 }
 
+# Feeding the macros two levels up hung all 16 window buffers on the
+# filter region's top net, which made the whole region late and broke hold
+# on the paths into it, so they are fed one level up.
+set sram_lead_levels 1
 set leaves_of {}
 set macro_pins {}
 foreach entry $::sram_clocks {
@@ -88,8 +91,11 @@ foreach entry $::sram_clocks {
         if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
         set feed [[$upper findITerm A] getNet]
     }
-    set upper [leaf_driver $feed]
-    if {$upper ne {} && [string match BUF* [[$upper getMaster] getName]]} { set feed [[$upper findITerm A] getNet] }
+    for {set level 0} {$level < $sram_lead_levels} {incr level} {
+        set upper [leaf_driver $feed]
+        if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
+        set feed [[$upper findITerm A] getNet]
+    }
     dict lappend macro_pins $inst_name [list $iterm $feed $best $best_distance]
 }
 
