@@ -166,6 +166,7 @@ cases:
 test:
 	python3 -m pytest -q model
 	bash tb/unit/run.sh
+	python3 scripts/reset_order.py --out $(BUILD)/reset_order
 
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
