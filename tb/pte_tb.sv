@@ -317,6 +317,66 @@ module pte_tb;
         fail("AXI ready still high after axi_rst_n fell");
     end
 
+  // Readies and valids on every change
+  // A process woken by one change may run before the other changes of the
+  // same time step. The settled state of a step is therefore kept and
+  // judged when the next step begins, so every interval between two
+  // changes is judged once, however short. core_clk wakes the observer at
+  // least twice a cycle.
+  realtime     held_at;
+  logic [6:0]  held_ports;
+  logic [3:0]  held_pins;
+  int unsigned held_core_fall;
+  int unsigned held_axi_quiet;
+  int unsigned held_ts_quiet;
+  int unsigned held_syn_quiet;
+  bit          held_on;
+  int unsigned port_changes;
+
+  task automatic judge_held();
+    logic awready, wready, arready, bvalid, rvalid, rec_ready, ctrl_valid;
+    logic axi_pin, core_pin, ts_pin, syn_pin;
+    {awready, wready, arready, bvalid, rvalid, rec_ready, ctrl_valid} = held_ports;
+    {axi_pin, core_pin, ts_pin, syn_pin} = held_pins;
+    if (!axi_pin && (awready || wready || arready))
+      fail($sformatf("AXI ready high from %0.3f ns while axi_rst_n is asserted", held_at));
+    if (!core_pin && held_core_fall >= 2 && (awready || wready || arready))
+      fail($sformatf("AXI ready high from %0.3f ns, after axi_clk edge %0d since core_rst_n fell",
+                     held_at, held_core_fall));
+    if (axi_pin && core_pin && held_axi_quiet < 3 && (awready || wready || arready))
+      fail($sformatf("AXI ready high from %0.3f ns, before axi_clk edge 3 after reset", held_at));
+    if (awready !== wready)
+      fail($sformatf("awready %b and wready %b differ from %0.3f ns", awready, wready, held_at));
+    if (!axi_pin && (bvalid || rvalid))
+      fail($sformatf("AXI response valid from %0.3f ns while axi_rst_n is asserted", held_at));
+    if ((!ts_pin || !core_pin) && rec_ready)
+      fail($sformatf("ts_rec_ready high from %0.3f ns while a reset pin is asserted", held_at));
+    if (ts_pin && core_pin && held_ts_quiet < 3 && rec_ready)
+      fail($sformatf("ts_rec_ready high from %0.3f ns, before ts_clk edge 3 after reset", held_at));
+    if ((!syn_pin || !core_pin) && ctrl_valid)
+      fail($sformatf("syn_ctrl_valid high from %0.3f ns while a reset pin is asserted", held_at));
+    if (syn_pin && core_pin && held_syn_quiet < 3 && ctrl_valid)
+      fail($sformatf("syn_ctrl_valid high from %0.3f ns, before syn_clk edge 3 after reset", held_at));
+  endtask
+
+  always @(s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, ts_rec_ready,
+           syn_ctrl_valid, axi_rst_n, core_rst_n, ts_rst_n, syn_rst_n, core_fall_edges, axi_quiet,
+           ts_quiet, syn_quiet, core_clk) begin
+    if ($realtime > held_at && held_on) judge_held();
+    if (held_ports !== {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                             ts_rec_ready, syn_ctrl_valid})
+      port_changes++;
+    held_ports = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                  ts_rec_ready, syn_ctrl_valid};
+    held_pins = {axi_rst_n, core_rst_n, ts_rst_n, syn_rst_n};
+    held_core_fall = core_fall_edges;
+    held_axi_quiet = axi_quiet;
+    held_ts_quiet = ts_quiet;
+    held_syn_quiet = syn_quiet;
+    held_on = checks_on;
+    held_at = $realtime;
+  end
+
   always @(syn_sample)
     if (checks_on) begin
       if ((!syn_rst_n || !core_rst_n) && syn_ctrl_valid)
@@ -922,6 +982,7 @@ module pte_tb;
 
         OP_END: begin
           repeat (8) @(posedge axi_clk);
+          if (port_changes == 0) fail("the change observer saw no ready or valid move");
           pass();
         end
 
