@@ -180,16 +180,23 @@ module pte_tb;
   // ------------------------------------------------------------------------
 
   // axi_clk is toggled in the same process as core_clk, so its rising edge
-  // lands in the same time step as every second core_clk rising edge.
+  // lands in the same time step as every second core_clk rising edge. Both
+  // phases are whole picoseconds, so the bench can place a reset pin on any
+  // picosecond of the cycle.
+  localparam int CORE_START_PS = 250;
+
+  int core_period_ps;
+
   initial begin
     real high;
     real low;
     core_clk = 0;
     axi_clk = 0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0667;
+    core_period_ps = $rtoi(core_period * 1000.0 + 0.5);
     high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
-    low = core_period - high;
-    #(0.25);
+    low = core_period_ps / 1000.0 - high;
+    #(CORE_START_PS / 1000.0);
     forever begin
       core_clk = 1;
       axi_clk = ~axi_clk;
@@ -278,10 +285,30 @@ module pte_tb;
   // readies are low from the second on.
   int unsigned core_fall_edges = 1000;
 
+  // Edge after the fall of core_rst_n on which an open access was taken, or 0
+  int unsigned read_cut_edge;
+  int unsigned write_cut_edge;
+  int unsigned last_cut_edge;
+  bit          read_handshake;
+  bit          write_handshake;
+
   always @(negedge core_rst_n) core_fall_edges = 0;
 
-  always @(posedge axi_clk)
+  // A handshake seen at the sample point is numbered on its edge, because
+  // the pin may fall in the last picoseconds before that edge.
+  always @(posedge axi_clk) begin
     if (!core_rst_n && core_fall_edges < 1000) core_fall_edges = core_fall_edges + 1;
+    if (read_handshake && axi_rst_n && !core_rst_n) begin
+      read_cut_edge = core_fall_edges;
+      last_cut_edge = read_cut_edge;
+    end
+    if (write_handshake && axi_rst_n && !core_rst_n) begin
+      write_cut_edge = core_fall_edges;
+      last_cut_edge = write_cut_edge;
+    end
+    read_handshake = 0;
+    write_handshake = 0;
+  end
 
   always @(ts_sample)
     if (checks_on) begin
@@ -470,11 +497,6 @@ module pte_tb;
   int unsigned reads_open;
   int unsigned writes_open;
 
-  // Edge after the fall of core_rst_n on which an open access was taken, or 0
-  int unsigned read_cut_edge;
-  int unsigned write_cut_edge;
-  int unsigned last_cut_edge;
-
   always @(axi_sample)
     if (!axi_rst_n) begin
       reads_open = 0;
@@ -500,17 +522,11 @@ module pte_tb;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         reads_open = reads_open + 1;
-        if (!core_rst_n) begin
-          read_cut_edge = core_fall_edges + 1;
-          last_cut_edge = read_cut_edge;
-        end
+        read_handshake = 1;
       end
       if (s_axi_awvalid && s_axi_awready) begin
         writes_open = writes_open + 1;
-        if (!core_rst_n) begin
-          write_cut_edge = core_fall_edges + 1;
-          last_cut_edge = write_cut_edge;
-        end
+        write_handshake = 1;
       end
       if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready))
         fail("write address and write data taken on different edges");
@@ -694,16 +710,42 @@ module pte_tb;
   // Resets in mid-traffic
   // ------------------------------------------------------------------------
 
-  task automatic pulse_reset(input int unsigned which, input int unsigned cycles);
-    #(0.3);
+  // Pulse timing: bits 7:0 core_clk edges held, 19:8 and 31:20 where the
+  // pin falls and rises. A placement n > 0 is n ps after a core_clk rising
+  // edge, n < 0 is -n ps before the next one, and 0 keeps the fall 0.3 ns
+  // and the rise 0.4 ns after the point reached.
+  function automatic int placement(input logic [11:0] code);
+    return int'(signed'(code));
+  endfunction
+
+  // Waits for the next point at offset ps from a core_clk rising edge
+  task automatic to_core_offset(input int offset);
+    longint now_ps;
+    longint last_rise;
+    longint target;
+    now_ps = longint'($realtime * 1000.0);
+    last_rise = CORE_START_PS + ((now_ps - CORE_START_PS) / core_period_ps) * core_period_ps;
+    target = offset > 0 ? last_rise + offset : last_rise + core_period_ps + offset;
+    if (target < now_ps) target = target + core_period_ps;
+    #((target - now_ps) / 1000.0);
+  endtask
+
+  task automatic pulse_reset(input int unsigned which, input logic [31:0] timing);
+    int fall;
+    int rise;
+    fall = placement(timing[19:8]);
+    rise = placement(timing[31:20]);
+    if (fall == 0) #(0.3);
+    else to_core_offset(fall);
     case (which)
       0: core_rst_n = 0;
       1: axi_rst_n = 0;
       2: ts_rst_n = 0;
       default: syn_rst_n = 0;
     endcase
-    repeat (cycles) @(posedge core_clk);
-    #(0.4);
+    repeat (timing[7:0]) @(posedge core_clk);
+    if (rise == 0) #(0.4);
+    else to_core_offset(rise);
     // RX_COUNT restarts with the core, so the bench's count does too.
     if (which == 0) ts_taken = 0;
     case (which)
@@ -719,12 +761,16 @@ module pte_tb;
   // of ID, which waits for the slave's ready after the reset. An offered
   // access (offer 1 a write, 2 a read) is cut by axi_rst_n in the cycle in
   // which its ready is high, so it is never taken.
-  task automatic reset_with_access(input int unsigned which, input int unsigned cycles,
+  task automatic reset_with_access(input int unsigned which, input logic [31:0] timing, input bit late,
                                    input bit open_read, input logic [15:0] address, input bit read_during,
                                    input int unsigned offer);
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
+    int unsigned cycles;
+    real ready_seen;
+    cycles = timing[7:0];
+    ready_seen = timing[19:8] == 0 ? 0.05 : 0.001;
     fork
       begin
         if (open_read) axi_read(address, 0, 0, data, response, aborted);
@@ -738,10 +784,13 @@ module pte_tb;
         end else if (offer != 0) begin
           do begin
             @(posedge axi_clk);
-            #(0.05);
+            #(ready_seen);
           end while (!(offer == 1 ? s_axi_awready : s_axi_arready));
+        end else if (timing[19:8] != 0) begin
+          @(posedge axi_clk);
         end
-        pulse_reset(which, cycles);
+        if (late) @(posedge core_clk);
+        pulse_reset(which, timing);
       end
       begin
         logic [31:0] during_data;
@@ -772,10 +821,12 @@ module pte_tb;
   // a read with data value.
   task automatic reset_at_handshake(input int unsigned edge_number, input bit late, input bit write,
                                     input logic [15:0] address, input logic [31:0] value,
-                                    input int unsigned cycles);
+                                    input logic [31:0] timing);
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
+    real ready_seen;
+    ready_seen = timing[19:8] == 0 ? 0.05 : 0.001;
     last_cut_edge = 0;
     fork
       begin
@@ -789,13 +840,13 @@ module pte_tb;
         if (edge_number == 1) begin
           do begin
             @(posedge axi_clk);
-            #(0.05);
+            #(ready_seen);
           end while (!(write ? s_axi_awready : s_axi_arready));
         end else begin
           @(posedge axi_clk);
         end
         if (late) @(posedge core_clk);
-        pulse_reset(0, cycles);
+        pulse_reset(0, timing);
       end
     join
     if (aborted) fail($sformatf("access to %h cut by axi_rst_n", address));
@@ -914,7 +965,7 @@ module pte_tb;
             fail($sformatf("RX_COUNT is %0d, expected %0d (less up to %0d)", data, b + ts_taken, c));
         end
 
-        OP_RESET: reset_with_access(argument[1:0], a, b[0], c[15:0], b[1], b[3:2]);
+        OP_RESET: reset_with_access(argument[1:0], a, argument[8], b[0], c[15:0], b[1], b[3:2]);
 
         OP_RESET_EDGE: reset_at_handshake(argument[1:0], argument[8], argument[12], c[15:0], b, a);
 

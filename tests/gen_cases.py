@@ -62,6 +62,13 @@ def holdover_address(store, record, word):
     return 0x4000 + 0x800 * store + 8 * record + 4 * word
 
 
+def pulse_timing(hold, fall=0, rise=0):
+    """Reset pulse word: hold in core_clk edges, and where the pin falls and
+    rises, n > 0 ps after a core_clk rising edge or -n ps before the next."""
+    assert 0 < hold < 256 and -2048 < fall < 2048 and -2048 < rise < 2048
+    return hold | (fall & 0xFFF) << 8 | (rise & 0xFFF) << 20
+
+
 def write_response(address):
     address &= 0xFFFC
     if address in pte.RW_REGISTERS or address == 0x0010:
@@ -189,7 +196,7 @@ class Case:
             assert self.time < limit, (self.name, "the model never meets the poll", hex(address))
         self.time += 8 * AXI
 
-    def reset_edge(self, edge, late, address, data=None, hold=20):
+    def reset_edge(self, edge, late, address, data=None, hold=20, fall=0, rise=0):
         """core_rst_n timed to an access taken on edge 1 or 2 after the fall,
         or offered after edge 1 and held over the pulse (edge 3)."""
         self.sync()
@@ -205,7 +212,7 @@ class Case:
             response, value = self.model.read(release, address)
             assert response == pte.OKAY
         self.emit("reset_edge", argument=edge | (int(late) << 8) | (int(write) << 12),
-                  a=hold, b=value or 0, c=address)
+                  a=pulse_timing(hold, fall, rise), b=value or 0, c=address)
         self.time = release + 8 * AXI
 
     def irq(self, level):
@@ -1246,6 +1253,28 @@ def reset_core():
     for number, (edge, late, address, data) in enumerate(cuts):
         case.reset_edge(edge, late, address, data, hold=12 + 3 * number)
         case.read(address, late=number % 2 == 1)
+
+    # The same with records and line words running, the pin falling and
+    # rising from 1 ps after a core_clk edge to 1 ps before the next
+    case.write(0x0040, 0x2222)
+    case.write(channel_register(1, 0x0C), 0x0033)
+    case.ts_go(common_records(case, 160, 500, delays=(3000, 9000), gap=2))
+    case.syn_go(case.traffic(160, channels=()))
+    points = [(1, False, 1, -1, 0x0040, 0x1111), (1, True, 1, 1, 0x0000, None),
+              (1, False, -1, 1, channel_register(0, 0x10), 0x0777), (1, True, -1, -1, 0x0084, None),
+              (2, False, 1, -1, 0x0044, None), (2, True, 1, 1, 0x0014, 0x00FF0000),
+              (2, False, -1, -1, 0x0008, None), (2, True, -1, 1, 0x00A0, 0x0102),
+              (1, False, 267, 800, channel_register(1, 0x0C), None), (2, True, 800, 267, 0x0048, 0x0055),
+              (3, False, -1, -1, 0x0040, None), (3, True, 1, 1, 0x0060, 0x0013)]
+    for number, (edge, late, fall, rise, address, data) in enumerate(points):
+        case.reset_edge(edge, late, address, data, hold=10 + 2 * number, fall=fall, rise=rise)
+        case.read(address, late=number % 2 == 0)
+        case.read(0x0000)
+    case.ts_wait()
+    case.syn_wait()
+    case.wait(300)
+    case.mark_base = 0
+    case.rx_check()
     case.end()
     return case
 
@@ -1283,6 +1312,21 @@ def reset_axi():
     case.emit("reset", argument=AXI_RESET, a=6, b=2 << 2, c=0x0000)
     case.time += 4 * AXI + 6 * CORE
     case.read(0x0000)
+
+    # axi_rst_n falling and rising from 1 ps after a core_clk edge to 1 ps
+    # before the next, alone or as an offered access has its ready, and a
+    # read in the first axi_clk cycle after each release
+    case.write(0x0054, 0x0321)
+    points = [(1, False, 1, -1, 0x0054), (2, True, -1, 1, channel_register(0, 0x04)),
+              (0, False, -1, -1, 0x0054), (0, True, 1, 1, channel_register(0, 0x04)),
+              (1, True, 1, -1, channel_register(1, 0x00)), (2, False, -1, 1, 0x0000),
+              (0, False, 267, 800, 0x0054), (2, True, 800, 267, 0x0004)]
+    for number, (offer, late, fall, rise, address) in enumerate(points):
+        hold = 6 + number
+        case.emit("reset", argument=AXI_RESET | (int(late) << 8), a=pulse_timing(hold, fall, rise),
+                  b=offer << 2, c=address)
+        case.time += 4 * AXI + hold * CORE
+        case.read(address, late=number % 2 == 1)
     case.ts_wait()
     case.drain()
     case.control_check()
