@@ -343,6 +343,17 @@ From a feedback word leaving the input FIFO to its control word entering the
 output FIFO takes at most 12 core_clk cycles. A word for a channel whose
 previous update is still in its pipeline waits at the head of the FIFO.
 
+An update takes its mode, tracking or holdover, as it starts, when its
+feedback word leaves the input FIFO. A SELECT write that lands after that
+acts from the channel's next update. An update that started in holdover
+therefore ends as a holdover update (FR = HOLD_FREQ[c], I = HOLD_FREQ[c])
+even when SELECT leaves holdover while the update is in the pipeline, and
+its FR is not averaged. The first record after the return holds only
+updates that started after the write. Averaging follows the channel's state
+when an update ends, so an update that started while tracking and ends after
+an entry to holdover is not averaged either, and HOLD_FREQ[c] does not take
+its FR as the last tracking FR of section 3.7.
+
 3.7 Holdover
 ------------
 

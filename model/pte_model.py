@@ -423,7 +423,13 @@ class DpllChannel:
         return (self.select >> 4) & 0x7
 
     def step(self, word, source_valid, source_phase, holdover_unit, index):
-        """One update for feedback word; returns (control word, entered holdover)."""
+        """One update for feedback word; returns (control word, entered holdover).
+
+        The update takes its mode as it starts and is applied whole. A SELECT
+        write after the start, even one that lands while the update is still
+        in the channel's pipeline, acts from the next update: an update
+        started in holdover gives FR = I = HOLD_FREQ and is not averaged.
+        """
         entered = False
         if not self.holdover and not source_valid:
             self.holdover = True
@@ -595,7 +601,12 @@ class Pte:
         return sample
 
     def phase_word(self, time, slot, word):
-        """A phase word taken on the synthesizer link; returns (channel, control) or None."""
+        """A phase word taken on the synthesizer link; returns (channel, control) or None.
+
+        A feedback word's update is applied at its start, as its word leaves
+        the input FIFO, so register writes after that time act from the
+        channel's next update.
+        """
         self.advance(time + SYN_CYCLES * CORE_FS)
         if slot < REFERENCES:
             if self.references[slot].word(word, self.slip_limit, self.settle_words):

@@ -147,6 +147,36 @@ def test_dpll_first_update_by_hand():
     assert (channel.integral, channel.phase, channel.output_integral, control) == (0, 15, 0, 60)
 
 
+def test_select_leaving_holdover_after_update_start():
+    top = model.Pte()
+    select = 0x0200
+    top.write(0, select, 0x01)
+    top.references[0].valid = True
+    top.references[0].phase = 5000
+    top.holdover.hold_log = 0
+    top.phase_word(0, 8, 0)
+    top.phase_word(0, 8, 0)
+    top.write(0, select, 0x02)
+    channel = top.channels[0]
+    hold_freq = channel.hold_freq
+    assert top.holdover.valid_count[0] == 2
+    phase = channel.phase
+
+    # the update starts in holdover, then SELECT returns to the line
+    top.phase_word(0, 8, 0)
+    top.write(0, select, 0x01)
+    assert not channel.holdover
+    assert channel.integral == hold_freq
+    assert channel.phase == model.wrap(phase + hold_freq, 48)
+    assert top.holdover.valid_count[0] == 2
+    assert (top.holdover.sums[0], top.holdover.counts[0]) == (0, 0)
+
+    # the next update tracks and is averaged
+    top.phase_word(0, 8, 0)
+    assert top.holdover.valid_count[0] == 3
+    assert model.sext(top.holdover.stores[0][2], 32) == channel.last_frequency
+
+
 def test_holdover_split():
     depths = {2: 256, 3: 128, 4: 128, 5: 85, 6: 85}
     for channels, depth in depths.items():
