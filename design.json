@@ -91,7 +91,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_ts",
-      "+test=reset_syn"
+      "+test=reset_syn",
+      "+test=select"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@ module pte_tb;
   localparam logic [7:0] OP_TS_AT       = 8'h17;
   localparam logic [7:0] OP_RESET_EDGE  = 8'h18;
   localparam logic [7:0] OP_SYN_AT      = 8'h19;
+  localparam logic [7:0] OP_READ_ANY    = 8'h1A;
 
   localparam int COMMANDS = 8192;
   localparam int RECORDS  = 16384;
@@ -914,6 +915,18 @@ module pte_tb;
             fail($sformatf("read of %h answered %0d, expected %0d", a[15:0], response, argument[1:0]));
           if ((data & c) != (b & c))
             fail($sformatf("read of %h gave %h, expected %h under mask %h", a[15:0], data, b, c));
+        end
+
+        // Any of c choices at b in the expected words, mask in bits 63:32
+        OP_READ_ANY: begin
+          read_checked(a[15:0], data, response);
+          found = 0;
+          for (int unsigned choice = 0; choice < c && !found; choice++)
+            if (response == 2'b00 && ((data ^ expected[b + choice][31:0]) & expected[b + choice][63:32]) == 0) begin
+              found = 1;
+              $display("read of %h gave %h, choice %0d of %0d", a[15:0], data, choice + 1, c);
+            end
+          if (!found) fail($sformatf("read of %h gave %h, answered %0d, none of its %0d choices", a[15:0], data, response, c));
         end
 
         OP_POLL: begin

@@ -30,7 +30,7 @@ OP = {"wait": 0x01, "write": 0x02, "read": 0x03, "poll": 0x04, "ts_go": 0x05, "t
       "syn_go": 0x07, "syn_wait": 0x08, "cw_check": 0x09, "rx_check": 0x0B,
       "ts_mark": 0x0C, "reset": 0x0D, "figure": 0x0E, "ts_figure": 0x0F, "ts_measure": 0x10,
       "est_step": 0x11, "irq": 0x12, "watchdog": 0x13, "end": 0x14, "pair": 0x15, "split": 0x16,
-      "ts_at": 0x17, "reset_edge": 0x18, "syn_at": 0x19}
+      "ts_at": 0x17, "reset_edge": 0x18, "syn_at": 0x19, "read_any": 0x1A}
 
 FULL_START, FULL_END, IDLE_START, IDLE_END = range(4)
 CORE_RESET, AXI_RESET, TS_RESET, SYN_RESET = range(4)
@@ -183,6 +183,14 @@ class Case:
             value, mask = 0, 0
         self.emit("read", argument=response | (int(late) << 8) | (ready_delay << 16), a=address, b=value, c=mask)
         return value
+
+    def read_any(self, address, values, mask=0xFFFFFFFF):
+        """A read that may give any of values, each an outcome the rules allow."""
+        self.time += 8 * AXI
+        first = len(self.expected)
+        for value in values:
+            self.add_expected(mask << 32 | value & 0xFFFFFFFF)
+        self.emit("read_any", a=address, b=first, c=len(values))
 
     def poll(self, address, value, mask, timeout_us=20):
         self.emit("poll", argument=timeout_us, a=address, b=value, c=mask)
@@ -1000,6 +1008,95 @@ def holdover():
 
 
 # ------------------------------------------------------------------------
+# select
+# ------------------------------------------------------------------------
+
+def core_pulse(case, hold=20):
+    """core_rst_n alone, with the links idle; the model restarts at the release."""
+    case.sync()
+    release = case.time + hold * CORE + 700 * PS
+    case.emit("reset", argument=CORE_RESET, a=hold, b=0, c=0)
+    case.model.now = release
+    case.model.reset_core()
+    case.control_mark = 0
+    case.holdover_time = [None] * pte.CHANNELS
+    case.time = release + 8 * AXI
+    # the synthesizer link drops words until four syn_clk cycles after the release
+    case.wait(40)
+
+
+def select_trial(case, channel, reference, delay):
+    """SELECT leaves holdover about delay core_clk cycles after the channel's
+    feedback word is on the link. The write lands before the update starts,
+    while it is in the pipeline or after it, and the rules allow two
+    outcomes: a tracking update, or a holdover update whose FR is not
+    averaged. With HOLD_LOG = 0 and MEAN_LOG = 0, HOLD_FREQ on the next
+    entry is the newest record, so it tells the two apart."""
+    address = channel_register(channel, 0x00)
+    mark = case.control_mark
+
+    place = case.syn_go([case.feedback_word(channel)])
+    word_time = case.word_times[place]
+    case.syn_at(place + 1)
+    case.wait(delay)
+    case.emit("write", argument=pte.OKAY, a=address, b=select_line(reference))
+
+    # both orders of the update and the write, the first carried on
+    case.drop_actions(lambda tag: tag != ("word", place))
+    case.sync(word_time - 1)
+    data = case.resolve_word(place)
+    hold_freq = case.model.channels[channel].hold_freq
+    newest = case.model.copy().holdover.enter(channel, 0)
+    tracking = case.model.copy()
+    assert tracking.write(word_time, address, select_line(reference)) == pte.OKAY
+    tracking.phase_word(word_time, 8 + channel, data)
+    holding = case.model.copy()
+    holding.phase_word(word_time, 8 + channel, data)
+    assert holding.write(word_time, address, select_line(reference)) == pte.OKAY
+    case.model = tracking
+    case.time = max(case.time + 6 * AXI, word_time)
+    case.drain()
+    case.control_check(choices=[tracking.control_words[mark:], holding.control_words[mark:]])
+
+    case.write(address, SELECT_HOLDOVER)
+    case.sync()
+    assert holding.write(case.time, address, SELECT_HOLDOVER) == pte.OKAY
+    case.wait(100)
+    values = [tracking.channels[channel].hold_freq, holding.channels[channel].hold_freq]
+    # The first is the tracking update's FR and the second the record before
+    # it. Had the holdover update been averaged, HOLD_FREQ would be its own.
+    assert values[1] == newest and len({values[0], values[1], hold_freq}) == 3, (values, hold_freq)
+    case.read_any(channel_register(channel, 0x1C), values)
+
+
+def select():
+    case = Case("select", 133, 200)
+    references = (2, 5)
+    case.line_step[2] = 41000
+    case.line_step[5] = -27000
+    for epoch in range(4):
+        if epoch:
+            core_pulse(case)
+        case.write(0x00A0, 0x0100)
+        start_lines(case, references)
+        for channel, reference in enumerate(references):
+            case.write(channel_register(channel, 0x00), select_line(reference))
+        case.syn_go(case.traffic(8, references=references))
+        case.drain()
+        case.control_check()
+        for channel in range(pte.CHANNELS):
+            case.write(channel_register(channel, 0x00), SELECT_HOLDOVER)
+        case.wait(400)
+        for channel in range(pte.CHANNELS):
+            case.read(channel_register(channel, 0x1C))
+        case.write(0x00A0, 0x0000)
+        for channel, reference in enumerate(references):
+            select_trial(case, channel, reference, delay=2 * epoch + channel)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
 # idle
 # ------------------------------------------------------------------------
 
@@ -1434,7 +1531,7 @@ def reset_syn():
     return case
 
 
-CASES = [workload, window, estimator, dpll, holdover, idle, axi, reset_core, reset_axi, reset_ts, reset_syn]
+CASES = [workload, window, estimator, dpll, holdover, idle, axi, reset_core, reset_axi, reset_ts, reset_syn, select]
 
 
 def main():
