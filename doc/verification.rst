@@ -11,7 +11,7 @@ Milkwort-PTE verification
 
 The top-level testbench (``tb/pte_tb.sv``) replays stimulus that the
 reference model (``model/pte_model.py``) generates into ``tests/cases/``,
-and compares every response with the model's. It has the eleven runs
+and compares every response with the model's. It has the twelve runs
 listed below. A watchdog ends every run, and a run passes when it prints
 BENCH PASS.
 
@@ -30,11 +30,16 @@ idle              idle entry and exit in mid-traffic, R3 gated under a channel
 axi               every response case, both core_clk phases, indirect reads
 reset_core        core_rst_n alone in mid-traffic, first access after it,
                   accesses taken on the first and second axi_clk edge after
-                  core_rst_n falls
-reset_axi         axi_rst_n alone, including a cut handshake
+                  core_rst_n falls, pulses placed across the core_clk cycle
+reset_axi         axi_rst_n alone, including a cut handshake, pulses placed
+                  across the core_clk cycle
 reset_ts          ts_rst_n alone, and with the ingest region off
 reset_syn         syn_rst_n alone
+select            SELECT leaving holdover before, during and after an update
 ================  ============================================================
+
+1.1 Port observers
+------------------
 
 Observers check the handshake ports at every sample point of every run.
 No transfer is taken before the fourth edge of the port's clock after the
@@ -44,41 +49,179 @@ axi_clk edge after core_rst_n falls for as long as core_rst_n is asserted.
 An access taken on the first or second axi_clk edge after that fall must
 answer SLVERR, and a read must return data 0.
 
-The reset_core run ends with ten short core_rst_n pulses, each timed
-against one access. The pulse falls in the first or the second core_clk
-cycle of an axi_clk cycle, so that a read or a write is taken on the first
-or the second axi_clk edge after the fall, and the testbench checks the
-edge that it was taken on. A read of the accessed register is offered in
-the first axi_clk cycle after the release, and a register written in the
-window must read its reset value. One write and one read are offered an
-axi_clk cycle after the fall, and these must wait for the release and
-answer OKAY.
+A second observer judges the same rules at every change of awready, wready,
+arready, bvalid, rvalid, ts_rec_ready and syn_ctrl_valid, so that a glitch
+between sample points fails the run. It wakes on every change of these
+ports, of the reset pins and of the bench's edge counts, and on both edges
+of core_clk. A process woken by one change can run before the other changes
+of the same time step, so the observer keeps the settled state of each step
+and judges it when the next step begins. Every interval between two
+changes is therefore judged once, however short, and the zero-width steps
+inside one time step are not. The rules it applies are listed below.
 
-These checks leave three gaps. The rule that the core registers enter
-reset only after the second axi_clk edge cannot be seen at the ports: a
-copy of the RTL without the two hold stages of the core reset passes every
-run. Every reset in the runs falls 0.3 ns after a clock edge, so a fall
-within a setup window is never simulated. The readies are sampled just
-before each edge, so a glitch between sample points is not seen.
+=====================  ==========================================================
+Output                 Must be low
+=====================  ==========================================================
+awready, wready,       while axi_rst_n is asserted, from the second axi_clk
+arready                edge after core_rst_n falls while core_rst_n is asserted,
+                       and before the third axi_clk edge after both pins are high
+awready, wready        never differ from each other
+bvalid, rvalid         while axi_rst_n is asserted
+ts_rec_ready           while ts_rst_n or core_rst_n is asserted, and before the
+                       third ts_clk edge after both are high
+syn_ctrl_valid         while syn_rst_n or core_rst_n is asserted, and before the
+                       third syn_clk edge after both are high
+=====================  ==========================================================
+
+1.2 Reset order
+---------------
+
+The rule that the core registers enter reset only after the second axi_clk
+edge after core_rst_n falls cannot be seen at the ports. It is checked by
+``tb/pte_reset_order.sv``, which is bound into ``pte`` and reads the core's
+synchronous reset, the net that every core register's reset takes. At each
+falling edge of core_clk on which that reset has just risen, at least two
+axi_clk edges must have passed since core_rst_n fell, and no AXI handshake
+may complete on an axi_clk edge while the reset is high. The power-up reset
+is left out. The sign-off command's bench must not reach inside the design,
+so the checker is not part of it. ``make test`` runs every run of the bench
+with the checker bound in, in four states, through
+``scripts/reset_order.py``, which fails a run that prints an error or no
+BENCH PASS, and fails the whole check when no run put the core registers
+into reset after power-up.
+
+On the RTL the check passes, with 26 entries into reset checked (23 in
+reset_core and 3 in select). It was run on a copy of the RTL in the build
+folder whose ``u_reset_core`` has ``HOLD_STAGES`` 0 in place of 2, with the
+command below.
+
+.. code-block:: text
+
+   python3 scripts/reset_order.py --rtl build/nohold --runs reset_core reset_axi select
+
+Every one of the 23 entries in reset_core and the 3 in select failed, and 9
+accesses of reset_core were taken while the core registers were in reset.
+The first lines of the report were these, with paths shortened and lines
+wrapped.
+
+.. code-block:: text
+
+   test=reset_core          FAIL  23 reset entries checked
+       ERROR: tb/pte_reset_order.sv:40: reset order: core_rst high at 1923.517 ns, so
+       the core registers enter reset on the next core_clk edge, 1 axi_clk edge(s)
+       after core_rst_n fell
+       ERROR: tb/pte_reset_order.sv:51: reset order: AXI access taken at 3867.058 ns
+       while the core registers are in reset
+
+The bench alone still passes all twelve runs on that copy in Verilator,
+because no port shows the difference.
+
+1.3 Reset placement
+-------------------
+
+The bench places a reset pin in whole picoseconds from a core_clk rising
+edge. The timescale is 1ns/1ps, so 1 ps is the finest placement, and the
+core_clk period is run as 1,067 ps (534 ps high). Each pulse gives where
+the pin falls and where it rises, either n ps after a rising edge or n ps
+before the next one. The reset_core run ends with twelve core_rst_n pulses
+while records and line words run on both links. Their falls and rises are
+1 ps after an edge, 1 ps before the next edge, 267 ps and 800 ps after an
+edge, in the first and the second core_clk cycle of an axi_clk cycle. In
+ten of them an access is taken on the first or second axi_clk edge after
+the fall, one of these 1 ps after the fall, and must answer SLVERR with
+data 0. In two the access is offered after the fall and must wait for the
+release and answer OKAY. Each pulse is followed by a read of the accessed
+register, offered in the first axi_clk cycle after the release, that must
+give the model's value after reset, and by a read of ID. RX_COUNT is then
+compared with the records taken since the last release. The reset_axi run
+has eight axi_rst_n pulses placed the same way, alone or while an offered
+write or read has its ready. The access must not be taken, and the read of
+the register in the first axi_clk cycle after the release must give its
+value from before the pulse. A pin edge in the same time step as a clock
+edge is a race in a simulation without delays, and no pulse is placed there.
+
+1.4 SELECT with an update in flight
+-----------------------------------
+
+The specification's section 3.6 fixes what an update does when SELECT
+leaves holdover while the update is in the pipeline. The update keeps the
+mode it started in, so it ends as a holdover update and its FR is not
+averaged. The select run checks this on both channels in four rounds, each from a
+core reset. A channel tracks a line reference for two updates with
+HOLD_LOG 0, so that each update writes a record, and enters holdover with
+MEAN_LOG 1, so that HOLD_FREQ is the mean of both records. One feedback
+word is then sent, the write of SELECT back to the line starts 0 to 7
+core_clk cycles after the word is on the link, and the channel enters
+holdover again with MEAN_LOG 0, where HOLD_FREQ is the newest record. The
+rules allow two outcomes, set by where the write lands against the start
+of the update, and the read must give one of them.
+
+===================================  ===========================================
+Write lands                          HOLD_FREQ after the second entry
+===================================  ===========================================
+before the update starts             the update's tracking FR, choice 1
+while the update is in the pipeline  the record before it, choice 2
+after the update                     the record before it, choice 2
+===================================  ===========================================
+
+An averaged holdover update would give the first HOLD_FREQ instead, which
+differs from both. In the run the write landed before the update once and
+after its start seven times. The ports cannot tell a write during the
+update from one after it, but a copy of the RTL with mutant 106's change
+fails five of the eight reads, so five writes landed in the pipeline.
+
+1.5 Unit benches
+----------------
 
 Unit benches (``tb/unit/``) check the estimator loop (at most 20 cycles,
 13 seen), the DPLL latency (at most 12 cycles, 9 seen), one combined
 estimate per frame, and the holdover split at N = 2, 3 and 6.
 
+1.6 Checks seen to fail
+-----------------------
+
+Each check added for the reset and select rules was run once on a bad
+input, in the build folder and without committing the input. The table
+below gives the input and what the check reported.
+
+======================  ====================================  ======================================
+Check                   Bad input                             Result
+======================  ====================================  ======================================
+reset order             RTL copy with ``HOLD_STAGES`` 0 for   FAIL on reset_core and select, see
+                        ``u_reset_core``                      section 1.2
+change observer         RTL copy whose awready and wready     BENCH FAIL on axi and reset_axi,
+                        are also high while axi_clk is high   "AXI ready high from 30.126 ns while
+                        during the AXI reset                  axi_rst_n is asserted". The bench of
+                                                              commit f2cac74 passed axi, reset_core
+                                                              and reset_axi on the same copy.
+reset placement         cases made by a generator that lets   BENCH FAIL, "read of 0040 gave
+                        the cut write of each placed pulse    00003400, expected 00001111" and four
+                        act, and the write offered at each    more in reset_core, "read of 0220
+                        axi_rst_n pulse                       gave 00000000, expected 00000021" and
+                                                              a control-word check in reset_axi
+select                  RTL copy with ``track_valid``         BENCH FAIL, "read of 023c gave
+                        taken from ``stage[4]`` alone         fffff6cb, answered 0, none of its 2
+                        (mutant 106)                          choices" and four more
+model test              model copy that averages holdover     the model's test of SELECT leaving
+                        updates                               holdover after an update starts
+                                                              fails
+======================  ====================================  ======================================
+
 2. Coverage and mutants
 =======================
 
-The sign-off command's function checks, run at commit 646dd9f and again
-in a dry run of CI at commit 8ccfbde, gave the figures below. The mutant
-figures are those of the later run.
+The sign-off command's function checks (``signoff run signoff/pte.toml
+--only bench,coverage,mutants``) were run at commit d933136 and gave the
+figures below.
 
 ==========================  =============  ===============================
 Figure                      Bar            Result
 ==========================  =============  ===============================
+Bench runs                  all pass       12 of 12
 Lines                       90%            98.8% (1299 of 1315)
 Branches                    90%            98.2% (535 of 545)
 Mutants, all                26 of 30       28 caught
-Mutants, control logic      14 of 20       17 caught
+Mutants, control logic      14 of 20       18 caught
 ==========================  =============  ===============================
 
 The branch of the AXI slave that no run reaches is the recovery from an
@@ -87,34 +230,54 @@ the reset synchronizer are not reached either, because every run is in
 functional mode. Mutants 11, 14 and 20 were set aside by the command's rule
 for RAM pins and unused reads, and redrawn.
 
-The surviving mutants are listed below with the reason no test catches
-them. Mutants 6 and 18 survived the run at 646dd9f and are caught by the
-reset_ts case with the ingest region off (commit 29c7177), as the run at
-8ccfbde confirms.
+Mutants 3, 27, 32 and 105 were proved equivalent by the command. Mutant
+106 (DPLL channel, holdover term of the tracking strobe), which survived
+the run at commit 8ccfbde, is caught by the select run. Mutants 6 and 18
+are caught by the reset_ts case with the ingest region off, as at commit
+8ccfbde. The surviving mutants are listed below with the reason no test
+catches them.
 
 =========  =====================================  ==============================================
 Mutant     Place                                  Reason
 =========  =====================================  ==============================================
 2          filter window, rescan counter bit 6    the count starts only at 128 and still takes
                                                   128 steps with the bit inverted
-6          timestamp link, ts side reset          caught at 29c7177, where ts_rec_ready opens on
-           synchronizer taking its pin in place   the third ts_clk edge after ts_rst_n rises
-           of the cleared stage                   while R1 is off
 13         estimator divider, scaled bit 6        exhaustive emulation of every normalized
                                                   divisor gives the same quotient
-18         timestamp link, ready while R1 is off  caught at 29c7177, where the FIFO's read side
-                                                  runs on the gated R1 clock and stays in reset
-                                                  after ts_rst_n, so the mutant's ready never
-                                                  rises and the run hangs
 91         AXI slave, load term of the response   changes rresp, bresp and rdata only while
            registers                              rvalid and bvalid are low, which the
-                                                  interface leaves open
+                                                  interface does not define
 103        filter window, min_valid at scan       by the last rescan cycle min_valid is
            start                                  already 1
-106        DPLL channel, holdover term of the     differs only for an update in flight when
-           tracking strobe                        SELECT leaves holdover, which the
-                                                  specification does not fix
 =========  =====================================  ==============================================
 
-Mutants 91 and 106 need rules that the specification leaves open. They are
-weaknesses of the testbench and stay listed here.
+Mutant 91 changes rresp, bresp and rdata only while rvalid and bvalid are
+low. The interface specification gives no rule for these outputs while
+their valid is low. Its section 2.3 says only that a response is held until
+the master takes it, and the port table gives the values that a response
+can take. Nothing at the ports is wrong when the mutant's values differ, so
+the mutant is equivalent at the ports under the interface as written. The
+sign-off command counts an output in every cycle, valid or not, so it stays
+a survivor.
+
+3. Open points
+==============
+
+The points below are known and not covered.
+
+* The reset-order checker runs in ``make test`` only. The sign-off bench
+  passes a copy of the RTL without the hold stages.
+* The specification's section 3.6 also states that a tracking update that
+  ends after SELECT enters holdover is not averaged. The model applies an
+  update whole at its start and cannot show an update that ends after a
+  write, so no case writes SELECT while a tracking update is in flight, and
+  that half of the rule is not tested.
+* The select run's sweep lands in the update's pipeline five times at the
+  bench's present clock phases. A change of the bench's timing can move the
+  writes, and only a mutated copy shows where they land.
+* ts_rst_n and syn_rst_n are not placed within the cycle. Their pulses
+  fall 0.3 ns after a clock edge as before.
+* After the placed core_rst_n pulses in mid-traffic only RX_COUNT and the
+  register reads are compared with the model. The line references and the
+  windows that the traffic fills are not read, and no feedback word runs
+  during those pulses.
