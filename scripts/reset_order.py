@@ -30,7 +30,7 @@ def run_one(plusargs, sources, folder, threads):
     return name, code, text, log
 
 
-def judge(name, code, text):
+def judge(code, text):
     """Verdict and count of checked reset entries of one run."""
     entries = re.search(r"^reset order: (\d+) entries", text, re.M)
     errors = [line for line in text.splitlines() if line.startswith("ERROR") or "BENCH FAIL" in line]
@@ -78,7 +78,7 @@ def main():
     failed = 0
     total = 0
     for name, code, text, log in results:
-        passed, entries, errors = judge(name, code, text)
+        passed, entries, errors = judge(code, text)
         total += entries
         print(f"{name:24s} {'pass' if passed else 'FAIL'}  {entries} reset entries checked")
         for line in errors[:5]:
