@@ -30,7 +30,7 @@ OP = {"wait": 0x01, "write": 0x02, "read": 0x03, "poll": 0x04, "ts_go": 0x05, "t
       "syn_go": 0x07, "syn_wait": 0x08, "cw_check": 0x09, "rx_check": 0x0B,
       "ts_mark": 0x0C, "reset": 0x0D, "figure": 0x0E, "ts_figure": 0x0F, "ts_measure": 0x10,
       "est_step": 0x11, "irq": 0x12, "watchdog": 0x13, "end": 0x14, "pair": 0x15, "split": 0x16,
-      "ts_at": 0x17, "reset_edge": 0x18, "syn_at": 0x19}
+      "ts_at": 0x17, "reset_edge": 0x18, "syn_at": 0x19, "read_any": 0x1A}
 
 FULL_START, FULL_END, IDLE_START, IDLE_END = range(4)
 CORE_RESET, AXI_RESET, TS_RESET, SYN_RESET = range(4)
@@ -60,6 +60,13 @@ def estimator_address(entry, word):
 
 def holdover_address(store, record, word):
     return 0x4000 + 0x800 * store + 8 * record + 4 * word
+
+
+def pulse_timing(hold, fall=0, rise=0):
+    """Reset pulse word: hold in core_clk edges, and where the pin falls and
+    rises, n > 0 ps after a core_clk rising edge or -n ps before the next."""
+    assert 0 < hold < 256 and -2048 < fall < 2048 and -2048 < rise < 2048
+    return hold | (fall & 0xFFF) << 8 | (rise & 0xFFF) << 20
 
 
 def write_response(address):
@@ -177,6 +184,14 @@ class Case:
         self.emit("read", argument=response | (int(late) << 8) | (ready_delay << 16), a=address, b=value, c=mask)
         return value
 
+    def read_any(self, address, values, mask=0xFFFFFFFF):
+        """A read that may give any of values, each an outcome the rules allow."""
+        self.time += 8 * AXI
+        first = len(self.expected)
+        for value in values:
+            self.add_expected(mask << 32 | value & 0xFFFFFFFF)
+        self.emit("read_any", a=address, b=first, c=len(values))
+
     def poll(self, address, value, mask, timeout_us=20):
         self.emit("poll", argument=timeout_us, a=address, b=value, c=mask)
         limit = self.time + timeout_us * US
@@ -189,7 +204,7 @@ class Case:
             assert self.time < limit, (self.name, "the model never meets the poll", hex(address))
         self.time += 8 * AXI
 
-    def reset_edge(self, edge, late, address, data=None, hold=20):
+    def reset_edge(self, edge, late, address, data=None, hold=20, fall=0, rise=0):
         """core_rst_n timed to an access taken on edge 1 or 2 after the fall,
         or offered after edge 1 and held over the pulse (edge 3)."""
         self.sync()
@@ -205,7 +220,7 @@ class Case:
             response, value = self.model.read(release, address)
             assert response == pte.OKAY
         self.emit("reset_edge", argument=edge | (int(late) << 8) | (int(write) << 12),
-                  a=hold, b=value or 0, c=address)
+                  a=pulse_timing(hold, fall, rise), b=value or 0, c=address)
         self.time = release + 8 * AXI
 
     def irq(self, level):
@@ -993,6 +1008,95 @@ def holdover():
 
 
 # ------------------------------------------------------------------------
+# select
+# ------------------------------------------------------------------------
+
+def core_pulse(case, hold=20):
+    """core_rst_n alone, with the links idle; the model restarts at the release."""
+    case.sync()
+    release = case.time + hold * CORE + 700 * PS
+    case.emit("reset", argument=CORE_RESET, a=hold, b=0, c=0)
+    case.model.now = release
+    case.model.reset_core()
+    case.control_mark = 0
+    case.holdover_time = [None] * pte.CHANNELS
+    case.time = release + 8 * AXI
+    # the synthesizer link drops words until four syn_clk cycles after the release
+    case.wait(40)
+
+
+def select_trial(case, channel, reference, delay):
+    """SELECT leaves holdover about delay core_clk cycles after the channel's
+    feedback word is on the link. The write lands before the update starts,
+    while it is in the pipeline or after it, and the rules allow two
+    outcomes: a tracking update, or a holdover update whose FR is not
+    averaged. With HOLD_LOG = 0 and MEAN_LOG = 0, HOLD_FREQ on the next
+    entry is the newest record, so it tells the two apart."""
+    address = channel_register(channel, 0x00)
+    mark = case.control_mark
+
+    place = case.syn_go([case.feedback_word(channel)])
+    word_time = case.word_times[place]
+    case.syn_at(place + 1)
+    case.wait(delay)
+    case.emit("write", argument=pte.OKAY, a=address, b=select_line(reference))
+
+    # both orders of the update and the write, the first carried on
+    case.drop_actions(lambda tag: tag != ("word", place))
+    case.sync(word_time - 1)
+    data = case.resolve_word(place)
+    hold_freq = case.model.channels[channel].hold_freq
+    newest = case.model.copy().holdover.enter(channel, 0)
+    tracking = case.model.copy()
+    assert tracking.write(word_time, address, select_line(reference)) == pte.OKAY
+    tracking.phase_word(word_time, 8 + channel, data)
+    holding = case.model.copy()
+    holding.phase_word(word_time, 8 + channel, data)
+    assert holding.write(word_time, address, select_line(reference)) == pte.OKAY
+    case.model = tracking
+    case.time = max(case.time + 6 * AXI, word_time)
+    case.drain()
+    case.control_check(choices=[tracking.control_words[mark:], holding.control_words[mark:]])
+
+    case.write(address, SELECT_HOLDOVER)
+    case.sync()
+    assert holding.write(case.time, address, SELECT_HOLDOVER) == pte.OKAY
+    case.wait(100)
+    values = [tracking.channels[channel].hold_freq, holding.channels[channel].hold_freq]
+    # The first is the tracking update's FR and the second the record before
+    # it. Had the holdover update been averaged, HOLD_FREQ would be its own.
+    assert values[1] == newest and len({values[0], values[1], hold_freq}) == 3, (values, hold_freq)
+    case.read_any(channel_register(channel, 0x1C), values)
+
+
+def select():
+    case = Case("select", 133, 200)
+    references = (2, 5)
+    case.line_step[2] = 41000
+    case.line_step[5] = -27000
+    for epoch in range(4):
+        if epoch:
+            core_pulse(case)
+        case.write(0x00A0, 0x0100)
+        start_lines(case, references)
+        for channel, reference in enumerate(references):
+            case.write(channel_register(channel, 0x00), select_line(reference))
+        case.syn_go(case.traffic(8, references=references))
+        case.drain()
+        case.control_check()
+        for channel in range(pte.CHANNELS):
+            case.write(channel_register(channel, 0x00), SELECT_HOLDOVER)
+        case.wait(400)
+        for channel in range(pte.CHANNELS):
+            case.read(channel_register(channel, 0x1C))
+        case.write(0x00A0, 0x0000)
+        for channel, reference in enumerate(references):
+            select_trial(case, channel, reference, delay=2 * epoch + channel)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------
 # idle
 # ------------------------------------------------------------------------
 
@@ -1246,6 +1350,28 @@ def reset_core():
     for number, (edge, late, address, data) in enumerate(cuts):
         case.reset_edge(edge, late, address, data, hold=12 + 3 * number)
         case.read(address, late=number % 2 == 1)
+
+    # The same with records and line words running, the pin falling and
+    # rising from 1 ps after a core_clk edge to 1 ps before the next
+    case.write(0x0040, 0x2222)
+    case.write(channel_register(1, 0x0C), 0x0033)
+    case.ts_go(common_records(case, 160, 500, delays=(3000, 9000), gap=2))
+    case.syn_go(case.traffic(160, channels=()))
+    points = [(1, False, 1, -1, 0x0040, 0x1111), (1, True, 1, 1, 0x0000, None),
+              (1, False, -1, 1, channel_register(0, 0x10), 0x0777), (1, True, -1, -1, 0x0084, None),
+              (2, False, 1, -1, 0x0044, None), (2, True, 1, 1, 0x0014, 0x00FF0000),
+              (2, False, -1, -1, 0x0008, None), (2, True, -1, 1, 0x00A0, 0x0102),
+              (1, False, 267, 800, channel_register(1, 0x0C), None), (2, True, 800, 267, 0x0048, 0x0055),
+              (3, False, -1, -1, 0x0040, None), (3, True, 1, 1, 0x0060, 0x0013)]
+    for number, (edge, late, fall, rise, address, data) in enumerate(points):
+        case.reset_edge(edge, late, address, data, hold=10 + 2 * number, fall=fall, rise=rise)
+        case.read(address, late=number % 2 == 0)
+        case.read(0x0000)
+    case.ts_wait()
+    case.syn_wait()
+    case.wait(300)
+    case.mark_base = 0
+    case.rx_check()
     case.end()
     return case
 
@@ -1283,6 +1409,21 @@ def reset_axi():
     case.emit("reset", argument=AXI_RESET, a=6, b=2 << 2, c=0x0000)
     case.time += 4 * AXI + 6 * CORE
     case.read(0x0000)
+
+    # axi_rst_n falling and rising from 1 ps after a core_clk edge to 1 ps
+    # before the next, alone or as an offered access has its ready, and a
+    # read in the first axi_clk cycle after each release
+    case.write(0x0054, 0x0321)
+    points = [(1, False, 1, -1, 0x0054), (2, True, -1, 1, channel_register(0, 0x04)),
+              (0, False, -1, -1, 0x0054), (0, True, 1, 1, channel_register(0, 0x04)),
+              (1, True, 1, -1, channel_register(1, 0x00)), (2, False, -1, 1, 0x0000),
+              (0, False, 267, 800, 0x0054), (2, True, 800, 267, 0x0004)]
+    for number, (offer, late, fall, rise, address) in enumerate(points):
+        hold = 6 + number
+        case.emit("reset", argument=AXI_RESET | (int(late) << 8), a=pulse_timing(hold, fall, rise),
+                  b=offer << 2, c=address)
+        case.time += 4 * AXI + hold * CORE
+        case.read(address, late=number % 2 == 1)
     case.ts_wait()
     case.drain()
     case.control_check()
@@ -1390,7 +1531,7 @@ def reset_syn():
     return case
 
 
-CASES = [workload, window, estimator, dpll, holdover, idle, axi, reset_core, reset_axi, reset_ts, reset_syn]
+CASES = [workload, window, estimator, dpll, holdover, idle, axi, reset_core, reset_axi, reset_ts, reset_syn, select]
 
 
 def main():
