@@ -145,6 +145,23 @@ clock-report: $(CTS_DEF)
 	    $(LAYOUT_TOOL) flow/clock_report.tcl | tee $(DESIGN_DIR)/cts/clock_report.txt
 
 # --------------------------------------------------------------------------
+# Generated documents
+# --------------------------------------------------------------------------
+# These read the final views and the sign-off run of a finished run, which
+# RUN names in what they write. They have no prerequisites, so that they
+# never start the layout, and write into doc/ alone.
+TRUNK_PLAN = doc/trunk_plan.txt
+
+.PHONY: trunk-plan run-named
+
+run-named:
+	@test -n "$(RUN)" || { echo "name the run whose views these are, as in RUN=r12"; exit 1; }
+
+trunk-plan: run-named
+	PLAN_DEF=$(FINAL_DEF) PLAN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLAN_SDC=$(FUNC_SDC) \
+	    PLAN_RUN=$(RUN) PLAN_OUT=$(TRUNK_PLAN) openroad -no_init -threads $(THREADS) -exit flow/trunk_plan.tcl
+
+# --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 EQ_NETLIST ?= $(PLACE_NETLIST)
