@@ -135,11 +135,6 @@ $(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
-# The picture of doc/ is drawn from the final DEF by the open tools.
-picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout.png \
-	    openroad -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl
-
 clock-report: $(CTS_DEF)
 	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc \
 	    $(LAYOUT_TOOL) flow/clock_report.tcl | tee $(DESIGN_DIR)/cts/clock_report.txt
@@ -150,12 +145,16 @@ clock-report: $(CTS_DEF)
 # These read the final views and the sign-off run of a finished run, which
 # RUN names in what they write. They have no prerequisites, so that they
 # never start the layout, and write into doc/ alone.
-TRUNK_PLAN = doc/trunk_plan.txt
+PYTHON_EXE ?= python3
+TRUNK_PLAN  = doc/trunk_plan.txt
 
 .PHONY: trunk-plan run-named
 
 run-named:
 	@test -n "$(RUN)" || { echo "name the run whose views these are, as in RUN=r12"; exit 1; }
+
+picture: run-named
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) --run $(RUN) --out doc/layout.png
 
 trunk-plan: run-named
 	PLAN_DEF=$(FINAL_DEF) PLAN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLAN_SDC=$(FUNC_SDC) \
