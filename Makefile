@@ -144,11 +144,12 @@ clock-report: $(CTS_DEF)
 # --------------------------------------------------------------------------
 # These read the final views and the sign-off run of a finished run, which
 # RUN names in what they write. They have no prerequisites, so that they
-# never start the layout, and write into doc/ alone.
+# never start the layout, and write into doc/ alone. scan-chains prints
+# the chain table of the integration notes.
 PYTHON_EXE ?= python3
 TRUNK_PLAN  = doc/trunk_plan.txt
 
-.PHONY: trunk-plan run-named
+.PHONY: trunk-plan scan-chains run-named
 
 run-named:
 	@test -n "$(RUN)" || { echo "name the run whose views these are, as in RUN=r12"; exit 1; }
@@ -159,6 +160,9 @@ picture: run-named
 trunk-plan: run-named
 	PLAN_DEF=$(FINAL_DEF) PLAN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLAN_SDC=$(FUNC_SDC) \
 	    PLAN_RUN=$(RUN) PLAN_OUT=$(TRUNK_PLAN) openroad -no_init -threads $(THREADS) -exit flow/trunk_plan.tcl
+
+scan-chains: run-named
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --run $(RUN)
 
 # --------------------------------------------------------------------------
 # Checks
