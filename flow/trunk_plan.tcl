@@ -112,7 +112,13 @@ dict for {label entry} $roots {
 # Registers at the end of a timed path between axi_clk and core_clk, either
 # way, as the clock targets count them.
 set crossing {axi_clk {} core_clk {}}
+set crossing_slack {}
 foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach delay {min max} {
+        set path_end [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay] 0]
+        if {$path_end eq ""} { give_up "no $delay path from $from to $to" }
+        dict set crossing_slack $from,$delay [get_property $path_end slack]
+    }
     foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
                           -group_path_count 100000 -endpoint_path_count 1] {
         set endpoint [get_property $path_end endpoint]
@@ -226,5 +232,9 @@ foreach clock {axi_clk core_clk} {
 line $rule
 lassign [stats $spread] low - high
 line [format "Crossing registers of both clocks lie within %.1f ps of each other (late)." [expr {$high - $low}]]
+line [format "Worst slack from core_clk to axi_clk: setup %+.1f ps, hold %+.1f ps." \
+    [dict get $crossing_slack core_clk,max] [dict get $crossing_slack core_clk,min]]
+line [format "Worst slack from axi_clk to core_clk: setup %+.1f ps, hold %+.1f ps." \
+    [dict get $crossing_slack axi_clk,max] [dict get $crossing_slack axi_clk,min]]
 close $out
 puts "trunk_plan: wrote $::env(PLAN_OUT)"
