@@ -9,74 +9,325 @@ Milkwort-PTE integration notes
 1. Block
 ========
 
-``pte`` is a flat hard block in ASAP7 with 20 SRAM macros. Signals use M1 to
-M7 and the block's grid uses M8 and M9. Every third M7 track over the block,
-counted from the die's west edge (tracks 0, 3, 6 and so on), is left free
-for the chip's time-of-day and pulse-per-second wiring. The outline is
-derived from the synthesized netlist by the floorplan script and is fixed at
-RTL freeze.
+``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
+macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
+Every figure in these notes comes from run r12, the signed-off layout of
+commit 8e57d2e, and each table names the step of that run that gave it.
+
+.. image:: layout.png
+   :width: 640
 
 2. Pins
 =======
 
-Each interface keeps to one edge, as listed below. Inside an interface the
-pins follow bit order from the west or south end of the edge.
+Each interface keeps to one edge, in bit order from the west or south end
+of the edge. Pins on the north and south edges are on M5, and those on the
+east and west edges on M4. The spans below are the pin centres of run r12.
 
-==================  ======  ==================================================
-Interface           Edge    Pins
-==================  ======  ==================================================
-Timestamp link      north   ts_clk, ts_rst_n, ts_rec_valid, ts_rec_ready,
-                            ts_rec_data[127:0]
-Synthesizer link    east    syn_clk, syn_rst_n, syn_phase_*, syn_ctrl_*
-AXI4-Lite           west    s_axi_*, irq
-Clocks and test     south   core_clk and axi_clk at the middle, core_rst_n,
-                            axi_rst_n, test_mode, scan_en, scan_in[15:0],
-                            scan_out[15:0]
-==================  ======  ==================================================
+==================  ======  =====================  =========================================
+Interface           Edge    Span (um)              Pins
+==================  ======  =====================  =========================================
+Timestamp link      north   x 62.84 to 138.30      ts_clk, ts_rst_n, ts_rec_valid,
+                                                   ts_rec_ready, ts_rec_data[127:0]
+Synthesizer link    east    y 3.76 to 62.89        syn_clk, syn_rst_n, syn_phase_*,
+                                                   syn_ctrl_*
+AXI4-Lite           west    y 4.52 to 62.12        s_axi_*, irq
+Resets and test     south   x 6.97 to 91.79        core_rst_n, axi_rst_n, test_mode,
+                                                   scan_en, scan_in[15:0]
+Clocks              south   x 99.95 and 101.24     core_clk, axi_clk
+Scan outputs        south   x 110.36 to 193.16     scan_out[15:0]
+==================  ======  =====================  =========================================
 
-3. Clocks and resets
-====================
+3. Clocks
+=========
+
+3.1 Relations
+-------------
 
 core_clk (937.5 MHz) and axi_clk (468.75 MHz) must come from the same PLL
-output, with axi_clk's rising edges aligned to every second core_clk edge.
-Paths between them are timed both ways, so the chip's clock generator must
-hold their skew at the block pins within the specification's 80 ps.
-ts_clk and syn_clk are asynchronous to core_clk and to each other.
+output, with the rising edges of axi_clk aligned to every second rising
+edge of core_clk. The constraints define both clocks at the block pins
+with aligned edges and time the paths between them both ways, so a skew
+between the two pins comes off the slack of those paths. ts_clk and
+syn_clk are asynchronous to core_clk and to each other.
 
-Each reset is active low and may be asserted at any time. It is released
-inside the block through a synchronizer, so no timing is asked of its
-release at the pin. The block needs no reset order. A port stays closed
-until both domains behind it are out of reset (section 4.2 of the
-specification).
+The worst slack of the paths between the two clocks in run r12, at SS
+with the sign-off parasitics (trunk plan), is listed below.
 
-4. Timing budgets
-=================
+======================  ==========  ==========
+Paths                   Setup (ps)  Hold (ps)
+======================  ==========  ==========
+core_clk to axi_clk     +401.5      +100.5
+axi_clk to core_clk     +531.1      +59.3
+======================  ==========  ==========
 
-The port budgets below are the specification's, at the SS corner, counted
-from the mean clock arrival at the block's port registers.
+No path of the block has less than +50.3 ps of setup slack or +17.0 ps of
+hold slack at any sign-off corner of r12. A skew of less than 17 ps between
+the two pins, either way, is therefore covered by that sign-off, and a
+larger one must be timed on the crossing paths at every corner.
 
-==================  ========  ============  ============
-Interface           Clock     Input delay   Output delay
-==================  ========  ============  ============
-Timestamp link      ts_clk    1,280 ps      1,280 ps
-Synthesizer link    syn_clk   2,240 ps      2,240 ps
-AXI4-Lite           axi_clk   960 ps        960 ps
-==================  ========  ============  ============
+3.2 Insertion delay
+-------------------
 
-Inputs are driven as by a BUFx2 (BUFx4 on the synthesizer link, BUFx8 on
-clocks), and outputs see 10 fF (4 fF on the synthesizer link).
+The chip's tree sees each clock pin as one load, behind which the block's
+own tree reaches the registers after the delays below. The SS figures come
+from the trunk plan of run r12 and the TT and FF means from the clock
+arrival figures of its sign-off run. The mean is of each register's
+midpoint between early and late arrival. Earliest is the early arrival of
+the first register and latest the late arrival of the last, with the 5%
+derates of the constraints. Times are in ps after the edge at the pin.
 
-5. Test
+==========  =========  ===========  =======  =========  =======  =======
+Clock       Registers  SS earliest  SS mean  SS latest  TT mean  FF mean
+==========  =========  ===========  =======  =========  =======  =======
+core_clk    14,421     220.2        256.6    297.1      191.6    155.0
+axi_clk     93         225.7        243.9    261.8      185.9    152.7
+ts_clk      1,032      117.8        131.8    148.4      100.7    83.3
+syn_clk     403        85.3         96.4     107.5      71.7     58.2
+==========  =========  ===========  =======  =========  =======  =======
+
+The SRAM clock pins are not counted. Each macro is clocked about one
+buffer ahead of the registers round it (section 6 of the physical design
+document).
+
+3.3 Trunk plan
+--------------
+
+core_clk enters at x = 99.95 um on the south edge. A root buffer in the
+first row drives one wire north to the hub buffer at about (100, 67) um,
+just south of the estimator state. The hub feeds the six regional clock
+gates, side by side in one row, and the branch buffer of the ungated
+register region. The trunk plan (``make trunk-plan``) gives the arrival at
+each tap and at the registers behind it. Its figures for run r12 at SS,
+with the sign-off SS parasitics read from SPEF, are summarized below.
+
+==============================  ============  ============
+Tap                             Early (ps)    Late (ps)
+==============================  ============  ============
+Root buffer input               1.7           2.4
+Hub buffer input                25.4          29.4
+Six regional gate clock pins    49.1 to 49.3  58.3 to 58.6
+Ungated branch output           69.9          82.8
+==============================  ============  ============
+
+The registers of each region arrive as listed below (late arrival).
+
+========  ==================  =========  ==========  ========  =========
+Region    Fed from            Registers  Earliest    Mean      Latest
+========  ==================  =========  ==========  ========  =========
+R1        u_gate_ingest       377        269.8       274.8     284.5
+R2        u_gate_filter       2,848      273.9       285.6     297.1
+R3        u_gate_estimator    6,025      267.1       275.5     289.8
+R4        u_gate_phase        1,916      269.5       277.6     287.1
+R5        u_gate_dpll         1,512      271.1       277.7     289.6
+R6        u_gate_holdover     579        268.1       275.2     285.4
+Ungated   ungated branch      1,164      258.9       276.6     289.1
+========  ==================  =========  ==========  ========  =========
+
+The six gate clock pins lie within 0.3 ps of each other, and the core_clk
+registers of all regions within 38.2 ps. At the crossing registers axi_clk
+arrives at 258.6 to 261.8 ps (39 registers) and core_clk at 258.9 to
+288.5 ps (51 registers), within 29.9 ps of each other.
+
+4. Resets
+=========
+
+Each clock domain has its own active-low reset pin: core_rst_n, axi_rst_n,
+ts_rst_n and syn_rst_n. A reset may be asserted at any time. It closes
+the ports of its domain at once, and the registers behind it take it
+synchronously a few edges of their clock later (section 4.2 of the
+specification), so the clock must run while the reset is asserted. The
+reset is released inside the block through a synchronizer, so its release
+needs no timing at the pin, and the block needs no order between its
+resets. The chip must also observe the following rules.
+
+* A port accepts its first transfer at the earliest 4 cycles of the slower
+  of its clocks after the last of its reset pins rises. It stays closed
+  until both domains behind it are out of reset.
+* core_rst_n clears the register file, and axi_rst_n does not. What each
+  reset does alone is given in section 4.2 of the specification.
+* In scan shift the asynchronous stages of the reset synchronizers are
+  bypassed to their pins. No flop with an asynchronous clear is on a
+  chain, so shifting does not depend on the reset pins.
+
+The constraints bound every path from a reset pin into the block to
+1,000 ps (4,000 ps in shift), without clock latency and without a hold
+check.
+
+5. Constraints
+==============
+
+5.1 Port budgets, drivers and loads
+-----------------------------------
+
+The functional-mode budgets of constraints/pte_func.sdc are listed below.
+An input delay is the time the chip takes from the clock to the pin, and
+an output delay the time it needs from the pin to its own clock. Every
+minimum delay is 0 ps. Drivers are LVT cells of the kit, and loads are in
+fF.
+
+==================  ========  ===========  ============  ======  ======
+Ports               Clock     Input (ps)   Output (ps)   Driver  Load
+==================  ========  ===========  ============  ======  ======
+ts_rec_*            ts_clk    1,280        1,280         BUFx2   10
+syn_phase_*,        syn_clk   2,240        2,240         BUFx4   4
+syn_ctrl_*
+s_axi_*, irq        axi_clk   960          960           BUFx2   10
+Clock pins                                                BUFx8
+Resets                                                    BUFx2
+test_mode, scan_en                                        BUFx2
+scan_in, scan_out                                         BUFx2   10
+==================  ========  ===========  ============  ======  ======
+
+syn_rst_n is driven by a BUFx4, like the other synthesizer inputs.
+test_mode and scan_en are held at 0 by case analysis. The scan pins carry
+no function data in this mode, so the paths from scan_in and to scan_out
+are bound to 1,000 ps inside the block, without clock latency and without
+a hold check. In shift mode every clock runs at 200 MHz, and every port,
+the scan pins included, has 1,000 ps in and out of the 5 ns cycle,
+counted from its own clock (the chain's clock for a scan pin).
+
+5.2 Reference of the budgets
+----------------------------
+
+Each budget counts from the arrival of its clock at one register of the
+block, not from the edge at the pin. The constraints take as the reference
+the register whose clock arrival, midway between early and late, lies
+nearest the mean over all registers of that clock at the corners analysed.
+Macros and clock gates are not counted. An input delay therefore starts at
+the clock edge at the pin plus the insertion delay of that register, which
+lies within 0.1 ps of the mean of section 3.2 in run r12, and an output
+delay counts back from the next such edge. A chip tree that balances a
+clock to the block's mean insertion delay thus counts the budgets from the
+edge that its own registers see. Before the block's clock tree is built,
+in synthesis and placement, the budgets count from the ideal edge at the
+pin. In the SS timing of run r12's sign-off the references were the
+registers below.
+
+========  ==========================================================  ============
+Clock     Reference register clock pin                                Arrival (ps)
+========  ==========================================================  ============
+ts_clk    ``u_ts_link.u_fifo.storage[4][33]$_DFFE_PP_/CLK``           131.8
+syn_clk   ``u_syn_link.u_control_fifo.read_data[10]$_DFFE_PP_/CLK``   96.4
+axi_clk   ``u_axi_slave.request_data[17]$_DFFE_PP_/CLK``              243.9
+========  ==========================================================  ============
+
+6. Test
 =======
 
-In scan shift every clock runs at 200 MHz and test_mode and scan_en are 1.
-The 16 chains are split by clock: chains 0 to 11 on core_clk, 12 on
-axi_clk, 13 and 14 on ts_clk and 15 on syn_clk. ASAP7's scan flop has an
-inverted output, so a chain inverts data at every flop.
+In scan shift every clock runs at 200 MHz, and test_mode and scan_en are 1.
+Chain i runs from scan_in[i] to scan_out[i], and no chain mixes clocks.
+The chains of run r12, traced from its final netlist by ``make
+scan-chains``, are listed below. Output says whether scan_out gives the
+bits shifted in or their complement, because ASAP7's scan flop inverts.
 
-6. Power
-========
+=====  ========  =====  ========
+Chain  Clock     Flops  Output
+=====  ========  =====  ========
+0      core_clk  1,202  true
+1      core_clk  1,202  true
+2      core_clk  1,202  true
+3      core_clk  1,202  true
+4      core_clk  1,202  true
+5      core_clk  1,202  true
+6      core_clk  1,202  true
+7      core_clk  1,202  true
+8      core_clk  1,202  true
+9      core_clk  1,202  true
+10     core_clk  1,202  true
+11     core_clk  1,193  inverted
+12     axi_clk   91     inverted
+13     ts_clk    515    inverted
+14     ts_clk    515    inverted
+15     syn_clk   401    inverted
+=====  ========  =====  ========
 
-For IR analysis the SRAMs are taken at full rate as 1.6 mW per 128x64,
-2.4 mW per 256x64 and 1.0 mW per 32x46. The block's share of the static
-drop is 3% per rail, and the chip's drop to the block's pins adds to it.
+The chains hold 15,937 flops. The 12 flops with an asynchronous clear, the
+first two stages of the reset synchronizers, are on no chain.
+
+7. Routing and power grid
+=========================
+
+7.1 Reserved M7 tracks
+----------------------
+
+M7 tracks lie every 64 nm from x = 16 nm. Every third one, counted from
+the die's west edge (tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm),
+is left to the chip's time-of-day and pulse-per-second wiring, 1,048
+tracks over the block's full height. In the block's DEF each is covered by
+an M7 routing obstruction one wire wide (32 nm), and no shape of the block
+lies within 32 nm of it. The own check of r12 found no shape on any of
+them. The other M7 tracks carry the block's signals and, on tracks 1 and 2
+of every fourth group of three, its grid's via columns.
+
+The abstract of r12's hand-off views (``make handoff``) still covers the
+whole of M7 with one obstruction, so the chip's router sees no free track
+over the block. The abstract must be opened on the reserved tracks before
+the chip is routed.
+
+7.2 Power pins and grid
+-----------------------
+
+The block's supply pins are full-height stripes on M9, listed below for
+run r12. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
+
+=====  ======  =====  =====================================
+Net    Layer   Pins   Stripe centres (um)
+=====  ======  =====  =====================================
+VDD    M9      9      x = 7.36 + k x 21.6, k = 0 to 8
+VSS    M9      10     x = 4.16 + k x 21.6, k = 0 to 9
+=====  ======  =====  =====================================
+
+Inside the block an M8 mesh (1.6 um wide, 10.8 um pitch) lies under the M9
+stripes, and straps on M6 and M5 carry the supply down to the rails on M1
+and M2 (section 4 of the physical design document). The chip's grid must
+reach every M9 stripe, because the IR analysis of section 8.2 feeds each
+of them.
+
+8. Power and IR drop
+====================
+
+8.1 Power
+---------
+
+Full load and idle are the two windows of the testbench's workload. In
+idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
+specification). The figures below come from the own idle-power check of
+run r12 at the TT corner, with the sign-off TT parasitics. The SRAM power
+is what the macros' typical-only Liberty views give, so it is an estimate.
+
+=============  ===============  ============  ==========
+Window         Standard cells   SRAM macros   Total
+=============  ===============  ============  ==========
+Full load      19.98 mW         58.06 mW      78.04 mW
+Idle           3.17 mW          7.62 mW       10.79 mW
+=============  ===============  ============  ==========
+
+Idle takes 15.85% of the full-load standard-cell power, within the
+specification's 18%. The sign-off power analysis of r12 gives 90.29 mW at
+TT over the whole workload, because it adds the full-rate SRAM power set
+for sign-off (1.6 mW per 128x64, 2.4 mW per 256x64 and 1.0 mW per 32x46)
+to the Liberty power of each macro. The IR analysis takes that power.
+
+8.2 Static IR drop
+------------------
+
+The block's share of the static drop is 3% per rail, 21 mV at the TT
+supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
+sign-off IR analysis of r12 fed each net at all of its M9 pin stripes,
+over their full length, as ideal sources at 0.7 V, with the 90.29 mW of
+section 8.1. The chip's bump sites were not modelled. The results are
+listed below with the part of the 3% that the block leaves unused.
+
+=====  ==========  =====  ===========================================  ==================
+Rail   Worst drop  Share  Place                                        Left of the 3%
+=====  ==========  =====  ===========================================  ==================
+VDD    8.8 mV      1.26%  u_estimator.u_state_freq.u_macro             1.74% (12.2 mV)
+                          (103.62, 77.66) um
+VSS    10.9 mV     1.56%  u_estimator.u_state_offset.u_macro           1.44% (10.1 mV)
+                          (97.54, 76.90) um
+=====  ==========  =====  ===========================================  ==================
+
+The remainder may be given to the chip's grid. A grid that reaches fewer
+M9 stripes, or only parts of them, raises the block's own drop above these
+figures, which must then be analysed again.
