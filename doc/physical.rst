@@ -252,7 +252,11 @@ u_gate_holdover.u_icg/CLK    58.4             +539.6
 ===========================  ===============  ====================
 
 The taps lie within 0.3 ps of each other. The registers behind them
-arrive at 258.9 to 297.1 ps.
+arrive at 258.9 to 297.1 ps. The trunk plan (``make trunk-plan``) gives,
+for a signed-off run, the early and late arrival at every tap and the
+register arrivals of each region and clock, from the final DEF and the
+sign-off SS parasitics. Section 3.3 of the integration notes summarizes
+it for r12.
 
 7. Checks
 =========
