@@ -135,14 +135,34 @@ $(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
-# The picture of doc/ is drawn from the final DEF by the open tools.
-picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout.png \
-	    openroad -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl
-
 clock-report: $(CTS_DEF)
 	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc \
 	    $(LAYOUT_TOOL) flow/clock_report.tcl | tee $(DESIGN_DIR)/cts/clock_report.txt
+
+# --------------------------------------------------------------------------
+# Generated documents
+# --------------------------------------------------------------------------
+# These read the final views and the sign-off run of a finished run, which
+# RUN names in what they write. They have no prerequisites, so that they
+# never start the layout, and write into doc/ alone. scan-chains prints
+# the chain table of the integration notes.
+PYTHON_EXE ?= python3
+TRUNK_PLAN  = doc/trunk_plan.txt
+
+.PHONY: trunk-plan scan-chains run-named
+
+run-named:
+	@test -n "$(RUN)" || { echo "name the run whose views these are, as in RUN=r12"; exit 1; }
+
+picture: run-named
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) --run $(RUN) --out doc/layout.png
+
+trunk-plan: run-named
+	PLAN_DEF=$(FINAL_DEF) PLAN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLAN_SDC=$(FUNC_SDC) \
+	    PLAN_RUN=$(RUN) PLAN_OUT=$(TRUNK_PLAN) openroad -no_init -threads $(THREADS) -exit flow/trunk_plan.tcl
+
+scan-chains: run-named
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --run $(RUN)
 
 # --------------------------------------------------------------------------
 # Checks
