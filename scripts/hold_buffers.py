@@ -19,7 +19,7 @@ import re
 import sys
 from collections import defaultdict
 
-GROUPS = ("SRAM inputs", "scan paths", "crossing registers", "other", "no hold path")
+GROUPS = ("SRAM inputs", "scan paths", "crossing registers", "input ports", "other", "no hold path")
 MACRO = re.compile(r"u_macro/")
 
 
@@ -88,6 +88,8 @@ def group_of(endpoint, check):
         return "scan paths"
     if check is not None and check.get("source_clock") != check.get("target_clock"):
         return "crossing registers"
+    if check is not None and "/" not in check["startpoint"]:
+        return "input ports"
     return "other"
 
 
