@@ -178,6 +178,36 @@ standard-cell area without fill and taps.
      - 0
      - 12,224
      - 76,413 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
+   * - r13
+     - f2cac74
+     - r12's layout from an empty build folder, whole sign-off run with the outline goal: SIGNOFF PASS
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +17.0 (sign-off, worst of all corners)
+     - 18 edges
+     - 0
+     - 12,224
+     - 76,413 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
+   * - t1
+     - trial after 13f1cd3
+     - GDS after ECO, scan chains by leaf net and SRAMs fed two levels up; slack, electrical and clocks checks
+     - +28.6 (sign-off)
+     - 0.00
+     - -8.4 (sign-off, shift)
+     - --
+     - --
+     - --
+     - 71,972 cells, 3,511 hold buffers
+   * - t2
+     - trial, as fc1ebfa
+     - GDS after ECO, scan chains by leaf net; slack, electrical and clocks checks
+     - +39.7 (sign-off)
+     - 0.00
+     - +16.5 (sign-off)
+     - --
+     - --
+     - --
+     - 71,387 cells, 2,965 hold buffers
 
 2. Records
 ==========
@@ -198,6 +228,8 @@ The runs that decided something have a short record each.
 * ``power-trials.rst``: ICGx3 leaf gates, which brought idle power within its limit.
 * ``r11.rst``: the first layout within every target; two slew misses left.
 * ``r12.rst``: the signed-off layout.
+* ``r13.rst``: the frozen outline signed off from an empty build folder, with the worst paths.
+* ``hold-trials.rst``: the hold buffers by cause, and the scan order that removed most of them.
 
 3. Sign-off excerpts and figure record
 ======================================
