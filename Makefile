@@ -14,6 +14,7 @@ RTL_DEFINES  := $(shell python3 -c 'import json,sys; print(" ".join(json.load(op
 
 FUNC_SDC  = constraints/pte_func.sdc
 SHIFT_SDC = constraints/pte_shift.sdc
+PIN_ORDER = flow/pins.csv
 
 include tools/tools.mk
 
@@ -57,7 +58,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
-	$(STAMP) $@ flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/reserved_tracks.tcl
+	$(STAMP) $@ flow/config.mk flow/floorplan.tcl $(PIN_ORDER) flow/pdn.tcl flow/reserved_tracks.tcl
 
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
 	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl

@@ -42,10 +42,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # --------------------------------------------------------------------------
 # floorplan.tcl sizes the outline before initialize_floorplan and places
-# macros, taps, clock gates and pins after it. The reserved M7 tracks are
-# blocked after the power grid is built.
+# macros, taps, clock gates and pins after it, the pins from pins.csv. The
+# reserved M7 tracks are blocked after the power grid is built.
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export PIN_ORDER_FILE      = $(FLOW_SCRIPTS)/pins.csv
 export TAPCELL_TCL         = $(SCRIPTS_DIR)/noop.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2

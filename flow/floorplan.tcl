@@ -290,59 +290,30 @@ foreach gate {ingest filter estimator phase dpll holdover} {
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
-# Each interface keeps to one edge, in bit order from the west or south
-# end. Horizontal edges use M5 and vertical edges M4, on track.
-proc bits {pattern} {
-    set names [lmap bterm [[ord::get_db_block] getBTerms] {
-        expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
-    }]
-    return [lsort -command {apply {{a b} {
-        regexp {\[(\d+)\]} $a -> i; regexp {\[(\d+)\]} $b -> j
-        expr {[info exists i] && [info exists j] ? $i - $j : [string compare $a $b]}
-    }}} $names]
-}
-proc interface_pins {ports} {
-    set pins {}
-    foreach port $ports { lappend pins {*}[bits $port] }
-    return $pins
-}
-proc place_edge {pins edge from to} {
-    set die [[ord::get_db_block] getDieArea]
-    if {$edge in {north south}} {
-        set layer M5; set pitch 0.048; set offset 0.012
-    } else {
-        set layer M4; set pitch 0.048; set offset 0.012
-    }
-    set step [expr {max(2, floor(($to - $from) / ([llength $pins] + 1) / $pitch)) * $pitch}]
-    if {[llength $pins] * $step > $to - $from} { error "place_edge: [llength $pins] pins do not fit on the $edge edge" }
-    set start [expr {($from + $to) / 2.0 - ([llength $pins] - 1) * $step / 2.0}]
-    set start [expr {$offset + round(($start - $offset) / $pitch) * $pitch}]
-    foreach pin $pins {
-        switch $edge {
-            north { set location [list $start [um [$die yMax]]]; set size {0.024 0.4} }
-            south { set location [list $start 0];                 set size {0.024 0.4} }
-            west  { set location [list 0 $start];                 set size {0.4 0.024} }
-            east  { set location [list [um [$die xMax]] $start];  set size {0.4 0.024} }
-        }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        set start [expr {$start + $step}]
-    }
-}
+# Every signal pin is placed from the pin order file, at its offset from
+# the west or south end of its edge. A pin of the design that the file
+# lacks, or one of the file that the design lacks, stops the floorplan.
+set pin_file [open $::env(PIN_ORDER_FILE)]
+set pin_rows [lsearch -all -inline -not -regexp [split [read $pin_file] \n] {^(#|$|interface,)}]
+close $pin_file
 
-set timestamp_pins [interface_pins {ts_clk ts_rst_n ts_rec_valid ts_rec_ready ts_rec_data*}]
-set synthesizer_pins [interface_pins {syn_clk syn_rst_n syn_phase_valid syn_phase_slot* syn_phase_data*
-                                      syn_ctrl_valid syn_ctrl_slot* syn_ctrl_data*}]
-set axi_pins [interface_pins {s_axi_awvalid s_axi_awready s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wready
-                              s_axi_wdata* s_axi_wstrb* s_axi_bvalid s_axi_bready s_axi_bresp* s_axi_arvalid
-                              s_axi_arready s_axi_araddr* s_axi_arprot* s_axi_rvalid s_axi_rready s_axi_rdata*
-                              s_axi_rresp* irq}]
-set test_pins  [interface_pins {core_rst_n axi_rst_n test_mode scan_en scan_in*}]
-set clock_pins [interface_pins {core_clk axi_clk}]
-set scan_pins  [interface_pins {scan_out*}]
-
-place_edge $timestamp_pins north $west_right $east_left
-place_edge $axi_pins west $core_bottom $column_bottom
-place_edge $synthesizer_pins east $core_bottom $column_bottom
-place_edge $clock_pins south [expr {$die_centre - 2}] [expr {$die_centre + 2}]
-place_edge $test_pins south $core_left [expr {$die_centre - 4}]
-place_edge $scan_pins south [expr {$die_centre + 4}] $core_right
+set die [$block getDieArea]
+set placed {}
+foreach row $pin_rows {
+    lassign [split $row ,] interface pin edge layer order offset
+    if {[$block findBTerm $pin] eq "NULL"} { error "floorplan: pin $pin of the pin order file is not in the design" }
+    switch $edge {
+        north { set location [list $offset [um [$die yMax]]]; set size {0.024 0.4} }
+        south { set location [list $offset 0];                 set size {0.024 0.4} }
+        west  { set location [list 0 $offset];                 set size {0.4 0.024} }
+        east  { set location [list [um [$die xMax]] $offset];  set size {0.4 0.024} }
+        default { error "floorplan: pin $pin on edge $edge" }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    dict set placed $pin 1
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [dict exists $placed [$bterm getName]]} continue
+    error "floorplan: pin [$bterm getName] is not in the pin order file"
+}
+puts "floorplan: [dict size $placed] pins placed from $::env(PIN_ORDER_FILE)"
