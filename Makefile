@@ -175,6 +175,7 @@ signoff-function:
 
 check-place: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(PLACE_DEF)
 	python3 scripts/vt_mix.py $(PLACE_DEF)
 
 early: $(PLACE_DEF)
@@ -237,6 +238,7 @@ own-checks:
 	python3 scripts/m7_tracks.py $(FINAL_DEF)
 	python3 scripts/vt_mix.py $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(FINAL_DEF)
 	python3 scripts/reset_xstate.py --log $(DESIGN_DIR)/reset_xstate.log
 	$(MAKE) scan-shift
 	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \

@@ -117,7 +117,11 @@ within a few microns of each other.
 
 Each interface keeps to one edge, in bit order from the west or south end
 of the edge. Pins on the north and south edges are on M5, and those on the
-east and west edges on M4, on the layers' tracks.
+east and west edges on M4, on the layers' tracks. The pin order file
+(``flow/pins.csv``) holds every signal pin with its interface, edge, layer,
+order along the edge and offset from its west or south end, and the
+floorplan script places the pins from it. A pin that the file and the
+netlist do not share stops the floorplan.
 
 ================  =====  =========================================================
 Interface         Edge   Span
@@ -264,3 +268,9 @@ interface and its bit order, macro orientation, 16 stitched chains with no
 flop left unscanned, routing layers up to M7, and the obstruction and the
 clearance of every reserved M7 track. It exits 1 on any miss or when it
 cannot read its inputs.
+
+``scripts/pin_order.py check`` holds the pins of a DEF or of the abstract
+LEF to the pin order file: edge, layer, order along the edge and offset,
+for every signal pin, with none missing or added. It runs on the placed
+DEF, the final DEF and the hand-off views, and exits 1 on any miss or when
+it cannot read its inputs.
