@@ -209,18 +209,35 @@ idle-power: $(POWER_NETLIST)
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-HANDOFF_DIR = $(DESIGN_DIR)/handoff
+# The hand-off is taken from the signed-off database and the sign-off run's
+# parasitics as they stand, so it never starts the layout, and a missing
+# view fails it. The sign-off run extracts the same parasitics at every
+# corner, so its SS file serves all three.
+HANDOFF_DIR   = $(DESIGN_DIR)/handoff
+HANDOFF_WORK  = $(DESIGN_DIR)/handoff_work
+HANDOFF_DB    = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/SS.spef
 
 .PHONY: handoff
 
-handoff: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in SS TT FF; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(ORFS_RESULTS)/6_final.odb \
-	    HANDOFF_SDC=$(abspath $(FUNC_SDC)) $(LAYOUT_TOOL) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	        HANDOFF_SDC=$(abspath constraints/pte_$$mode.sdc) HANDOFF_WORK=$(HANDOFF_WORK) \
+	        HANDOFF_OUT=$(HANDOFF_DIR)/pte_$${mode}_$$corner.sdc $(LAYOUT_TOOL) flow/handoff_sdc.tcl \
+	        > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/pte_func_$$corner.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT_TOOL) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_DB) $(HANDOFF_DIR)/pte.odb
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/pte.def
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/pte.gds
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/pte.spef
+	cp $(PIN_ORDER) $(HANDOFF_DIR)/pins.csv
 
 # --------------------------------------------------------------------------
 # Sign-off and the project's own target checks

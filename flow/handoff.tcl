@@ -2,8 +2,7 @@
 # handoff.tcl  Hand-off views of pte at one corner
 # ==========================================================================
 # One corner a session, so that every view carries its own corner's clock
-# to output. The SS session also writes the abstract, the parasitics and
-# the netlist.
+# to output. The SS session also writes the abstract and the netlist.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM
@@ -23,16 +22,36 @@ foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
 
 # Design
 read_db $::env(HANDOFF_DB)
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(HANDOFF_SPEF)
+
+# Constraints
+# The model is written from the functional hand-off constraints of this
+# corner without their driving cells. write_timing_model would count a
+# port's driving cell into every arc of the port, and the top adds its
+# own driver again.
+set handle [open $::env(HANDOFF_SDC)]
+set lines [lsearch -all -inline -not -glob [split [read $handle] \n] {set_driving_cell *}]
+close $handle
+set undriven $::env(HANDOFF_WORK)/func_${corner}.undriven.sdc
+set handle [open $undriven w]
+puts $handle [join $lines \n]
+close $handle
+read_sdc $undriven
+read_spef $::env(HANDOFF_SPEF)
 
 # Views
 write_timing_model -library_name pte_$corner $out/pte_$corner.lib
 if {$corner eq "SS"} {
-    write_spef $out/pte.spef
     write_abstract_lef $out/pte.lef
-    write_verilog $out/pte.v
+
+    # The netlist leaves out the cells that have no timing view: taps,
+    # fillers and decaps.
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} continue
+            if {![llength [get_lib_cells -quiet */[$master getName]]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $out/pte.v
 }
