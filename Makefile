@@ -217,8 +217,9 @@ HANDOFF_DIR   = $(DESIGN_DIR)/handoff
 HANDOFF_WORK  = $(DESIGN_DIR)/handoff_work
 HANDOFF_DB    = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/SS.spef
+HANDOFF_CHECK = $(DESIGN_DIR)/handoff_check
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -238,6 +239,13 @@ handoff:
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/pte.gds
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/pte.spef
 	cp $(PIN_ORDER) $(HANDOFF_DIR)/pins.csv
+	$(MAKE) handoff-check
+
+# A fresh timing session reads the views back and holds them to the
+# sign-off run's figures.
+handoff-check:
+	python3 scripts/pin_order.py check $(HANDOFF_DIR)/pins.csv --def $(HANDOFF_DIR)/pte.def --lef $(HANDOFF_DIR)/pte.lef
+	python3 scripts/handoff_check.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --work $(HANDOFF_CHECK) --threads $(THREADS)
 
 # --------------------------------------------------------------------------
 # Sign-off and the project's own target checks
