@@ -274,3 +274,108 @@ LEF to the pin order file: edge, layer, order along the edge and offset,
 for every signal pin, with none missing or added. It runs on the placed
 DEF, the final DEF and the hand-off views, and exits 1 on any miss or when
 it cannot read its inputs.
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views of the signed-off layout into
+``build/pte/handoff``. It reads the flow's final database and the sign-off
+run's parasitics as they stand and never starts the layout, so a missing
+input fails it. The files are listed below.
+
+=========================  ======================================================
+File                       Contents
+=========================  ======================================================
+pte.odb                    routed database of the flow's last stage
+pte.def                    final DEF, with the reserved-track obstructions
+pte.gds                    merged GDS
+pte.lef                    abstract, with the pins of the pin order file
+pte_SS.lib, _TT, _FF       Liberty timing model of the functional mode, each
+                           corner written in a session of its own
+pte.v                      netlist without taps, fillers and decaps
+pte.spef                   sign-off parasitics, which are the same at every corner
+pins.csv                   pin order file
+pte_func_SS.sdc and so on  stand-alone constraints of func and shift at SS, TT
+                           and FF
+=========================  ======================================================
+
+8.1 Constraints
+---------------
+
+The constraints of ``constraints/`` count each port budget from the clock
+arrival at a reference register, which the sign-off helper
+``at_mean_arrival`` names in a session that holds the routed block. The
+timer then counts a ``-max`` delay from that register's late arrival and a
+``-min`` delay from its early one, on inputs and outputs alike. The
+hand-off constraints are written in such a session on the signed-off
+database, one file for each mode and corner, with the arrival added into
+every input delay and taken off every output delay. They name no pin inside
+the block and call no procedure, so they read into a plain timing session.
+Because the reference arrival differs from corner to corner, each corner
+has its own file, and its header lists the reference registers and their
+arrivals.
+
+8.2 Timing models
+-----------------
+
+Each model is written from the functional hand-off constraints of its
+corner without their driving cells, because a driving cell would be
+counted into every arc of its port and the top adds its own driver. The
+clock-to-output arcs carry no derate, so the top's derates reach them as
+they reach any cell. The setup and hold arcs hold the block's derates. The
+model leaves out path exceptions with ``-through`` or ``-to``, and does
+not carry the bounds of the reset and scan ports (``set_max_delay``). On
+the views of r12 its setup slack at those ports lay from 283 ps below to
+243 ps above the netlist's, so paths to and from them must be bounded at
+the top.
+
+8.3 Check
+---------
+
+``make handoff`` ends with ``make handoff-check``. The pin order check
+holds the DEF and the abstract to the pin order file.
+``scripts/handoff_check.py`` then times the hand-off netlist with its
+parasitics in a fresh OpenSTA session for each mode and corner, and the
+Liberty model in a wrapper of the same ports with the functional
+constraints. It fails on any of the misses below, on a hand-off SDC that
+calls a procedure or names a reference pin, and when it cannot run.
+
+==================================  ==============================================
+Figure                              Bound
+==================================  ==============================================
+Unconstrained endpoints             none; an endpoint without a clocked check
+                                    counts as timed where a set_max_delay bounds it
+Worst setup and hold slack          within 1.0 ps of the sign-off run's figures
+Worst output setup and hold slack   within 2.0 ps of the sign-off run's items
+Model port slack                    from 15.0 ps below to 3.0 ps above the
+                                    netlist's, for every port with a budget
+==================================  ==============================================
+
+The output bound is looser because the session that writes the hand-off
+constraints picks each reference register afresh, and its pick can be a neighbour of the sign-off
+run's.
+
+The check passed on the hand-off views of r12's database, with the worst
+slacks below (ps). Every worst slack of the netlist session equalled the
+sign-off run's to 0.001 ps. The worst output slacks differed by up to
+1.14 ps (output hold at SS, syn_ctrl_data[33]).
+
+=============  ==============  ==============  ==============  ==============
+Mode, corner   Setup, r12      Setup, check    Hold, r12       Hold, check
+=============  ==============  ==============  ==============  ==============
+func, SS       50.270          50.270          41.187          41.187
+func, TT       295.160         295.160         26.488          26.488
+func, FF       388.618         388.618         16.966          16.966
+shift, SS      650.611         650.611         41.187          41.187
+shift, TT      770.014         770.014         26.488          26.488
+shift, FF      834.239         834.239         16.966          16.966
+=============  ==============  ==============  ==============  ==============
+
+Over the 320 timed budget ports the model's slack lay from 11.49 ps below
+to 2.17 ps above the netlist's at SS, 8.20 below to 2.39 above at TT and
+6.29 below to 2.25 above at FF, the lowest each time at the hold of
+ts_rec_valid.
+
+The check exits 1 when a clock is taken out of a hand-off SDC. With
+syn_clk dropped from a copy of r12's func SS file, 886 endpoints were
+unconstrained and the worst output hold slack moved by 24.5 ps.
