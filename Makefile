@@ -14,6 +14,7 @@ RTL_DEFINES  := $(shell python3 -c 'import json,sys; print(" ".join(json.load(op
 
 FUNC_SDC  = constraints/pte_func.sdc
 SHIFT_SDC = constraints/pte_shift.sdc
+PIN_ORDER = flow/pins.csv
 
 include tools/tools.mk
 
@@ -57,7 +58,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
-	$(STAMP) $@ flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/reserved_tracks.tcl
+	$(STAMP) $@ flow/config.mk flow/floorplan.tcl $(PIN_ORDER) flow/pdn.tcl flow/reserved_tracks.tcl
 
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
 	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -195,6 +196,7 @@ signoff-function:
 
 check-place: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(PLACE_DEF)
 	python3 scripts/vt_mix.py $(PLACE_DEF)
 
 early: $(PLACE_DEF)
@@ -228,18 +230,43 @@ idle-power: $(POWER_NETLIST)
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-HANDOFF_DIR = $(DESIGN_DIR)/handoff
+# The hand-off is taken from the signed-off database and the sign-off run's
+# parasitics as they stand, so it never starts the layout, and a missing
+# view fails it. The sign-off run extracts the same parasitics at every
+# corner, so its SS file serves all three.
+HANDOFF_DIR   = $(DESIGN_DIR)/handoff
+HANDOFF_WORK  = $(DESIGN_DIR)/handoff_work
+HANDOFF_DB    = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/SS.spef
+HANDOFF_CHECK = $(DESIGN_DIR)/handoff_check
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
-handoff: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	for corner in SS TT FF; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(ORFS_RESULTS)/6_final.odb \
-	    HANDOFF_SDC=$(abspath $(FUNC_SDC)) $(LAYOUT_TOOL) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	        HANDOFF_SDC=$(abspath constraints/pte_$$mode.sdc) HANDOFF_WORK=$(HANDOFF_WORK) \
+	        HANDOFF_OUT=$(HANDOFF_DIR)/pte_$${mode}_$$corner.sdc $(LAYOUT_TOOL) flow/handoff_sdc.tcl \
+	        > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/pte_func_$$corner.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT_TOOL) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_DB) $(HANDOFF_DIR)/pte.odb
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/pte.def
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/pte.gds
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/pte.spef
+	cp $(PIN_ORDER) $(HANDOFF_DIR)/pins.csv
+	$(MAKE) handoff-check
+
+# A fresh timing session reads the views back and holds them to the
+# sign-off run's figures.
+handoff-check:
+	python3 scripts/pin_order.py check $(HANDOFF_DIR)/pins.csv --def $(HANDOFF_DIR)/pte.def --lef $(HANDOFF_DIR)/pte.lef
+	python3 scripts/handoff_check.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --work $(HANDOFF_CHECK) --threads $(THREADS)
 
 # --------------------------------------------------------------------------
 # Sign-off and the project's own target checks
@@ -257,6 +284,7 @@ own-checks:
 	python3 scripts/m7_tracks.py $(FINAL_DEF)
 	python3 scripts/vt_mix.py $(FINAL_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(FINAL_DEF)
 	python3 scripts/reset_xstate.py --log $(DESIGN_DIR)/reset_xstate.log
 	$(MAKE) scan-shift
 	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \
