@@ -266,6 +266,7 @@ handoff:
 # sign-off run's figures.
 handoff-check:
 	python3 scripts/pin_order.py check $(HANDOFF_DIR)/pins.csv --def $(HANDOFF_DIR)/pte.def --lef $(HANDOFF_DIR)/pte.lef
+	python3 scripts/m7_tracks.py $(HANDOFF_DIR)/pte.def --lef $(HANDOFF_DIR)/pte.lef
 	python3 scripts/handoff_check.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --work $(HANDOFF_CHECK) --threads $(THREADS)
 
 # --------------------------------------------------------------------------

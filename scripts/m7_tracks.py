@@ -31,6 +31,7 @@ def segments(statement):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--lef", help="abstract LEF whose M7 obstructions must leave the tracks open")
     args = parser.parse_args()
 
     try:
@@ -66,6 +67,33 @@ def main():
                         faults.append(f"M7 wire at x {min(xs)} to {max(xs)}")
                 if vias and points and points[-1][0] is not None and hits(points[-1][0], points[-1][0]):
                     faults.append(f"{vias[0]} at x {points[-1][0]}")
+
+    if args.lef:
+        try:
+            lef = open(args.lef).read()
+        except OSError as error:
+            print(f"m7_tracks: FAIL cannot read {args.lef}: {error}")
+            return 2
+        obstructions = re.search(r"\n\s*OBS\b(.*?)\n\s*END\b", lef, re.S)
+        if not obstructions:
+            print(f"m7_tracks: FAIL {args.lef} has no obstructions")
+            return 2
+        units = int(re.search(r"UNITS\s+(\d+)", text).group(1)) if re.search(r"UNITS\s+(\d+)", text) else 1000
+        # A wire on a reserved track needs its own width and one spacing
+        # free on either side, which on M7 is three quarters of a pitch.
+        keep = 3 * step // 4
+        rectangles = 0
+        for layer_block in re.findall(r"LAYER\s+M7\s*;(.*?)(?=LAYER|$)", obstructions.group(1), re.S):
+            for left, _, right, _ in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", layer_block):
+                rectangles += 1
+                low, high = round(float(left) * units), round(float(right) * units)
+                closed = [x for x in reserved if low < x + keep and high > x - keep]
+                if closed:
+                    faults.append(f"LEF M7 obstruction {left} to {right} closes {len(closed)} tracks")
+        if rectangles == 0:
+            print(f"m7_tracks: FAIL {args.lef} has no M7 obstruction")
+            return 2
+        print(f"m7_tracks: {rectangles} M7 obstructions of the abstract checked")
 
     print(f"m7_tracks: {len(reserved)} reserved tracks, {wires} M7 wire pieces checked")
     print(f"FIGURE m7_reserved_track_faults {len(faults)}")
