@@ -1,11 +1,15 @@
 # ==========================================================================
-# libraries.tcl  SS and FF libraries of pte for reports
+# libraries.tcl  Liberty of pte's timing corners for reports
 # ==========================================================================
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM
 
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Corner names and their Liberty corners. A script that times TT too sets
+# its own list before it sources this file.
+if {![info exists library_corners]} { set library_corners {slow SS fast FF} }
+
+define_corners {*}[dict keys $library_corners]
+foreach {corner tag} $library_corners {
     foreach vt {L R SL} {
         foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_${tag}_nldm_2*.lib.gz] {
             if {![string match *250407* $lib]} { read_liberty -corner $corner $lib }
