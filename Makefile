@@ -113,21 +113,38 @@ $(ROUTE_DEF): $(CTS_DEF)
 	STAGE_DB=$(ROUTE_DB) STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
 # The ECO starts from the routed database as the router left it, and
-# hands its result to the finishing stage in the flow's own place.
-$(DESIGN_DIR)/eco/inputs.stamp: FORCE
-	$(STAMP) $@ flow/eco.tcl $(SHIFT_SDC)
+# hands its result to the finishing stage in the flow's own place. Its
+# extractions before and after are reported in both modes at SS, TT and FF.
+ECO_DIR = $(DESIGN_DIR)/eco
 
-$(ECO_DEF): $(ROUTE_DEF) $(DESIGN_DIR)/eco/inputs.stamp
+$(ECO_DIR)/inputs.stamp: FORCE
+	$(STAMP) $@ flow/eco.tcl flow/corner_report.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+define corner_report
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    REPORT_DB=$(1) REPORT_PARASITICS=$(2).spef REPORT_SDC=$$sdc REPORT_OUT=$(2)-$$mode.rpt \
+	        $(LAYOUT_TOOL) flow/corner_report.tcl > $(2)-$$mode.log 2>&1 || { tail -20 $(2)-$$mode.log; exit 1; }; \
+	    tail -n +5 $(2)-$$mode.rpt; \
+	done
+endef
+
+$(ECO_DEF): $(ROUTE_DEF) $(ECO_DIR)/inputs.stamp
 	mkdir -p $(dir $@)
-	ECO_START_DB=$(ROUTE_DB) ECO_END_DB=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(SHIFT_SDC) \
-	    $(LAYOUT_TOOL) flow/eco.tcl > $(DESIGN_DIR)/eco/eco.log 2>&1 || (tail -20 $(DESIGN_DIR)/eco/eco.log; exit 1)
+	ECO_START_DB=$(ROUTE_DB) ECO_END_DB=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(SHIFT_SDC) ECO_SPEF_DIR=$(ECO_DIR) \
+	    $(LAYOUT_TOOL) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	$(call corner_report,$(ROUTE_DB),$(ECO_DIR)/before)
+	$(call corner_report,$(ORFS_RESULTS)/5_route.odb,$(ECO_DIR)/after)
 	STAGE_DB=$(ORFS_RESULTS)/5_route.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
 # The final DEF keeps the reserved M7 tracks' obstructions, which the
-# flow's own DEF drops. The netlist leaves out taps and fillers.
+# flow's own DEF drops. The netlist leaves out taps and fillers. The flow's
+# own make would route again from its earlier stages wherever a hook script
+# is newer than their results, and so lose the ECO, so it takes the routed
+# database as it stands.
 $(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 	rm -f $(ORFS_RESULTS)/6_*
-	$(ORFS_MAKE) finish
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) $(LAYOUT_TOOL) flow/write_def.tcl
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST)

@@ -2,11 +2,12 @@
 # eco.tcl  Scan-port buffers, shift hold and slew after routing
 # ==========================================================================
 # The routed database is repaired in place of a new route: scan ports get
-# the buffers that their late stitching left out, and hold is repaired with
-# the shift constraints, which the flow's own repair does not read. A
-# second round repairs slew on the extracted wires of the first. Only the
-# nets whose pins were added, resized or moved lose their wires and are
-# routed again.
+# the buffers that their late stitching left out, hold is repaired with
+# the shift constraints, which the flow's own repair does not read, and a
+# last round repairs slew and load. Every round times the wires as the
+# kit's rules extract them, with the cut resistances and process corner
+# of sign-off. Only the nets whose pins were added, resized or moved lose
+# their wires and are routed again.
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ECO_START_DB)
@@ -14,6 +15,8 @@ source $platform/setRC.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
+set spef_dir $::env(ECO_SPEF_DIR)
+file mkdir $spef_dir
 
 # The flow's own list of barred cells, which this session does not inherit.
 # Without it hold repair takes the weak HB1xp67, whose long wires then
@@ -25,6 +28,39 @@ foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
 }
 
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+# Extraction takes each via's resistance from its cut layer in the
+# database, in ohms. The platform's file gives the values in kilohms, which
+# set_layer_rc stores as ohms only once Liberty has set the units, so they
+# are set here from the same lines. Without them every via extracts as a
+# short, and half of a routed net's resistance is lost.
+set rc_file [open $platform/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+        incr cuts
+    }
+}
+close $rc_file
+if {!$cuts} { error "eco: no via resistance in $platform/setRC.tcl" }
+
+define_process_corner -ext_model_index 0 X
+
+# The router's extraction reaches its timer only through the SPEF file
+# that it writes. Every corner reads the same file, as at sign-off.
+proc extract {name} {
+    global platform spef_dir library_corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_dir/$name.spef
+    foreach corner [dict keys $library_corners] { read_spef -corner $corner $spef_dir/$name.spef }
+}
+
+# --------------------------------------------------------------------------
+# Routing of changed cells
+# --------------------------------------------------------------------------
 proc snapshot {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -63,15 +99,15 @@ proc route_changes {before} {
 # --------------------------------------------------------------------------
 # Shift constraints
 # --------------------------------------------------------------------------
+extract before
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts "eco: before"
 report_worst_slack -min
 
 # --------------------------------------------------------------------------
-# Round 1: scan port buffers and hold
+# Round 1: scan port and input buffers
 # --------------------------------------------------------------------------
 set before [snapshot]
 remove_fillers
@@ -105,18 +141,26 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 
-estimate_parasitics -global_routing
+route_changes $before
+
+# --------------------------------------------------------------------------
+# Round 2: hold on extracted wires
+# --------------------------------------------------------------------------
+extract buffered
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
 repair_timing -hold -hold_margin 5
 route_changes $before
 
 # --------------------------------------------------------------------------
-# Round 2: slew on extracted wires
+# Round 3: slew and load on extracted wires
 # --------------------------------------------------------------------------
 # The test controls are constant under case analysis, and repair skips
 # constant nets. Their slew limits hold in every mode, so the case analysis
 # is lifted for this round.
+extract held
 unset_case_analysis [get_ports {test_mode scan_en}]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
@@ -126,7 +170,9 @@ route_changes $before
 # --------------------------------------------------------------------------
 # Result
 # --------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Shift holds both test controls high again for the closing figures.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+extract after
 puts "eco: after"
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
