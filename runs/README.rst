@@ -178,6 +178,16 @@ standard-cell area without fill and taps.
      - 0
      - 12,224
      - 76,413 cells, 4,351 taps, 20 macros, 201.150 x 154.710 um die
+   * - e1
+     - e9ac180
+     - GDS after the ECO on extracted wires (from r12's route database), sign-off slack, electrical and parasitics groups
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +16.7 (sign-off, worst of all corners)
+     - as r12
+     - 0
+     - 12,222
+     - 76,388 cells, 4,351 taps, 20 macros, as r12
 
 2. Records
 ==========
@@ -198,6 +208,7 @@ The runs that decided something have a short record each.
 * ``power-trials.rst``: ICGx3 leaf gates, which brought idle power within its limit.
 * ``r11.rst``: the first layout within every target; two slew misses left.
 * ``r12.rst``: the signed-off layout.
+* ``eco-trials.rst``: the ECO on extracted wires, and its extraction against sign-off's.
 
 3. Sign-off excerpts and figure record
 ======================================
