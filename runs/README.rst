@@ -208,6 +208,16 @@ standard-cell area without fill and taps.
      - --
      - --
      - 71,387 cells, 2,965 hold buffers
+   * - e1
+     - e9ac180
+     - GDS after the ECO on extracted wires (from r12's route database), sign-off slack, electrical and parasitics groups
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +16.7 (sign-off, worst of all corners)
+     - as r12
+     - 0
+     - 12,222
+     - 76,388 cells, 4,351 taps, 20 macros, as r12
 
 2. Records
 ==========
@@ -230,6 +240,7 @@ The runs that decided something have a short record each.
 * ``r12.rst``: the signed-off layout.
 * ``r13.rst``: the frozen outline signed off from an empty build folder, with the worst paths.
 * ``hold-trials.rst``: the hold buffers by cause, and the scan order that removed most of them.
+* ``eco-trials.rst``: the ECO on extracted wires, and its extraction against sign-off's.
 
 3. Sign-off excerpts and figure record
 ======================================
