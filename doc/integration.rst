@@ -212,6 +212,14 @@ syn_clk   ``u_syn_link.u_control_fifo.read_data[10]$_DFFE_PP_/CLK``   96.4
 axi_clk   ``u_axi_slave.request_data[17]$_DFFE_PP_/CLK``              243.9
 ========  ==========================================================  ============
 
+A maximum delay counts from the reference register's late arrival, with
+the 5% derate, and a minimum delay from its early arrival. At SS in
+functional mode an AXI input must therefore be valid 960 + 261.0 =
+1,221.0 ps after the axi_clk edge at the pin and held 226.8 ps after it.
+The hand-off constraints carry these sums as numbers, one file for each
+mode and corner, since the reference arrival differs by corner
+(Milkwort-PTE physical design, section 8).
+
 6. Test
 =======
 
