@@ -9,13 +9,7 @@ read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(EXTRACTED)]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} elseif {[info exists ::env(ROUTED)]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
