@@ -307,7 +307,7 @@ pte_func_SS.sdc and so on  stand-alone constraints of func and shift at SS, TT
 ---------------
 
 The constraints of ``constraints/`` count each port budget from the clock
-arrival at a reference register, which the sign-off helper
+arrival at a reference register, which the sign-off command's SDC procedure
 ``at_mean_arrival`` names in a session that holds the routed block. The
 timer then counts a ``-max`` delay from that register's late arrival and a
 ``-min`` delay from its early one, on inputs and outputs alike. The

@@ -5,7 +5,7 @@
 # reference register, which only a session with the routed block can find.
 # This session finds it on the signed-off database and writes the mode's
 # constraints with that arrival added into every port delay, so that the
-# file needs no helper procedures and no pin inside the block.
+# file needs no procedures of its own and no pin inside the block.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM

@@ -42,8 +42,8 @@ VIEWS = ["pte.odb", "pte.def", "pte.gds", "pte.lef", "pte.v", "pte.spef", "pins.
     + ["pte_%s.lib" % corner for corner in CORNERS] \
     + ["pte_%s_%s.sdc" % (mode, corner) for mode in MODES for corner in CORNERS]
 
-# Anything that needs the block's own session or the sign-off helpers
-HELPERS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_tree_built|-reference_pin", re.M)
+# Anything that needs the block's own session or the sign-off procedures
+SESSION_ONLY = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_tree_built|-reference_pin", re.M)
 
 
 class CheckError(Exception):
@@ -216,7 +216,7 @@ def main(argv):
         for mode in MODES:
             for corner in CORNERS:
                 name = "pte_%s_%s.sdc" % (mode, corner)
-                found = HELPERS.search(open(os.path.join(args.handoff, name)).read())
+                found = SESSION_ONLY.search(open(os.path.join(args.handoff, name)).read())
                 if found:
                     failures.append("%s does not stand alone: %s" % (name, found.group(0).strip()))
         signoff = signoff_figures(args.signoff)
