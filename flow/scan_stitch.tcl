@@ -87,6 +87,8 @@ dict for {clock insts} $flops {
 # --------------------------------------------------------------------------
 # Order and stitch
 # --------------------------------------------------------------------------
+# Each clock's flops are cut into vertical strips, one a chain, and each
+# strip is walked north and south in bands 10 um wide.
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -126,75 +128,23 @@ proc release_output {bterm} {
     }
 }
 
-# A hop between registers on one leaf clock net sees almost no skew, so
-# it needs no hold buffer. The registers behind one leaf clock gate
-# therefore stay together, and each clock's leaf groups are cut into
-# vertical strips, one a chain, and walked north and south in bands 10 um
-# wide. A net with more registers than a leaf gate drives (a regional gate
-# or a clock root) gets its subtree from the tree builder later, so its
-# registers join the walk one by one.
-set ::scan_band [expr {10 * [$block getDbUnitsPerMicron]}]
-set leaf_limit 40
-
-proc walk_key {x y} {
-    set column [expr {$x / $::scan_band}]
-    return [expr {$column * 100000000 + ($column % 2 ? -$y : $y)}]
-}
-
-proc walk {insts} {
-    set keyed [lmap inst $insts {
-        lassign [$inst getLocation] x y
-        list [walk_key $x $y] $inst
-    }]
-    return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
-}
-
+set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set chain 0
 set report {}
 foreach clock $clock_order {
-    set by_net {}
-    foreach inst [dict get $flops $clock] {
-        dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set groups {}
-    dict for {net members} $by_net {
-        if {[llength $members] > $leaf_limit} {
-            foreach inst $members {
-                lassign [$inst getLocation] x y
-                lappend groups [list $x $y [list $inst]]
-            }
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            lassign [$inst getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $members]
-        lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [walk $members]]
-    }
-    set groups [lsort -integer -index 0 $groups]
-
+    set insts [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} [dict get $flops $clock]]
     set strips [dict get $chains_of $clock]
-    set total [llength [dict get $flops $clock]]
-    set taken 0
-    set strip_groups {}
-    for {set strip 0} {$strip < $strips} {incr strip} { dict set strip_groups $strip {} }
-    foreach group $groups {
-        set strip [expr {min($strips - 1, $taken * $strips / $total)}]
-        dict lappend strip_groups $strip $group
-        incr taken [llength [lindex $group 2]]
-    }
-
+    set size [expr {int(ceil(double([llength $insts]) / $strips))}]
     for {set strip 0} {$strip < $strips} {incr strip} {
-        set keyed [lmap group [dict get $strip_groups $strip] {
-            list [walk_key [lindex $group 0] [lindex $group 1]] [lindex $group 2]
+        set members [lrange $insts [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+        set keyed [lmap inst $members {
+            lassign [$inst getLocation] x y
+            set column [expr {$x / $band}]
+            list [expr {$column * 100000000 + ($column % 2 ? -$y : $y)}] $inst
         }]
-        set order {}
-        foreach entry [lsort -integer -index 0 $keyed] { lappend order {*}[lindex $entry 1] }
-        if {[llength $order] == 0} { error "scan_stitch: chain $chain of $clock is empty" }
+        set order [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
 
         # Move a synchronizer first stage off the end of the chain.
         set last [expr {[llength $order] - 1}]
