@@ -60,13 +60,19 @@ AXI slave                  324          88
 =========================  ===========  ==========
 
 The whole design synthesized to 83,542 cells at four channels and 71,030 at
-two. Placement adds about 4,450 tap cells, and routing about 7,600 hold
-buffers at the SRAM inputs (five for each of 1,524 inputs) and a clock tree
-of some 1,500 cells, so the expected placed count is about 86,500 at two
-channels and 98,000 at four. Two channels, the smallest count accepted,
-come nearest the planned 50,000 instances. The estimate of 50,000 did not
-count the register depth that the 937.5 MHz pipelines need, nor the SRAM
-hold buffers.
+two in this first synthesis, which had no clock gates. Two channels, the
+smallest count accepted, come nearest the planned 50,000 instances. The
+estimate of 50,000 did not count the register depth that the 937.5 MHz
+pipelines need, nor the hold buffers.
+
+The frozen netlist, with its leaf clock gates, has 62,644 cells. The
+release layout (run r15) places 76,388 cells and 4,351 tap cells. Of the
+cells that layout adds, 1,590 are clock tree buffers, 4,404 are setup
+repair buffers and 7,563 are hold buffers. The hold buffers were first
+put at the SRAM inputs, five for each of 1,524 inputs, but the SRAM inputs
+hold 955 of them and the scan paths 6,091, most of these on hops from one
+leaf clock net to another. The rest sit at input ports (372), crossing
+registers (3) and other register paths (142).
 
 2. Notation
 ===========
