@@ -51,9 +51,9 @@ Utilization            51.9% outside the macros
 =====================  ==============================
 
 The hold buffer term B stands for 7,620 BUFx2. The release layout (run
-r15) holds 7,563 hold buffers, but 955 of them at the macro inputs and
-6,091 on scan paths, so B sizes the core for the right number of buffers
-for the wrong reason (``runs/hold-trials.rst``).
+r15) holds 7,563 hold buffers, of which 955 are at the macro inputs and
+6,091 on scan paths, so the term matches the count but not its cause
+(``runs/hold-trials.rst``).
 
 1.2 Macros
 ----------
