@@ -296,15 +296,37 @@ handoff-check:
 
 SIGNOFF_OUT = $(BUILD)/signoff/pte
 
-own-checks:
+# Each check is a target of its own, so that make -k runs every one of them
+# whatever the others give.
+OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power
+
+.PHONY: $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+own-clock:
 	DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef DESIGN_SDC=$(FUNC_SDC) \
 	    openroad -no_init -threads $(THREADS) -exit scripts/clock_targets.tcl
+
+own-tracks:
 	python3 scripts/m7_tracks.py $(FINAL_DEF)
+
+own-vt:
 	python3 scripts/vt_mix.py $(FINAL_DEF)
+
+own-floorplan:
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+
+own-pins:
 	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(FINAL_DEF)
+
+own-reset:
 	python3 scripts/reset_xstate.py --log $(DESIGN_DIR)/reset_xstate.log
+
+own-scan:
 	$(MAKE) scan-shift
+
+own-power:
 	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \
 	    --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
 
