@@ -59,7 +59,14 @@ alone (``--only``), on its own parasitics.
   also failed at sign-off by 8.4 ps, on the path from scan_in[10], which
   the ECO's own extraction had not seen. Set aside.
 * t2 kept the scan order of t1 and the SRAM feed of r12. It passed the
-  slack, electrical and clocks checks.
+  slack, electrical and clocks checks of the sign-off command. Taken to a
+  whole sign-off run as r14, it passed that too, but the project's clock
+  check found 90.2 ps of core_clk skew against the limit of 80 ps
+  (``runs/r14.rst``). The tree stage's own estimate had shown it: 110.9 ps
+  against r13's 69.3 ps, a check that t2 had not made.
+* t3 took t2 to the clock tree with the tree builder's skew bound at 15 ps
+  in place of 30. Its skew by the tree stage's estimate was 98.5 ps, with
+  382 ps of insertion. Not taken further.
 
 ==========================  ==============  ==============  ==============
 Figure                      r12             t1              t2
@@ -92,12 +99,21 @@ Those are the hops from one leaf gate's group to the next, and the hops
 among the 6,000 or so registers that hang on regional nets without a leaf
 gate, whose leaves the tree builder forms later.
 
+Release 1.0 (r15) therefore keeps the chains walked by location, and its
+7,563 hold buffers sort as r12's did: 955 at SRAM inputs, 6,091 on scan
+paths (5,789 on hops between leaf nets), 3 at crossings, 372 at input
+ports and 142 elsewhere.
+
 3. Not done
 ===========
 
-An SRAM clock earlier than its registers was not found without loading a
-region's top net. A dedicated branch from the regional gate would reach
-the macros no earlier than the register tree, which is the fastest way
-across the region. The flow's hold margin of 20 ps accounts for most of
+No clock tree was found that keeps the skew target with the scan chains
+kept by leaf clock net, so the change that removed 4,600 hold buffers is
+not in the release. An SRAM clock earlier than its registers was not found
+without loading a region's top net, though r14's tree gave one by chance
+(the SRAM inputs held 164 buffers there) at the cost of the skew target.
+A dedicated branch from the regional gate would reach the macros no
+earlier than the register tree, which is the fastest way across the
+region. The flow's hold margin of 20 ps accounts for most of
 the buffers that remain. It covers the step from placement estimates to
 extracted wires and was not changed.
