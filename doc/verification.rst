@@ -212,7 +212,9 @@ model test              model copy that averages holdover     the model's test o
 
 The sign-off command's function checks (``signoff run signoff/pte.toml
 --only bench,coverage,mutants``) were run at commit d933136 and gave the
-figures below.
+figures below. A dry run of CI at commit e1863a4, on a clean clone with an
+empty HOME, and the release run r15 at commit ae291e8 gave the same
+figures.
 
 ==========================  =============  ===============================
 Figure                      Bar            Result
