@@ -218,6 +218,36 @@ standard-cell area without fill and taps.
      - 0
      - 12,222
      - 76,388 cells, 4,351 taps, 20 macros, as r12
+   * - r14
+     - 91b0ae3
+     - GDS after ECO, scan chains by leaf net, whole sign-off run: SIGNOFF PASS, own skew check failed (90.2 ps)
+     - +39.9 (sign-off, worst of all corners)
+     - 0.00
+     - +16.5 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,781
+     - 71,372 cells, 2,950 hold buffers, 4,351 taps, 20 macros
+   * - t3
+     - trial after 91b0ae3
+     - clock tree only, r14's order with a 15 ps skew bound
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 98.5 ps by the tree stage's estimate
+   * - r15
+     - ae291e8
+     - release 1.0: GDS after ECO from an empty build folder, whole sign-off run: SIGNOFF PASS, hand-off views
+     - +50.3 (sign-off, worst of all corners)
+     - 0.00
+     - +16.7 (sign-off, worst of all corners)
+     - 18 edges
+     - 0
+     - 12,222
+     - 76,388 cells, 7,563 hold buffers, 4,351 taps, 20 macros, 201.150 x 154.710 um die
 
 2. Records
 ==========
@@ -241,11 +271,14 @@ The runs that decided something have a short record each.
 * ``r13.rst``: the frozen outline signed off from an empty build folder, with the worst paths.
 * ``hold-trials.rst``: the hold buffers by cause, and the scan order that removed most of them.
 * ``eco-trials.rst``: the ECO on extracted wires, and its extraction against sign-off's.
+* ``r14.rst``: the scan order by leaf net, signed off but over the skew target.
+* ``r15.rst``: release 1.0.
 
 3. Sign-off excerpts and figure record
 ======================================
 
-``signoff-r06.txt``, ``signoff-r08.txt`` and ``signoff-r12.txt`` hold the
-verdict lines of those runs. ``signoff.csv`` is written by the sign-off
-command (``make signoff SIGNOFF_ARGS=--record``) and holds the main
-figures of r12, against which its record check compares later runs.
+``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
+``signoff-r15.txt`` hold the verdict lines of those runs. ``signoff.csv``
+is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
+and holds the main figures of r15, against which its record check
+compares later runs.
