@@ -11,8 +11,8 @@ Milkwort-PTE integration notes
 
 ``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
 macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
-Every figure in these notes comes from run r12, the signed-off layout of
-commit 8e57d2e, and each table names the step of that run that gave it.
+Every figure in these notes comes from run r15, the release layout of
+commit ae291e8, and each table names the step of that run that gave it.
 
 .. image:: layout.png
    :width: 640
@@ -22,7 +22,8 @@ commit 8e57d2e, and each table names the step of that run that gave it.
 
 Each interface keeps to one edge, in bit order from the west or south end
 of the edge. Pins on the north and south edges are on M5, and those on the
-east and west edges on M4. The spans below are the pin centres of run r12.
+east and west edges on M4. The spans below are the pin centres in the
+final DEF of run r15.
 
 ==================  ======  =====================  =========================================
 Interface           Edge    Span (um)              Pins
@@ -51,18 +52,18 @@ with aligned edges and time the paths between them both ways, so a skew
 between the two pins comes off the slack of those paths. ts_clk and
 syn_clk are asynchronous to core_clk and to each other.
 
-The worst slack of the paths between the two clocks in run r12, at SS
+The worst slack of the paths between the two clocks in run r15, at SS
 with the sign-off parasitics (trunk plan), is listed below.
 
 ======================  ==========  ==========
 Paths                   Setup (ps)  Hold (ps)
 ======================  ==========  ==========
 core_clk to axi_clk     +401.5      +100.5
-axi_clk to core_clk     +531.1      +59.3
+axi_clk to core_clk     +531.1      +59.4
 ======================  ==========  ==========
 
-No path of the block has less than +50.3 ps of setup slack or +17.0 ps of
-hold slack at any sign-off corner of r12. A skew of less than 17 ps between
+No path of the block has less than +50.3 ps of setup slack or +16.7 ps of
+hold slack at any sign-off corner of r15. A skew of less than 16 ps between
 the two pins, either way, is therefore covered by that sign-off, and a
 larger one must be timed on the crossing paths at every corner.
 
@@ -71,7 +72,7 @@ larger one must be timed on the crossing paths at every corner.
 
 The chip's tree sees each clock pin as one load, behind which the block's
 own tree reaches the registers after the delays below. The SS figures come
-from the trunk plan of run r12 and the TT and FF means from the clock
+from the trunk plan of run r15 and the TT and FF means from the clock
 arrival figures of its sign-off run. The mean is of each register's
 midpoint between early and late arrival. Earliest is the early arrival of
 the first register and latest the late arrival of the last, with the 5%
@@ -98,7 +99,7 @@ first row drives one wire north to the hub buffer at about (100, 67) um,
 just south of the estimator state. The hub feeds the six regional clock
 gates, side by side in one row, and the branch buffer of the ungated
 register region. The trunk plan (``make trunk-plan``) gives the arrival at
-each tap and at the registers behind it. Its figures for run r12 at SS,
+each tap and at the registers behind it. Its figures for run r15 at SS,
 with the sign-off SS parasitics read from SPEF, are summarized below.
 
 ==============================  ============  ============
@@ -196,21 +197,27 @@ the register whose clock arrival, midway between early and late, lies
 nearest the mean over all registers of that clock at the corners analysed.
 Macros and clock gates are not counted. An input delay therefore starts at
 the clock edge at the pin plus the insertion delay of that register, which
-lies within 0.1 ps of the mean of section 3.2 in run r12, and an output
+lies within 0.1 ps of the mean of section 3.2 in run r15, and an output
 delay counts back from the next such edge. A chip tree that balances a
 clock to the block's mean insertion delay thus counts the budgets from the
 edge that its own registers see. Before the block's clock tree is built,
 in synthesis and placement, the budgets count from the ideal edge at the
-pin. In the SS timing of run r12's sign-off the references were the
-registers below.
+pin. The SS hand-off constraints of run r15 name the reference registers
+below in their headers, with the arrivals they hold.
 
-========  ==========================================================  ============
-Clock     Reference register clock pin                                Arrival (ps)
-========  ==========================================================  ============
-ts_clk    ``u_ts_link.u_fifo.storage[4][33]$_DFFE_PP_/CLK``           131.8
-syn_clk   ``u_syn_link.u_control_fifo.read_data[10]$_DFFE_PP_/CLK``   96.4
-axi_clk   ``u_axi_slave.request_data[17]$_DFFE_PP_/CLK``              243.9
-========  ==========================================================  ============
+========  ==========================================================  ==========  =========
+Clock     Reference register clock pin                                Early (ps)  Late (ps)
+========  ==========================================================  ==========  =========
+ts_clk    ``u_ts_link.u_fifo.storage[3][6]$_DFFE_PP_/CLK``            119.620     144.003
+syn_clk   ``u_syn_link.u_phase_fifo.storage[3][26]$_DFFE_PP_/CLK``    86.251      106.558
+axi_clk   ``u_axi_slave.request_data[17]$_DFFE_PP_/CLK``              226.793     260.976
+========  ==========================================================  ==========  =========
+
+The sign-off timing of r15 at SS took the same axi_clk register, but
+``u_ts_link.u_fifo.storage[4][33]$_DFFE_PP_/CLK`` for ts_clk and
+``u_syn_link.u_control_fifo.read_data[10]$_DFFE_PP_/CLK`` for syn_clk,
+because the session that writes the hand-off constraints picks each
+reference afresh.
 
 A maximum delay counts from the reference register's late arrival, with
 the 5% derate, and a minimum delay from its early arrival. At SS in
@@ -225,7 +232,7 @@ mode and corner, since the reference arrival differs by corner
 
 In scan shift every clock runs at 200 MHz, and test_mode and scan_en are 1.
 Chain i runs from scan_in[i] to scan_out[i], and no chain mixes clocks.
-The chains of run r12, traced from its final netlist by ``make
+The chains of run r15, traced from its final netlist by ``make
 scan-chains``, are listed below. Output says whether scan_out gives the
 bits shifted in or their complement, because ASAP7's scan flop inverts.
 
@@ -264,20 +271,30 @@ the die's west edge (tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm),
 is left to the chip's time-of-day and pulse-per-second wiring, 1,048
 tracks over the block's full height. In the block's DEF each is covered by
 an M7 routing obstruction one wire wide (32 nm), and no shape of the block
-lies within 32 nm of it. The own check of r12 found no shape on any of
-them. The other M7 tracks carry the block's signals and, on tracks 1 and 2
-of every fourth group of three, its grid's via columns.
+lies within 32 nm of it. The own check of r15 read the 11,461 M7 wire
+pieces of its final DEF and found none on any of them. The other M7 tracks
+carry the block's signals and, on tracks 1 and 2 of every fourth group of
+three, its grid's via columns.
 
-The abstract of r12's hand-off views (``make handoff``) still covers the
-whole of M7 with one obstruction, so the chip's router sees no free track
-over the block. The abstract must be opened on the reserved tracks before
-the chip is routed.
+The abstract of the hand-off views (``make handoff``) leaves the reserved
+tracks open. Its M7 obstruction is written as strips between the 1,048
+reserved tracks, each track kept free for a wire and its spacing, so the
+chip's router can use them over the block. ``scripts/m7_tracks.py --lef``
+in ``make handoff-check`` holds the abstract's M7 obstructions to the
+tracks of the final DEF. On the views of r15 it printed the lines below.
+
+.. code-block:: text
+
+   m7_tracks: 1048 M7 obstructions of the abstract checked
+   m7_tracks: 1048 reserved tracks, 11461 M7 wire pieces checked
+   FIGURE m7_reserved_track_faults 0
+   m7_tracks: PASS
 
 7.2 Power pins and grid
 -----------------------
 
 The block's supply pins are full-height stripes on M9, listed below for
-run r12. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
+run r15. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
 
 =====  ======  =====  =====================================
 Net    Layer   Pins   Stripe centres (um)
@@ -301,7 +318,7 @@ of them.
 Full load and idle are the two windows of the testbench's workload. In
 idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
 specification). The figures below come from the own idle-power check of
-run r12 at the TT corner, with the sign-off TT parasitics. The SRAM power
+run r15 at the TT corner, with the sign-off TT parasitics. The SRAM power
 is what the macros' typical-only Liberty views give, so it is an estimate.
 
 =============  ===============  ============  ==========
@@ -312,7 +329,7 @@ Idle           3.17 mW          7.62 mW       10.79 mW
 =============  ===============  ============  ==========
 
 Idle takes 15.85% of the full-load standard-cell power, within the
-specification's 18%. The sign-off power analysis of r12 gives 90.29 mW at
+specification's 18%. The sign-off power analysis of r15 gives 90.29 mW at
 TT over the whole workload, because it adds the full-rate SRAM power set
 for sign-off (1.6 mW per 128x64, 2.4 mW per 256x64 and 1.0 mW per 32x46)
 to the Liberty power of each macro. The IR analysis takes that power.
@@ -322,7 +339,7 @@ to the Liberty power of each macro. The IR analysis takes that power.
 
 The block's share of the static drop is 3% per rail, 21 mV at the TT
 supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
-sign-off IR analysis of r12 fed each net at all of its M9 pin stripes,
+sign-off IR analysis of r15 fed each net at all of its M9 pin stripes,
 over their full length, as ideal sources at 0.7 V, with the 90.29 mW of
 section 8.1. The chip's bump sites were not modelled. The results are
 listed below with the part of the 3% that the block leaves unused.

@@ -246,16 +246,16 @@ arrival at each trunk pin, the register arrivals of each region and the
 SRAM clock pins against their region.
 
 The measured arrival at each tap of the trunk, at SS with the sign-off
-parasitics of run r12 (``scripts/clock_targets.tcl``), is listed below
+parasitics of run r15 (``scripts/clock_targets.tcl``), is listed below
 with the setup slack of each regional gate's enable.
 
 ===========================  ===============  ====================
 Tap                          Arrival (ps)     Enable slack (ps)
 ===========================  ===============  ====================
-u_gate_ingest.u_icg/CLK      58.6             +649.3
+u_gate_ingest.u_icg/CLK      58.6             +649.4
 u_gate_filter.u_icg/CLK      58.5             +600.8
-u_gate_estimator.u_icg/CLK   58.4             +541.6
-u_gate_phase.u_icg/CLK       58.3             +608.4
+u_gate_estimator.u_icg/CLK   58.4             +541.5
+u_gate_phase.u_icg/CLK       58.3             +608.5
 u_gate_dpll.u_icg/CLK        58.4             +597.4
 u_gate_holdover.u_icg/CLK    58.4             +539.6
 ===========================  ===============  ====================
@@ -265,7 +265,7 @@ arrive at 258.9 to 297.1 ps. The trunk plan (``make trunk-plan``) gives,
 for a signed-off run, the early and late arrival at every tap and the
 register arrivals of each region and clock, from the final DEF and the
 sign-off SS parasitics. Section 3.3 of the integration notes summarizes
-it for r12.
+it for r15.
 
 7. Checks
 =========
@@ -298,7 +298,8 @@ File                       Contents
 pte.odb                    routed database of the flow's last stage
 pte.def                    final DEF, with the reserved-track obstructions
 pte.gds                    merged GDS
-pte.lef                    abstract, with the pins of the pin order file
+pte.lef                    abstract, with the pins of the pin order file and
+                           M7 obstructions that leave the reserved tracks open
 pte_SS.lib, _TT, _FF       Liberty timing model of the functional mode, each
                            corner written in a session of its own
 pte.v                      netlist without taps, fillers and decaps
@@ -342,7 +343,9 @@ the top.
 ---------
 
 ``make handoff`` ends with ``make handoff-check``. The pin order check
-holds the DEF and the abstract to the pin order file.
+holds the DEF and the abstract to the pin order file, and
+``scripts/m7_tracks.py --lef`` holds the DEF's wires and the abstract's M7
+obstructions clear of the reserved tracks (section 3).
 ``scripts/handoff_check.py`` then times the hand-off netlist with its
 parasitics in a fresh OpenSTA session for each mode and corner, and the
 Liberty model in a wrapper of the same ports with the functional
@@ -364,25 +367,25 @@ The output bound is looser because the session that writes the hand-off
 constraints picks each reference register afresh, and its pick can be a neighbour of the sign-off
 run's.
 
-The check passed on the hand-off views of r12's database, with the worst
+The check passed on the hand-off views of r15's database, with the worst
 slacks below (ps). Every worst slack of the netlist session equalled the
 sign-off run's to 0.001 ps. The worst output slacks differed by up to
 1.14 ps (output hold at SS, syn_ctrl_data[33]).
 
 =============  ==============  ==============  ==============  ==============
-Mode, corner   Setup, r12      Setup, check    Hold, r12       Hold, check
+Mode, corner   Setup, r15      Setup, check    Hold, r15       Hold, check
 =============  ==============  ==============  ==============  ==============
 func, SS       50.270          50.270          41.187          41.187
-func, TT       295.160         295.160         26.488          26.488
-func, FF       388.618         388.618         16.966          16.966
+func, TT       295.149         295.149         26.488          26.488
+func, FF       388.610         388.610         16.672          16.672
 shift, SS      650.611         650.611         41.187          41.187
 shift, TT      770.014         770.014         26.488          26.488
-shift, FF      834.239         834.239         16.966          16.966
+shift, FF      834.239         834.239         16.672          16.672
 =============  ==============  ==============  ==============  ==============
 
-Over the 320 timed budget ports the model's slack lay from 11.49 ps below
-to 2.17 ps above the netlist's at SS, 8.20 below to 2.39 above at TT and
-6.29 below to 2.25 above at FF, the lowest each time at the hold of
+Over the 320 timed budget ports of r15 the model's slack lay from 11.49 ps
+below to 2.17 ps above the netlist's at SS, 8.20 below to 2.39 above at TT
+and 6.29 below to 2.25 above at FF, the lowest each time at the hold of
 ts_rec_valid.
 
 The check exits 1 when a clock is taken out of a hand-off SDC. With
