@@ -278,7 +278,8 @@ The runs that decided something have a short record each.
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
-``signoff-r15.txt`` hold the verdict lines of those runs. ``signoff.csv``
+``signoff-r15.txt`` hold the verdict lines of those runs, and
+``signoff-r15-release.txt`` those of r15's run with the release bars. ``signoff.csv``
 is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
 and holds the main figures of r15, against which its record check
 compares later runs.

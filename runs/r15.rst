@@ -58,6 +58,12 @@ Scan shift                      16 of 16        16 of 16
 Four-state reset run            0 of 1,479      0 of 1,479
 ==============================  ==============  ==============
 
+The sign-off command refuses ``--release`` together with ``--record``, so
+the same views were then signed off again with ``--release``, which
+applies the release bars and compares the figures with the record just
+written. That run gave SIGNOFF PASS with 29 passed, the record's 20
+items among them, in 49 minutes (``runs/signoff-r15-release.txt``).
+
 The ECO put 40 hold buffers where r13's put 65. The function checks of
 the run caught 28 of 30 mutants and 18 of 20 in control logic, with 98.8%
 of lines and 98.2% of branches covered.
