@@ -119,7 +119,7 @@ $(ROUTE_DEF): $(CTS_DEF)
 ECO_DIR = $(DESIGN_DIR)/eco
 
 $(ECO_DIR)/inputs.stamp: FORCE
-	$(STAMP) $@ flow/eco.tcl flow/corner_report.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(STAMP) $@ flow/eco.tcl flow/corner_report.tcl flow/libraries.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 define corner_report
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \

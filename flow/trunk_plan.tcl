@@ -3,22 +3,9 @@
 # ==========================================================================
 # Writes PLAN_OUT for run PLAN_RUN from PLAN_DEF, PLAN_SPEF and PLAN_SDC at
 # the SS corner, and exits 1 on any tap or register without an arrival.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs     $platform/lib/NLDM
-
-# Kit at SS, cells first because the first Liberty sets the units
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach vt {L R SL} {
-    foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_SS_nldm_2*.lib.gz] {
-        if {![string match *250407* $lib]} { read_liberty $lib }
-    }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
-foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $libs/$macro.lib
-}
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lef
+read_kit_liberty SS
 
 # Design, in the order of the sign-off timing run, so that the port
 # budgets take the same reference registers

@@ -5,8 +5,7 @@
 # corner, and prints one FIGURE line a target. Any target that misses, or
 # that finds nothing to measure, ends the run with exit 1.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs     $platform/lib/NLDM
+source [file join [file dirname [info script]] .. flow kit.tcl]
 
 # Limits
 set insertion_limit 350.0
@@ -14,19 +13,9 @@ set skew_limit      80.0
 set crossing_limit  80.0
 set trunk_limit     25.0
 
-# Kit, with the cells first because the first Liberty sets the units
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach vt {L R SL} {
-    foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_SS_nldm_2*.lib.gz] {
-        if {![string match *250407* $lib]} { read_liberty $lib }
-    }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
-foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $libs/$macro.lib
-}
+# Kit
+read_kit_lef
+read_kit_liberty SS
 
 # Design
 read_def $::env(DESIGN_DEF)

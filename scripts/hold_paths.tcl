@@ -7,8 +7,7 @@
 # and the worst hold path of each such endpoint (HOLD_OUT.json), which
 # hold_buffers.py sorts by cause.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs     $platform/lib/NLDM
+source [file join [file dirname [info script]] .. flow kit.tcl]
 set corner   $::env(HOLD_CORNER)
 set out      $::env(HOLD_OUT)
 
@@ -31,18 +30,8 @@ proc gate_view {path} {
 }
 
 # Kit
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach vt {L R SL} {
-    foreach lib [glob $libs/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_${corner}_nldm_2*.lib.gz] {
-        if {![string match *250407* $lib]} { read_liberty $lib }
-    }
-    read_liberty [gate_view $libs/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
-}
-foreach macro {fakeram7_128x64 fakeregfile_32x46 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $libs/$macro.lib
-}
+read_kit_lef
+read_kit_liberty $corner {} gate_view
 
 # Design
 read_def $::env(DESIGN_DEF)
