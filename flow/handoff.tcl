@@ -12,7 +12,6 @@ read_kit_liberty $corner
 
 # Design
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
 
 # Constraints
 # The model is written from the functional hand-off constraints of this
@@ -27,6 +26,9 @@ set handle [open $undriven w]
 puts $handle [join $lines \n]
 close $handle
 read_sdc $undriven
+
+# The parasitics come after the constraints, since port loads set by an
+# SDC are timed only once the parasitics are read again.
 read_spef $::env(HANDOFF_SPEF)
 
 # Views
