@@ -35,30 +35,27 @@ def load_paths(path):
     return checks
 
 
-def load_ends(path):
-    feeds = {}
+def load_table(path, columns, what):
+    """Rows of a tab-separated file of hold_paths.tcl, each with its columns."""
+    rows = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3:
+            if len(fields) != columns:
                 raise ValueError(f"{path}:{number}: unparsed line")
-            feeds[fields[0]] = [end.replace("\\", "") for end in fields[2].split()]
-    if not feeds:
-        raise ValueError(f"{path}: no hold buffer")
-    return feeds
+            rows.append(fields)
+    if not rows:
+        raise ValueError(f"{path}: no {what}")
+    return rows
+
+
+def load_ends(path):
+    return {buffer: [end.replace("\\", "") for end in ends.split()]
+            for buffer, _, ends in load_table(path, 3, "hold buffer")}
 
 
 def load_clocks(path):
-    clock_net = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2:
-                raise ValueError(f"{path}:{number}: unparsed line")
-            clock_net[fields[0].replace("\\", "")] = fields[1]
-    if not clock_net:
-        raise ValueError(f"{path}: no register")
-    return clock_net
+    return {register.replace("\\", ""): net for register, net in load_table(path, 2, "register")}
 
 
 def hold_delay(points):
