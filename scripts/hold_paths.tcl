@@ -55,7 +55,8 @@ proc is_endpoint {inst} {
 }
 
 set block [ord::get_db_block]
-set buffers [lsort [lmap inst [$block getInsts] { if {![string match hold* [$inst getName]]} continue; set inst }]]
+set buffers [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} \
+    [lmap inst [$block getInsts] { if {![string match hold* [$inst getName]]} continue; set inst }]]
 if {[llength $buffers] == 0} { error "hold_paths: no hold buffer in the design" }
 
 set ends_file [open $out.ends w]
