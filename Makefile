@@ -61,7 +61,7 @@ $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
 	$(STAMP) $@ flow/config.mk flow/floorplan.tcl $(PIN_ORDER) flow/pdn.tcl flow/reserved_tracks.tcl
 
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
-	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl
+	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl
 
 # The flow's own database of the netlist is removed too, because the flow
 # takes 1_2_yosys.v as old and would otherwise keep a stale 1_synth.odb.
@@ -95,7 +95,7 @@ eco: $(ECO_DEF)
 final: $(FINAL_GDS)
 
 $(DESIGN_DIR)/cts/inputs.stamp: FORCE
-	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl tools/layout_options.tcl
+	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl tools/layout_options.tcl
 
 $(DESIGN_DIR)/final/inputs.stamp: FORCE
 	$(STAMP) $@ flow/final_report.tcl

@@ -195,6 +195,11 @@ pad_branch axi_clk [mean_register_arrival [$block findNet core_clk_ungated] slow
 detailed_placement
 
 # --------------------------------------------------------------------------
+# Scan order
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# --------------------------------------------------------------------------
 # Constraints after the tree
 # --------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now.
