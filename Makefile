@@ -158,6 +158,28 @@ clock-report: $(CTS_DEF)
 	    $(LAYOUT_TOOL) flow/clock_report.tcl | tee $(DESIGN_DIR)/cts/clock_report.txt
 
 # --------------------------------------------------------------------------
+# Clock tree anatomy
+# --------------------------------------------------------------------------
+# One row per core_clk sink and tree cell of TREE_DEF, then the tree
+# report. Without TREE_SPEF the wires are estimated from placement as the
+# tree stage estimates them. The target has no prerequisites, so that it
+# never starts the layout, and a missing DEF fails it.
+.PHONY: clock-tree
+
+TREE_DEF     ?= $(CTS_DEF)
+TREE_SPEF    ?=
+TREE_DIR      = $(DESIGN_DIR)/clock_tree
+TREE_THREADS ?= 4
+
+clock-tree:
+	mkdir -p $(TREE_DIR)
+	TREE_DEF=$(TREE_DEF) TREE_SPEF=$(TREE_SPEF) TREE_OUT=$(TREE_DIR)/sinks.tsv \
+	    openroad -no_init -threads $(TREE_THREADS) -exit scripts/clock_tree.tcl > $(TREE_DIR)/clock_tree.log 2>&1 \
+	    || { tail -5 $(TREE_DIR)/clock_tree.log; exit 1; }
+	python3 scripts/clock_tree.py $(or $(RUN),tree)=$(TREE_DIR)/sinks.tsv > $(TREE_DIR)/report.txt
+	cat $(TREE_DIR)/report.txt
+
+# --------------------------------------------------------------------------
 # Generated documents
 # --------------------------------------------------------------------------
 # These read the final views and the sign-off run of a finished run, which
