@@ -49,3 +49,15 @@ proc mean_register_arrival {root corner} {
     }
     return [expr {$count ? $sum / $count : 0.0}]
 }
+
+# Latest late arrival over the register clock pins below a net
+proc latest_register_arrival {root corner} {
+    set latest -inf
+    foreach sink [sinks_below $root] {
+        lassign $sink kind name
+        if {$kind ne "register"} continue
+        set times [clock_arrival [get_pins $name] $corner]
+        if {$times ne {}} { set latest [expr {max($latest, [lindex $times 1])}] }
+    }
+    return $latest
+}

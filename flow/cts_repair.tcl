@@ -54,9 +54,10 @@ proc leaf_driver {net} {
     return {}
 }
 
-# Feeding the macros two levels up hung all 16 window buffers on the
-# filter region's top net, which made the whole region late and broke hold
-# on the paths into it, so they are fed one level up.
+# Each macro starts one level above its leaf, and the lead search below
+# moves it from there. Feeding all 16 window buffers two levels up once hung
+# them on the filter region's top net, which made the whole region late
+# and broke hold on the paths into it.
 set sram_lead_levels 1
 set leaves_of {}
 set macro_pins {}
@@ -91,19 +92,24 @@ foreach entry $::sram_clocks {
         if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
         set feed [[$upper findITerm A] getNet]
     }
-    for {set level 0} {$level < $sram_lead_levels} {incr level} {
-        set upper [leaf_driver $feed]
+    set feeds [list $feed]
+    while {1} {
+        set upper [leaf_driver [lindex $feeds end]]
         if {$upper eq {} || ![string match BUF* [[$upper getMaster] getName]]} break
-        set feed [[$upper findITerm A] getNet]
+        lappend feeds [[$upper findITerm A] getNet]
     }
-    dict lappend macro_pins $inst_name [list $iterm $feed $best $best_distance]
+    set level [expr {min($sram_lead_levels, [llength $feeds] - 1)}]
+    set feed [lindex $feeds $level]
+    dict lappend macro_pins $inst_name [list $iterm $feed $best $best_distance $feeds $level]
 }
 
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_feeds {}
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 dict for {inst_name pins} $macro_pins {
-    lassign [lindex $pins 0] - feed best distance
+    lassign [lindex $pins 0] - feed best distance feeds level
+    dict set sram_feeds sram_clkbuf_$index [list $inst_name $feeds $level $best]
     set net [odb::dbNet_create $block sram_clknet_$index]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
@@ -135,12 +141,15 @@ detailed_placement
 # and axi_clk has no trunk at all. Each gets delay buffers in front of
 # its tree while they bring its registers' mean arrival at SS nearer the
 # mean of the regions it meets. The branch buffer is dont_touch, so the
-# buffers go before the loads, not after the driver.
+# buffers go before the loads, not after the driver. A buffer that makes
+# the branch's latest register later than the gated regions' latest comes
+# out again: padding by the mean once put the slowest leaf gate of a wide
+# branch at the late end of the whole tree.
 source [file join [file dirname [info script]] clock_sinks.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc pad_branch {net_name target} {
+proc pad_branch {net_name target ceiling} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set mean [mean_register_arrival [$block findNet $net_name] slow]
@@ -166,7 +175,7 @@ proc pad_branch {net_name target} {
         # A buffer that overshoots by more than the miss it cures comes
         # out again, by hand, because remove_buffers with a name that
         # matches nothing strips every buffer.
-        if {$padded - $target > $target - $mean} {
+        if {$padded - $target > $target - $mean || [latest_register_arrival $net slow] > $ceiling} {
             set new_net [[lindex $load_terms 0] getNet]
             set buffer [lindex [lmap iterm [$new_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
             foreach iterm $load_terms {
@@ -185,14 +194,78 @@ proc pad_branch {net_name target} {
 }
 
 set gated {}
+set ceiling -inf
 foreach region {ingest filter estimator phase dpll holdover} {
     set gate [$block findInst u_gate_$region.u_icg]
     if {$gate eq "NULL"} { set gate [$block findInst u_gate_$region/u_icg] }
     lappend gated [mean_register_arrival [[$gate findITerm GCLK] getNet] slow]
+    set ceiling [expr {max($ceiling, [latest_register_arrival [[$gate findITerm GCLK] getNet] slow])}]
 }
-pad_branch core_clk_ungated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
-pad_branch axi_clk [mean_register_arrival [$block findNet core_clk_ungated] slow]
+pad_branch core_clk_ungated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] $ceiling
+pad_branch axi_clk [mean_register_arrival [$block findNet core_clk_ungated] slow] $ceiling
 detailed_placement
+
+# --------------------------------------------------------------------------
+# SRAM clock lead
+# --------------------------------------------------------------------------
+# An SRAM clock a little ahead of its registers eases the macros' input
+# hold of 50 ps and their read paths, but it counts in the skew and takes
+# time from their write paths. Each macro buffer moves a tree level up or
+# down until, at SS, it comes 0 to 45 ps ahead of the mean of the
+# registers on the leaf that it was hung beside, and never more than 60 ps
+# ahead of the latest core_clk register, which leaves 20 ps of the skew
+# limit to the step from estimate to extraction. A level is worth about
+# 35 ps here, so the window is wider than a level. A buffer moves one way
+# only, so the search ends.
+set lead_min 0.0
+set lead_max 45.0
+set span_max 60.0
+
+proc late_arrival {pin} {
+    set times [clock_arrival $pin slow]
+    if {$times eq {}} { error "cts_repair: no clock arrival at [get_full_name $pin]" }
+    return [lindex $times 1]
+}
+
+set latest [latest_register_arrival [[$block findBTerm core_clk] getNet] slow]
+
+set directions {}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {buffer_name entry} $sram_feeds {
+        lassign $entry inst_name feeds level best
+        set buffer [$block findInst $buffer_name]
+        set registers [register_pins [[$best findITerm Y] getNet]]
+        set reference [expr {[tcl::mathop::+ {*}[lmap iterm $registers {
+            late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }]] / [llength $registers]}]
+        set macro_pin [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set arrival [late_arrival [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]]
+        set lead [expr {$reference - $arrival}]
+        set step 0
+        if {($lead > $lead_max || $latest - $arrival > $span_max) && $level > 0} {
+            set step -1
+        } elseif {$lead < $lead_min && $level < [llength $feeds] - 1} {
+            set step 1
+        }
+        if {$round == 3 || $step == 0 || ([dict exists $directions $buffer_name] && [dict get $directions $buffer_name] != $step)} {
+            puts [format "cts_repair: %s at %.1f ps, %.1f ps ahead of its leaf, %d levels above it" \
+                $inst_name $arrival $lead [expr {$level + 1}]]
+            dict unset sram_feeds $buffer_name
+            continue
+        }
+        dict set directions $buffer_name $step
+        incr level $step
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $feeds $level]
+        dict set sram_feeds $buffer_name [list $inst_name $feeds $level $best]
+        incr moved
+    }
+    if {!$moved} break
+}
+puts [format "cts_repair: latest core_clk register at %.1f ps" $latest]
+estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Scan order
