@@ -17,6 +17,7 @@ SHIFT_SDC = constraints/pte_shift.sdc
 PIN_ORDER = flow/pins.csv
 
 include tools/tools.mk
+include flow/hold_margins.mk
 
 .PHONY: synth floorplan place cts route eco final picture clock-report equivalence early FORCE
 
@@ -95,20 +96,23 @@ eco: $(ECO_DEF)
 final: $(FINAL_GDS)
 
 $(DESIGN_DIR)/cts/inputs.stamp: FORCE
-	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl tools/layout_options.tcl
+	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/hold_margins.mk tools/layout_options.tcl
 
 $(DESIGN_DIR)/final/inputs.stamp: FORCE
 	$(STAMP) $@ flow/final_report.tcl
 
 $(CTS_DEF): $(PLACE_DEF) $(DESIGN_DIR)/cts/inputs.stamp
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(ORFS_MAKE) cts
+	$(ORFS_MAKE) HOLD_SLACK_MARGIN=$(CTS_HOLD_MARGIN) cts
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
-$(ROUTE_DEF): $(CTS_DEF)
+$(DESIGN_DIR)/route/inputs.stamp: FORCE
+	$(STAMP) $@ flow/hold_margins.mk
+
+$(ROUTE_DEF): $(CTS_DEF) $(DESIGN_DIR)/route/inputs.stamp
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(ORFS_MAKE) route
+	$(ORFS_MAKE) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) route
 	mkdir -p $(dir $@)
 	cp $(ORFS_RESULTS)/5_route.odb $(ROUTE_DB)
 	STAGE_DB=$(ROUTE_DB) STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
@@ -119,7 +123,7 @@ $(ROUTE_DEF): $(CTS_DEF)
 ECO_DIR = $(DESIGN_DIR)/eco
 
 $(ECO_DIR)/inputs.stamp: FORCE
-	$(STAMP) $@ flow/eco.tcl flow/corner_report.tcl flow/libraries.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(STAMP) $@ flow/eco.tcl flow/corner_report.tcl flow/libraries.tcl flow/kit.tcl flow/hold_margins.mk $(FUNC_SDC) $(SHIFT_SDC)
 
 define corner_report
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -133,6 +137,7 @@ endef
 $(ECO_DEF): $(ROUTE_DEF) $(ECO_DIR)/inputs.stamp
 	mkdir -p $(dir $@)
 	ECO_START_DB=$(ROUTE_DB) ECO_END_DB=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(SHIFT_SDC) ECO_SPEF_DIR=$(ECO_DIR) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(LAYOUT_TOOL) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log; exit 1)
 	$(call corner_report,$(ROUTE_DB),$(ECO_DIR)/before)
 	$(call corner_report,$(ORFS_RESULTS)/5_route.odb,$(ECO_DIR)/after)

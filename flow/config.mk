@@ -67,7 +67,8 @@ export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN   = 20
+# The hold margin differs by stage. The Makefile passes each stage its own
+# from hold_margins.mk.
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1

@@ -150,7 +150,7 @@ extract buffered
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 route_changes $before
 
 # --------------------------------------------------------------------------
