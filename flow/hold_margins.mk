@@ -3,6 +3,6 @@
 # ==========================================================================
 # Each margin covers how much better that stage's own hold estimate reads
 # than sign-off on the same endpoints. The physical design notes derive them.
-CTS_HOLD_MARGIN = 20
-GRT_HOLD_MARGIN = 20
-ECO_HOLD_MARGIN = 5
+CTS_HOLD_MARGIN = 13
+GRT_HOLD_MARGIN = 12
+ECO_HOLD_MARGIN = 6
