@@ -325,7 +325,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/pte
 
 # Each check is a target of its own, so that make -k runs every one of them
 # whatever the others give.
-OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power
+OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power own-hold
 
 .PHONY: $(OWN_CHECKS)
 
@@ -353,9 +353,14 @@ own-reset:
 own-scan:
 	$(MAKE) scan-shift
 
+# Release 1.1 holds full-load power to 18.4 mW and the hold buffers to
+# 3,000, the project's own targets beside the specification's.
 own-power:
 	python3 scripts/idle_power.py --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/TT.spef \
-	    --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS)
+	    --out $(DESIGN_DIR)/power_final --threads $(POWER_THREADS) --full-limit 18.4
+
+own-hold:
+	python3 scripts/hold_count.py $(FINAL_NETLIST) --max 3000
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

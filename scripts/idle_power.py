@@ -580,7 +580,7 @@ def run_sta(args, design, out, netlist, liberty, activity_paths):
         fail(f"OpenSTA failed for {', '.join(failed)}, see {out}/*/sta.log")
 
 
-def report(results, units, limit, spef):
+def report(results, units, limit, spef, full_limit=None):
     print()
     print("Standard-cell power by window (mW, TT corner, "
           + ("wire loads from the parasitics)" if spef else "no wire loads)"))
@@ -608,11 +608,19 @@ def report(results, units, limit, spef):
     print(f"FIGURE full_power_mw {full:.4f}")
     print(f"FIGURE idle_power_mw {idle:.4f}")
     print(f"FIGURE idle_power_pct {ratio:.2f}")
+    failed = 0
     if ratio > limit:
         print(f"idle_power: FAIL idle power is {ratio:.2f}% of full load, above {limit}%")
-        return 1
-    print(f"idle_power: PASS idle power is {ratio:.2f}% of full load, within {limit}%")
-    return 0
+        failed = 1
+    else:
+        print(f"idle_power: PASS idle power is {ratio:.2f}% of full load, within {limit}%")
+    if full_limit is not None:
+        if full > full_limit:
+            print(f"idle_power: FAIL full-load power is {full:.3f} mW, above {full_limit} mW")
+            failed = 1
+        else:
+            print(f"idle_power: PASS full-load power is {full:.3f} mW, within {full_limit} mW")
+    return failed
 
 
 def measure(args):
@@ -690,7 +698,7 @@ def measure(args):
             units[key][window] += values[3] * 1e3
             if window == "full":
                 units[key]["count"] += 1
-    return report(results, units, args.limit, args.spef)
+    return report(results, units, args.limit, args.spef, args.full_limit)
 
 
 def main():
@@ -703,6 +711,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1, help="seed of the flops' start state")
     parser.add_argument("--limit", type=float, default=18.0, help="idle power limit in percent of full load")
+    parser.add_argument("--full-limit", type=float, help="full-load power limit in mW")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
     try:

@@ -112,3 +112,12 @@ from   = ["core_rst_n", "axi_rst_n", "ts_rst_n", "syn_rst_n",
           "u_syn_link.u_reset_core_side.release_second", "u_syn_link.u_reset_core_side.settle_second",
           "u_syn_link.u_reset_syn_side.release_second", "u_syn_link.u_reset_syn_side.settle_second"]
 reason = "each reset pin clears its own and its partner domain's reset synchronizers, and a FIFO side's synchronized reset holds the other side's synchronizer until both are out of reset"
+
+# --------------------------------------------------------------------------
+# Release targets
+# --------------------------------------------------------------------------
+# Release 1.1 recovers area from the hold buffers of 1.0. Setup at SS in
+# both modes stays at zero or above through the slack check.
+[[goal]]
+figure = "cell_area_um2"
+max = 11800
