@@ -396,3 +396,55 @@ hold-buffers:
 
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)
+
+# --------------------------------------------------------------------------
+# Hold margins
+# --------------------------------------------------------------------------
+# hold-margins times every hold endpoint of a finished run as each repair
+# stage saw it and as sign-off sees it, and derives each stage's margin
+# from the differences by the rule of scripts/hold_margin.py. Each stage is
+# timed in the layout tool on the database that it left, with its own
+# parasitics and corners. The tree stage and global routing read the
+# constraints that the tree stage wrote, because global routing timed
+# against those, with the port budgets as the tree stage placed them.
+# Sign-off is timed in OpenROAD on the final DEF with the sign-off run's
+# extraction, and held to that run's endpoint slack. Two sessions run at a
+# time, the longest first. On r15 the target took 9 minutes, most of them
+# in the two sign-off sessions.
+MARGIN_DIR     = $(DESIGN_DIR)/hold_margins
+MARGIN_THREADS = 4
+MARGIN_DUMPS   = signoff_shift cts grt eco signoff_func
+
+HOLD_TOOL_cts  = $(LAYOUT_TOOL)
+HOLD_VIEW_cts  = STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc STAGE_MODE=func \
+                 STAGE_PARASITICS=placement STAGE_CORNERS='slow SS fast FF' STAGE_LIBERTY=flow
+HOLD_TOOL_grt  = $(LAYOUT_TOOL)
+HOLD_VIEW_grt  = STAGE_DB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc STAGE_MODE=func \
+                 STAGE_PARASITICS=global_routing STAGE_CORNERS='slow SS fast FF' STAGE_LIBERTY=flow
+HOLD_TOOL_eco  = $(LAYOUT_TOOL)
+HOLD_VIEW_eco  = STAGE_DB=$(ORFS_RESULTS)/5_route.odb STAGE_SDC=$(SHIFT_SDC) STAGE_MODE=shift \
+                 STAGE_PARASITICS=$(ECO_DIR)/after.spef STAGE_CORNERS='SS SS TT TT FF FF' STAGE_LIBERTY=flow
+
+HOLD_TOOL_signoff_func  = openroad -no_init -threads $(THREADS) -exit
+HOLD_VIEW_signoff_func  = STAGE_DEF=$(FINAL_DEF) STAGE_SDC=$(FUNC_SDC) STAGE_MODE=func \
+                          STAGE_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_CORNERS='SS SS TT TT FF FF' \
+                          STAGE_LIBERTY=signoff
+HOLD_TOOL_signoff_shift = $(HOLD_TOOL_signoff_func)
+HOLD_VIEW_signoff_shift = STAGE_DEF=$(FINAL_DEF) STAGE_SDC=$(SHIFT_SDC) STAGE_MODE=shift \
+                          STAGE_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_CORNERS='SS SS TT TT FF FF' \
+                          STAGE_LIBERTY=signoff
+
+.PHONY: hold-margins
+
+hold-margins: run-named
+	rm -rf $(MARGIN_DIR) && mkdir -p $(MARGIN_DIR)
+	$(MAKE) -j 2 THREADS=$(MARGIN_THREADS) $(MARGIN_DUMPS:%=$(MARGIN_DIR)/%.tsv)
+	python3 scripts/hold_margin.py --run $(RUN) --out $(MARGIN_DIR)/hold_margins.txt \
+	    --stage CTS $(MARGIN_DIR)/cts $(CTS_HOLD_MARGIN) --stage GRT $(MARGIN_DIR)/grt $(GRT_HOLD_MARGIN) \
+	    --stage ECO $(MARGIN_DIR)/eco $(ECO_HOLD_MARGIN) \
+	    --signoff $(MARGIN_DIR)/signoff_func $(MARGIN_DIR)/signoff_shift --signoff-run $(SIGNOFF_OUT)
+
+$(MARGIN_DIR)/%.tsv:
+	$(HOLD_VIEW_$*) STAGE_OUT=$(MARGIN_DIR)/$* $(HOLD_TOOL_$*) scripts/stage_hold.tcl \
+	    > $(MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(MARGIN_DIR)/$*.log; exit 1; }
+	@grep '^stage_hold: .* rows' $(MARGIN_DIR)/$*.log
