@@ -294,11 +294,14 @@ handoff:
 	        HANDOFF_SDC=$(abspath constraints/pte_$$mode.sdc) HANDOFF_WORK=$(HANDOFF_WORK) \
 	        HANDOFF_OUT=$(HANDOFF_DIR)/pte_$${mode}_$$corner.sdc $(LAYOUT_TOOL) flow/handoff_sdc.tcl \
 	        > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/pte_$${mode}_$$corner.sdc HANDOFF_WORK=$(HANDOFF_WORK) \
+	        HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_TOOL) flow/handoff_model.tcl \
+	        > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/pte_func_$$corner.sdc HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT_TOOL) flow/handoff.tcl \
-	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) $(LAYOUT_TOOL) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	cp $(HANDOFF_DB) $(HANDOFF_DIR)/pte.odb
 	cp $(FINAL_DEF) $(HANDOFF_DIR)/pte.def
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/pte.gds

@@ -153,7 +153,8 @@ resets. The chip must also observe the following rules.
 
 The constraints bound every path from a reset pin into the block to
 1,000 ps (4,000 ps in shift), without clock latency and without a hold
-check.
+check. The timing models carry that bound in the arcs of the reset pins
+(section 5.3).
 
 5. Constraints
 ==============
@@ -226,6 +227,32 @@ functional mode an AXI input must therefore be valid 960 + 261.0 =
 The hand-off constraints carry these sums as numbers, one file for each
 mode and corner, since the reference arrival differs by corner
 (Milkwort-PTE physical design, section 8).
+
+5.3 Timing models
+-----------------
+
+The hand-off views hold a Liberty model of the block for each mode and
+corner, ``pte_func_SS.lib`` to ``pte_shift_FF.lib``, and each is timed with
+the hand-off constraints of the same mode and corner. The ports with a
+budget have clocked arcs that hold the block's insertion delay, so their
+budgets count as in section 5.2. The pins below are bounded instead, from
+the pin to the register or from the register's clock pin to the pin,
+without clock latency and without a hold check.
+
+==================  ==========  ============================
+Pins                func        shift
+==================  ==========  ============================
+Resets              1,000 ps    4,000 ps
+scan_in, scan_out   1,000 ps    budget of section 5.1
+==================  ==========  ============================
+
+The arcs of a bounded pin leave out the block's insertion delay, so the
+chip must put the same bound on it, as the hand-off constraints do, and
+then gets the block's own slack. Timed against a clock instead, these arcs
+are pessimistic by the insertion delay of section 3.2 at the inputs and
+optimistic by it at scan_out. test_mode and scan_en have no arc in either
+model, because each mode holds them constant (0 in func, 1 in shift), and
+they must not change while a mode lasts.
 
 6. Test
 =======

@@ -300,8 +300,8 @@ pte.def                    final DEF, with the reserved-track obstructions
 pte.gds                    merged GDS
 pte.lef                    abstract, with the pins of the pin order file and
                            M7 obstructions that leave the reserved tracks open
-pte_SS.lib, _TT, _FF       Liberty timing model of the functional mode, each
-                           corner written in a session of its own
+pte_func_SS.lib and so on  Liberty timing models of func and shift at SS, TT
+                           and FF, each written in a session of its own
 pte.v                      netlist without taps, fillers and decaps
 pte.spef                   sign-off parasitics, which are the same at every corner
 pins.csv                   pin order file
@@ -328,16 +328,55 @@ arrivals.
 8.2 Timing models
 -----------------
 
-Each model is written from the functional hand-off constraints of its
-corner without their driving cells, because a driving cell would be
-counted into every arc of its port and the top adds its own driver. The
-clock-to-output arcs carry no derate, so the top's derates reach them as
-they reach any cell. The setup and hold arcs hold the block's derates. The
-model leaves out path exceptions with ``-through`` or ``-to``, and does
-not carry the bounds of the reset and scan ports (``set_max_delay``). On
-the views of r12 its setup slack at those ports lay from 283 ps below to
-243 ps above the netlist's, so paths to and from them must be bounded at
-the top.
+Each mode and corner has a model of its own, written in a session of its
+own from the hand-off constraints of that mode and corner, and its library
+is named after its file (``pte_shift_TT`` in ``pte_shift_TT.lib``). The
+driving cells are left out, because a driving cell would be counted into
+every arc of its port and the top adds its own driver. The clock-to-output
+arcs carry no derate, so the top's derates reach them as they reach any
+cell. The setup and hold arcs hold the block's derates. The model leaves
+out path exceptions with ``-through`` or ``-to``, and it takes no port
+delay into its arcs, so a budget in the writing session would change
+none of them.
+
+The constraints time the four reset pins (core_rst_n, axi_rst_n, ts_rst_n
+and syn_rst_n) and the test pins as listed below.
+
+=================================  ============================  ============================
+Ports                              func                          shift
+=================================  ============================  ============================
+Reset pins                         1,000 ps bound                4,000 ps bound
+scan_in[15:0], scan_out[15:0]      1,000 ps bound                1,000 ps budget against the
+                                                                 chain's clock
+scan_en, test_mode                 held at 0                     held at 1
+=================================  ============================  ============================
+
+A bound is a ``set_max_delay -ignore_clock_latency`` with no hold check,
+so it counts from the pin to the register, or from the register's clock
+pin to the output, without the clock's insertion delay. A model refers
+every check and every clock-to-output delay to its clock pin, with the
+insertion delay inside the arc, so the same bound put on such an arc at
+the top misses by that delay. In the hand-off check of r15, the release
+model (func, SS), written without the step below, was 75 to 243 ps
+optimistic at the reset and scan inputs and 93 to 283 ps pessimistic at
+scan_out.
+
+The session therefore writes a second model after setting a clock latency
+of 0 on every register clock pin, and the bounded ports of the mode take
+their groups from it, with its table templates renamed. A latency on a pin
+makes the pin ideal but keeps the slew that the tree gives it, so each
+setup arc of a bounded input holds the path from the pin and the
+register's own check, and each clock-to-output arc of scan_out the path
+from the register's clock pin. Timed with the hand-off constraints, these
+arcs give the block's own slack at the bound, and every other port keeps
+the arcs of the first model unchanged. Against a clocked budget at the
+top, the bounded arcs are pessimistic by the insertion delay at the
+inputs and optimistic by it at scan_out. Both models of a session are
+kept in ``build/pte/handoff_work``.
+
+No mode of the constraints times scan_en and test_mode, because each
+holds them by case analysis. Neither model has an arc at them, so they
+must be static while a mode lasts.
 
 8.3 Check
 ---------
@@ -347,10 +386,12 @@ holds the DEF and the abstract to the pin order file, and
 ``scripts/m7_tracks.py --lef`` holds the DEF's wires and the abstract's M7
 obstructions clear of the reserved tracks (section 3).
 ``scripts/handoff_check.py`` then times the hand-off netlist with its
-parasitics in a fresh OpenSTA session for each mode and corner, and the
-Liberty model in a wrapper of the same ports with the functional
-constraints. It fails on any of the misses below, on a hand-off SDC that
-calls a procedure or names a reference pin, and when it cannot run.
+parasitics in a fresh OpenSTA session for each mode and corner, and each
+mode's model in a wrapper of the same ports with the hand-off constraints
+of that mode and corner. It fails on any of the misses below, on a missing
+view, on a model whose library is not named after its file, on a hand-off
+SDC that calls a procedure or names a reference pin, and when it cannot
+run.
 
 ==================================  ==============================================
 Figure                              Bound
@@ -360,12 +401,17 @@ Unconstrained endpoints             none; an endpoint without a clocked check
 Worst setup and hold slack          within 1.0 ps of the sign-off run's figures
 Worst output setup and hold slack   within 2.0 ps of the sign-off run's items
 Model port slack                    from 15.0 ps below to 3.0 ps above the
-                                    netlist's, for every port with a budget
+                                    netlist's, for every port with a budget or
+                                    a bound, in both modes
+Model arcs                          at every reset pin, scan_in and scan_out,
+                                    each with a budget or a bound in the mode;
+                                    none at scan_en and test_mode, which the
+                                    mode must hold by case analysis
 ==================================  ==============================================
 
 The output bound is looser because the session that writes the hand-off
-constraints picks each reference register afresh, and its pick can be a neighbour of the sign-off
-run's.
+constraints picks each reference register afresh, and its pick can be a
+neighbour of the sign-off run's.
 
 The check passed on the hand-off views of r15's database, with the worst
 slacks below (ps). Every worst slack of the netlist session equalled the
@@ -383,11 +429,35 @@ shift, TT      770.014         770.014         26.488          26.488
 shift, FF      834.239         834.239         16.672          16.672
 =============  ==============  ==============  ==============  ==============
 
-Over the 320 timed budget ports of r15 the model's slack lay from 11.49 ps
-below to 2.17 ps above the netlist's at SS, 8.20 below to 2.39 above at TT
-and 6.29 below to 2.25 above at FF, the lowest each time at the hold of
-ts_rec_valid.
+The model's port slack less the netlist's on the same views of r15 is
+listed below (ps). Each of the 320 ports with a budget gives a setup and a
+hold slack. The reset and scan pins give a setup slack each under a bound,
+and a scan pin gives both under its shift budget.
 
-The check exits 1 when a clock is taken out of a hand-off SDC. With
-syn_clk dropped from a copy of r12's func SS file, 886 endpoints were
-unconstrained and the worst output hold slack moved by 24.5 ps.
+=============  ============  ================  ======================  ======================
+Mode, corner   All slacks    All ports         Reset and scan slacks   Reset and scan ports
+=============  ============  ================  ======================  ======================
+func, SS       676           -11.49 to +2.17   36                      -5.39 to +0.31
+func, TT       676           -8.20 to +2.39    36                      -3.84 to +0.23
+func, FF       676           -6.29 to +2.25    36                      -2.95 to +0.22
+shift, SS      708           -13.99 to +2.17   68                      -7.68 to +1.87
+shift, TT      708           -9.69 to +2.39    68                      -6.36 to +2.15
+shift, FF      708           -7.29 to +2.25    68                      -4.74 to +2.09
+=============  ============  ================  ======================  ======================
+
+The lowest figure in func is the hold of ts_rec_valid at every corner,
+and in shift the setup of s_axi_wdata[21], which at SS lies 1.01 ps inside
+the bound.
+
+The check exits 1 on a bad model or a missing one, as runs at SS on
+copies of r15's views showed. With the func SS model written without the
+bounded arcs (the session's first model) in place of
+``pte_func_SS.lib``, all 36 reset and scan slacks failed, from 283.25 ps
+below the netlist's (scan_out[0]) to 243.46 ps above (scan_in[9]). With the
+arcs of core_rst_n and scan_out[3] taken out, it failed on both missing
+arcs, on the slack of core_rst_n (428.19 ps above) and on scan_out[3],
+which only the netlist timed. Without the shift models it failed on the
+missing views before any timing. It also exits 1 when a clock is taken
+out of a hand-off SDC. With syn_clk dropped from a copy of r12's func SS
+file, 886 endpoints were unconstrained and the worst output hold slack
+moved by 24.5 ps.

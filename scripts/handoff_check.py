@@ -34,13 +34,18 @@ MODEL_PESSIMISM = 15.0
 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
+RESET_PORTS = ["core_rst_n", "axi_rst_n", "ts_rst_n", "syn_rst_n"]
+SCAN_PORTS = ["scan_in[%d]" % chain for chain in range(16)] + ["scan_out[%d]" % chain for chain in range(16)]
+
+# Test controls, which every mode holds by case analysis
+MODE_PORTS = ["scan_en", "test_mode"]
+
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 MACROS = ["fakeram7_128x64", "fakeregfile_32x46", "fakeram_256x64"]
 SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sta.tcl")
 
 VIEWS = ["pte.odb", "pte.def", "pte.gds", "pte.lef", "pte.v", "pte.spef", "pins.csv"] \
-    + ["pte_%s.lib" % corner for corner in CORNERS] \
-    + ["pte_%s_%s.sdc" % (mode, corner) for mode in MODES for corner in CORNERS]
+    + ["pte_%s_%s.%s" % (mode, corner, kind) for kind in ("lib", "sdc") for mode in MODES for corner in CORNERS]
 
 # Anything that needs the block's own session or the sign-off procedures
 SESSION_ONLY = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_tree_built|-reference_pin", re.M)
@@ -141,6 +146,47 @@ def budget_ports(sdc):
     return set(re.findall(r"^set_(?:input|output)_delay .*\[get_ports \{([^}]+)\}\]\s*$", open(sdc).read(), re.M))
 
 
+def named_ports(sdc, command):
+    """Ports that the lines of one SDC command name."""
+    found = set()
+    for line in re.findall(r"^%s .*$" % command, open(sdc).read(), re.M):
+        found.update(re.findall(r"\[get_ports \{([^}]+)\}\]", line))
+    return found
+
+
+# --------------------------------------------------------------------------
+# Models
+# --------------------------------------------------------------------------
+def model_arcs(path, library):
+    """Arcs of each port of the model's cell pte, as (other pin, type)
+    pairs. An arc counts for both of its pins, and the clock tree and pulse
+    width arcs of a clock pin, which name no other pin, for the clock."""
+    text = open(path).read()
+    if not re.search(r"^library \(%s\) \{" % re.escape(library), text, re.M):
+        raise CheckError("%s is not the library %s" % (path, library))
+    cell = text.find('\n  cell ("pte") {')
+    if cell < 0:
+        raise CheckError("%s has no cell pte" % path)
+    arcs = {}
+    groups = re.findall(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}$', text[cell:], re.S | re.M)
+    if not groups:
+        raise CheckError("%s has no pins" % path)
+    for pin, body in groups:
+        arcs.setdefault(pin, set())
+        for timing in re.findall(r"^      timing\(\) \{\n(.*?)^      \}$", body, re.S | re.M):
+            kind = re.search(r"^\s*timing_type : (\w+);", timing, re.M)
+            kind = kind.group(1) if kind else "combinational"
+            related = re.search(r'^\s*related_pin : "([^"]+)";', timing, re.M)
+            if not related:
+                if kind in ("combinational", "setup_rising", "hold_rising", "rising_edge"):
+                    raise CheckError("%s: a %s arc of pin %s has no related pin" % (path, kind, pin))
+                arcs[pin].add((None, kind))
+                continue
+            arcs[pin].add((related.group(1), kind))
+            arcs.setdefault(related.group(1), set()).add((pin, kind))
+    return arcs
+
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
@@ -178,11 +224,11 @@ def worst_output(figures, index):
     return min(slacks)
 
 
-def compare_model(netlist, model, budget):
-    """Differences model minus netlist of each budget port's setup and hold
-    slack, and the ports that only one of the two times."""
+def compare_model(netlist, model, ports):
+    """Differences model minus netlist of each port's setup and hold slack,
+    and the ports that only one of the two times."""
     differences, missing = [], []
-    for name in sorted(budget):
+    for name in sorted(ports):
         direction, pins, late, early = netlist["ports"][name]
         if pins <= 1:
             continue
@@ -208,6 +254,7 @@ def main(argv):
 
     failures = []
     rows = []
+    models = []
     try:
         os.makedirs(args.work, exist_ok=True)
         missing = [view for view in VIEWS if not os.path.exists(os.path.join(args.handoff, view))]
@@ -254,28 +301,59 @@ def main(argv):
                 print("%-5s %s: %d endpoints without a clocked check, %d of them unconstrained"
                       % (mode, corner, flat[mode]["listed"], len(flat[mode]["unconstrained"])))
 
-            # The model is of the functional mode. The SDC's derates reach
-            # its clock-to-output arcs, as they would at the top, and its
-            # checks carry the block's own.
-            sdc = os.path.join(args.handoff, "pte_func_%s.sdc" % corner)
-            model = session("model_func_%s" % corner, args.work, args.threads,
-                            libs=" ".join(libs + [os.path.join(args.handoff, "pte_%s.lib" % corner)]),
-                            netlist=top, top="pte_model", spef="", sdc=sdc)
-            budget = budget_ports(sdc)
-            differences, absent = compare_model(flat["func"], model, budget)
-            others = sorted(name for name, port in flat["func"]["ports"].items() if name not in budget and port[1] > 1)
-            print("model %s: %d used ports without a budget left out (clocks, resets and scan)"
-                  % (corner, len(others)))
-            if not differences:
-                raise CheckError("no port of pte_func_%s.sdc is timed through the model" % corner)
-            low, high = min(differences), max(differences)
-            print("model %s: %d port slacks, model minus netlist %.2f ps (%s %s) to %+.2f ps (%s %s)"
-                  % (corner, len(differences), low[0], low[1], low[2], high[0], high[1], high[2]))
-            for difference, name, side in differences:
-                if difference > MODEL_OPTIMISM or difference < -MODEL_PESSIMISM:
-                    failures.append("model %s: %s %s slack %+.2f ps off the netlist's" % (corner, name, side, difference))
-            for item in absent:
-                failures.append("model %s: %s is timed in one session only" % (corner, item))
+            # Each mode's model is timed with that mode's hand-off SDC. Its
+            # derates reach the clock-to-output arcs, as they would at the
+            # top, and the checks carry the block's own.
+            for mode in MODES:
+                label = "%s %s" % (mode, corner)
+                sdc = os.path.join(args.handoff, "pte_%s_%s.sdc" % (mode, corner))
+                library = "pte_%s_%s" % (mode, corner)
+                lib = os.path.join(args.handoff, library + ".lib")
+                budget = budget_ports(sdc)
+                bounded = named_ports(sdc, "set_max_delay")
+                held = named_ports(sdc, "set_case_analysis")
+                arcs = model_arcs(lib, library)
+                for port in RESET_PORTS + SCAN_PORTS:
+                    if port not in budget | bounded:
+                        failures.append("%s: %s has neither a budget nor a bound in %s" % (label, port, sdc))
+                    if not arcs.get(port):
+                        failures.append("model %s: %s has no arc" % (label, port))
+                for port in MODE_PORTS:
+                    if port not in held:
+                        failures.append("%s: %s is not held by case analysis in %s" % (label, port, sdc))
+                    if arcs.get(port):
+                        failures.append("model %s: %s, which the mode holds, has %d arcs"
+                                        % (label, port, len(arcs[port])))
+
+                model = session("model_%s_%s" % (mode, corner), args.work, args.threads,
+                                libs=" ".join(libs + [lib]), netlist=top, top="pte_model", spef="", sdc=sdc)
+                compared = budget | bounded
+                differences, absent = compare_model(flat[mode], model, compared)
+                others = sorted(name for name, port in flat[mode]["ports"].items()
+                                if name not in compared and port[1] > 1)
+                print("model %s: %d used ports without a budget or a bound left out (%s)"
+                      % (label, len(others), " ".join(others)))
+                if not differences:
+                    raise CheckError("no port of %s is timed through the model" % sdc)
+                low, high = min(differences), max(differences)
+                print("model %s: %d port slacks, model minus netlist %+.2f ps (%s %s) to %+.2f ps (%s %s)"
+                      % (label, len(differences), low[0], low[1], low[2], high[0], high[1], high[2]))
+                pins = [item for item in differences if item[1] in RESET_PORTS + SCAN_PORTS]
+                if pins:
+                    pin_low, pin_high = min(pins), max(pins)
+                    print("model %s: %d reset and scan port slacks, model minus netlist %+.2f ps (%s %s) "
+                          "to %+.2f ps (%s %s)" % (label, len(pins), pin_low[0], pin_low[1], pin_low[2],
+                                                   pin_high[0], pin_high[1], pin_high[2]))
+                    models.append((mode, corner, len(differences), low[0], high[0],
+                                   len(pins), pin_low[0], pin_high[0]))
+                else:
+                    failures.append("model %s: no reset or scan port is timed" % label)
+                for difference, name, side in differences:
+                    if difference > MODEL_OPTIMISM or difference < -MODEL_PESSIMISM:
+                        failures.append("model %s: %s %s slack %+.2f ps off the netlist's"
+                                        % (label, name, side, difference))
+                for item in absent:
+                    failures.append("model %s: %s is timed in one session only" % (label, item))
     except (CheckError, OSError, ValueError, KeyError) as error:
         failures.append("the check could not run: %s" % error)
 
@@ -283,6 +361,12 @@ def main(argv):
         print("%-5s  %-6s  %-12s  %12s  %12s  %8s" % ("mode", "corner", "check", "sign-off ps", "hand-off ps", "diff"))
         for mode, corner, word, theirs, mine, difference in rows:
             print("%-5s  %-6s  %-12s  %12.3f  %12.3f  %+8.3f" % (mode, corner, word, theirs, mine, difference))
+    if models:
+        print("%-5s  %-6s  %12s  %18s  %12s  %18s" % ("mode", "corner", "port slacks", "model - netlist ps",
+                                                     "reset, scan", "model - netlist ps"))
+        for mode, corner, count, low, high, pins, pin_low, pin_high in models:
+            print("%-5s  %-6s  %12d  %+8.2f to %+6.2f  %12d  %+8.2f to %+6.2f"
+                  % (mode, corner, count, low, high, pins, pin_low, pin_high))
     for failure in failures[:40]:
         print("FAIL: %s" % failure)
     if len(failures) > 40:
