@@ -137,12 +137,14 @@ detailed_placement
 # --------------------------------------------------------------------------
 # Branch balance
 # --------------------------------------------------------------------------
-# The ungated register region lies nearer the hub than the gated regions,
-# and axi_clk has no trunk at all. Each gets delay buffers in front of
-# its tree while they bring its registers' mean arrival at SS nearer the
-# mean of the regions it meets. The branch buffer is dont_touch, so the
-# buffers go before the loads, not after the driver. A buffer that makes
-# the branch's latest register later than the gated regions' latest comes
+# The tree builder balances each of the seven core_clk branches (six
+# regional gates and the ungated region) on its own, and their means can
+# come tens of picoseconds apart. Each branch gets delay buffers in front
+# of its tree while they bring its registers' mean arrival at SS nearer
+# the latest of the seven means, and axi_clk, which has no trunk at all,
+# nearer the ungated region. The branch buffer and gates stay as they
+# are, so the buffers go before the loads, not after the driver. A buffer that
+# makes its branch's latest register later than the tree's latest comes
 # out again: padding by the mean once put the slowest leaf gate of a wide
 # branch at the late end of the whole tree.
 source [file join [file dirname [info script]] clock_sinks.tcl]
@@ -193,15 +195,21 @@ proc pad_branch {net_name target ceiling} {
     puts [format "cts_repair: %s mean %.1f ps against %.1f ps, %d delay buffers" $net_name $mean $target $added]
 }
 
-set gated {}
-set ceiling -inf
+set branches [list core_clk_ungated]
 foreach region {ingest filter estimator phase dpll holdover} {
     set gate [$block findInst u_gate_$region.u_icg]
     if {$gate eq "NULL"} { set gate [$block findInst u_gate_$region/u_icg] }
-    lappend gated [mean_register_arrival [[$gate findITerm GCLK] getNet] slow]
-    set ceiling [expr {max($ceiling, [latest_register_arrival [[$gate findITerm GCLK] getNet] slow])}]
+    lappend branches [[[$gate findITerm GCLK] getNet] getName]
 }
-pad_branch core_clk_ungated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] $ceiling
+set means {}
+set ceiling -inf
+foreach net_name $branches {
+    set net [$block findNet $net_name]
+    lappend means [mean_register_arrival $net slow]
+    set ceiling [expr {max($ceiling, [latest_register_arrival $net slow])}]
+}
+set target [tcl::mathfunc::max {*}$means]
+foreach net_name $branches { pad_branch $net_name $target $ceiling }
 pad_branch axi_clk [mean_register_arrival [$block findNet core_clk_ungated] slow] $ceiling
 detailed_placement
 
@@ -212,14 +220,14 @@ detailed_placement
 # hold of 50 ps and their read paths, but it counts in the skew and takes
 # time from their write paths. Each macro buffer moves a tree level up or
 # down until, at SS, it comes 0 to 45 ps ahead of the mean of the
-# registers on the leaf that it was hung beside, and never more than 60 ps
-# ahead of the latest core_clk register, which leaves 20 ps of the skew
+# registers on the leaf that it was hung beside, and never more than 50 ps
+# ahead of the latest core_clk register, which leaves 30 ps of the skew
 # limit to the step from estimate to extraction. A level is worth about
 # 35 ps here, so the window is wider than a level. A buffer moves one way
 # only, so the search ends.
 set lead_min 0.0
 set lead_max 45.0
-set span_max 60.0
+set span_max 50.0
 
 proc late_arrival {pin} {
     set times [clock_arrival $pin slow]
