@@ -197,8 +197,25 @@ per chain, and each strip is walked north and south in bands of 10 um. No
 chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 The chains are numbered core_clk first, then axi_clk, ts_clk and syn_clk.
 
+A hop between two flops of one leaf clock net sees almost no skew, while a
+hop between leaves can see tens of picoseconds, which hold repair then
+pays for. Once the clock tree is built, ``flow/scan_order.tcl`` therefore
+walks each clock's flops again, depth first through the tree: the flops of
+one leaf net in a row, along a Hilbert curve, then the leaves of the
+nearest branch, the branches of each net taken in the order of their
+centres along the curve. The chains are cut from this walk by flop count,
+with the same split between clocks and the same rule at their ends, and
+stitched again before the repair after the tree. Buffers that placement had
+put on the old scan nets are removed. Nothing is placed or moved, so the
+tree is the same whichever order the chains take (``runs/t17.rst``). On the
+release layout (run r17) the walk cut the hops between leaf nets from 9,545 of
+15,921 to 1,087, and 409 of those join two leaves of one net.
+
 6. Clock tree
 =============
+
+6.1 Trunk
+---------
 
 The core_clk trunk is built by ``flow/cts.tcl`` before the tree builder
 runs. A root buffer at the core_clk pin drives a wire north to a hub
@@ -216,56 +233,123 @@ core_clk_ungated_branch   BUFx12f, L   two rows south of the regional gates
 u_gate_*.u_icg            ICGx2, L     the hub row, side by side
 ========================  ===========  ==========================================
 
-The trunk cells and nets are dont_touch. The tree builder then builds one
-tree for core_clk below the hub, and balances the regions and the leaf
-clock gates against each other. It uses LVT buffers only, estimates clock
-wires with the resistance and capacitance of M5 and keeps the skew within
-30 ps by its own estimate. axi_clk, ts_clk and syn_clk get trees of their
-own from their pins.
+6.2 Tree
+--------
+
+The trunk cells and nets are dont_touch, so the tree builder gets seven
+core_clk branches: the six regional gates' outputs and the ungated region.
+It uses LVT buffers only and estimates clock wires with the resistance and
+capacitance of M5. axi_clk, ts_clk and syn_clk get trees of their own from
+their pins. The builder's settings and the reasons for them are listed
+below.
+
+=========================  ==========  ===============================================
+Setting                    Value       Reason
+=========================  ==========  ===============================================
+Skew bound                 30 ps       The builder keeps 47 ps back for legalizing and
+                                       routing, so the bound does not steer the tree;
+                                       a bound of 60 ps, which it does follow, gave a
+                                       worse tree (``runs/t7.rst``)
+Slew aim at the registers  70 ps, SS   sign-off allows 60 ps at TT; the builder's own
+                                       aim of 37.5 ps took about twice the tree cells,
+                                       and the tree held most of the cells' full-load
+                                       power (``runs/t4.rst``, ``runs/t16.rst``)
+=========================  ==========  ===============================================
+
+With a slow edge allowed, most leaf clock gates drive their registers
+without a buffer. The builder balances each branch on its own, and which
+tree it makes changes with small changes of its inputs: run r14's placement,
+which differed from r13's by at most 2.7 um, gave a tree with 86 ps of skew
+among its registers (``runs/tree-cause.rst``). The steps after it are
+therefore fixed by rule rather than left to the builder's result, and the
+tree stage is judged by ``make clock-tree``, which read sign-off's skew to
+within 4 ps on r13's and r14's trees.
+
+6.3 SRAM clocks
+---------------
 
 The SRAM clock pins are taken off their nets before the tree is built,
 because the builder would give the macros a tree of their own and clock
 them ahead of their flops. Afterwards each macro gets a BUFx12f (L) of
-its own beside its clock pins. The leaf buffer nearest to the pins,
-below the macro's own regional gate, is found, and the macro's buffer
-is fed from the net one level above that buffer's input, or higher up
-where that net drives registers itself. A macro is therefore clocked
-about one buffer ahead of the registers round it. A macro clock pin
-loads 25 fF, as much as some fifty flops, and the buffer keeps that load
-off the leaves that the tree builder sized for the registers alone.
+its own beside its clock pins, fed from a net of the register tree
+(``flow/cts_repair.tcl``). A macro clock pin loads 25 fF, as much as some
+fifty flops, and the buffer keeps that load off the leaves that the tree
+builder sized for the registers alone. The net is found from the leaf
+buffer nearest the pins, below the macro's own regional gate. The buffer
+starts one level above that leaf's input net and moves a level up or down
+until, at SS on the tree stage's estimate, the macro is clocked 0 to 45 ps
+ahead of the mean of that leaf's registers, and never more than 50 ps ahead
+of the latest core_clk register. A lead eases the macros' input hold of
+50 ps and their read paths, and costs their write paths. A tree level is
+worth about 35 ps, so the window is wider than a level, and the 50 ps cap
+leaves 30 ps of the skew limit to the step from estimate to extraction.
+In r14 a fixed level put the window SRAMs 46 to 56 ps ahead, at the early
+end of the tree.
 
-``flow/cts_repair.tcl`` then pads two branches with delay buffers at
-their root. The ungated branch is padded towards the mean register
-arrival of the six gated regions, and the axi_clk tree towards that of
-the ungated region, which holds the crossing registers. Padding stops
-when a further buffer would overshoot by more than the miss it cures.
-The constraints are read again with the tree in place, so that the port
-budgets count from the mean clock arrival, and timing is repaired at SS
-and FF. ``flow/clock_report.tcl`` (``make clock-report``) prints the
-arrival at each trunk pin, the register arrivals of each region and the
-SRAM clock pins against their region.
+6.4 Branch balance
+------------------
+
+``flow/cts_repair.tcl`` then pads each of the seven core_clk branches with
+BUFx12f delay buffers at its root, towards the latest of the seven register
+means at SS, and the axi_clk tree towards the ungated region, which holds
+the crossing registers. Padding stops when a further buffer would
+overshoot by more than the miss it cures, or would make the branch's latest
+register later than the tree's latest. Padding towards the mean of the
+seven left the latest branch where it was (``runs/t14.rst``), and padding
+by the mean without the cap once put a slow leaf gate at the late end
+(``runs/tree-cause.rst``). The constraints are read again with the tree in
+place, so that the port budgets count from the mean clock arrival, the
+scan chains are walked again (section 5), and timing is repaired at SS and
+FF. ``make clock-report`` prints the arrival at each trunk pin, the register
+arrivals of each region and the SRAM clock pins against their region.
 
 The measured arrival at each tap of the trunk, at SS with the sign-off
-parasitics of run r15 (``scripts/clock_targets.tcl``), is listed below
+parasitics of run @@RUN@@ (``scripts/clock_targets.tcl``), is listed below
 with the setup slack of each regional gate's enable.
 
-===========================  ===============  ====================
-Tap                          Arrival (ps)     Enable slack (ps)
-===========================  ===============  ====================
-u_gate_ingest.u_icg/CLK      58.6             +649.4
-u_gate_filter.u_icg/CLK      58.5             +600.8
-u_gate_estimator.u_icg/CLK   58.4             +541.5
-u_gate_phase.u_icg/CLK       58.3             +608.5
-u_gate_dpll.u_icg/CLK        58.4             +597.4
-u_gate_holdover.u_icg/CLK    58.4             +539.6
-===========================  ===============  ====================
+@@TAPS@@
 
-The taps lie within 0.3 ps of each other. The registers behind them
-arrive at 258.9 to 297.1 ps. The trunk plan (``make trunk-plan``) gives,
-for a signed-off run, the early and late arrival at every tap and the
-register arrivals of each region and clock, from the final DEF and the
-sign-off SS parasitics. Section 3.3 of the integration notes summarizes
-it for r15.
+6.5 Hold repair margins
+-----------------------
+
+Hold is repaired three times: after the tree, on placement estimates, after
+global routing, on the router's estimate, and in the ECO, on the routed
+database's own extraction. Each repair leaves every endpoint a margin above
+zero by its own estimate, to cover how much better that estimate reads than
+sign-off. ``make hold-margins`` measures that. It times every hold endpoint
+as each stage saw it (the stage's database, parasitics, corners and
+constraints) and as sign-off sees it, and takes d, the stage's slack less
+sign-off's, on the same endpoints. Endpoints whose sign-off path runs
+through a cell that a later stage added or resized are left out, since a
+later repair, not the estimate, moved them. A stage's margin is the largest
+d over the endpoints within 40 ps of zero, worst corner against worst
+corner, rounded up to a whole picosecond. A percentile would leave its tail
+to sign-off, because no stage repairs functional hold after global routing,
+nor shift hold after the ECO. Sign-off's own hold uncertainty of 8 ps, its
+derates and the 10% on the SRAM views are the same on both sides.
+
+The table below gives d for each stage on r15, which had the hand-set
+margins, and on r16, the first layout repaired with the derived ones.
+
+=============  =====  =======  =======  =======  =======  =======  ==========
+Stage          Mode   Run      Count    Median   P99      Max      Margin
+=============  =====  =======  =======  =======  =======  =======  ==========
+After tree     func   r15      19,648   +0.5     +4.3     +12.7    20 to 13
+                      r16      19,090   +0.5     +4.3     +14.7    13 to 15
+Global route   func   r15      21,012   +0.5     +4.7     +11.8    20 to 12
+                      r16      19,886   +0.5     +4.0     +10.8    12
+ECO            shift  r15      21,078   +0.5     +2.6     +5.1     5 to 6
+                      r16      20,357   +0.6     +2.7     +4.9     6
+=============  =====  =======  =======  =======  =======  =======  ==========
+
+The flow takes the larger of the two: 15 ps after the tree, 12 ps after
+global routing and 6 ps in the ECO (``flow/hold_margins.mk``). The most
+optimistic endpoints were the estimator register files' write inputs after
+the tree, where the estimate read the launch clock about 7 ps late and the
+wire into the macro pin about 8 ps slow, and scan hops out of the filter
+windows after global routing, whose capture clock the router's estimate
+put 15 ps later than sign-off in every window. On the release run the
+same measurement gave @@MARGINS@@
 
 7. Checks
 =========
