@@ -66,13 +66,14 @@ estimate of 50,000 did not count the register depth that the 937.5 MHz
 pipelines need, nor the hold buffers.
 
 The frozen netlist, with its leaf clock gates, has 62,644 cells. The
-release layout (run r15) places 76,388 cells and 4,351 tap cells. Of the
-cells that layout adds, 1,590 are clock tree buffers, 4,404 are setup
-repair buffers and 7,563 are hold buffers. The hold buffers were first
-put at the SRAM inputs, five for each of 1,524 inputs, but the SRAM inputs
-hold 955 of them and the scan paths 6,091, most of these on hops from one
-leaf clock net to another. The rest sit at input ports (372), crossing
-registers (3) and other register paths (142).
+release 1.1 layout (run r17) places 70,812 cells and 4,351 tap cells. Of
+the cells that layout adds, 1,276 are clock tree buffers, 4,695 are setup
+repair buffers and 2,082 are hold buffers: 1,360 at the SRAM inputs, 209
+on scan paths, 356 at input ports, 6 at crossing registers and 151 on
+other register paths. The hold buffers were first planned at the SRAM
+inputs, five for each of 1,524 inputs. Release 1.0 (run r15) held 7,563,
+6,091 of them on scan paths, most on hops from one leaf clock net to
+another, which the scan order of release 1.1 avoids.
 
 2. Notation
 ===========

@@ -213,8 +213,8 @@ model test              model copy that averages holdover     the model's test o
 The sign-off command's function checks (``signoff run signoff/pte.toml
 --only bench,coverage,mutants``) were run at commit d933136 and gave the
 figures below. A dry run of CI at commit e1863a4, on a clean clone with an
-empty HOME, and the release run r15 at commit ae291e8 gave the same
-figures.
+empty HOME, the release 1.0 run r15 at commit ae291e8 and the release 1.1
+run r17 at commit 9c910f2 gave the same figures.
 
 ==========================  =============  ===============================
 Figure                      Bar            Result

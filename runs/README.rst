@@ -248,6 +248,166 @@ standard-cell area without fill and taps.
      - 0
      - 12,222
      - 76,388 cells, 7,563 hold buffers, 4,351 taps, 20 macros, 201.150 x 154.710 um die
+   * - t4
+     - b32120c
+     - GDS after ECO, scan chains walked by tree leaf after the tree; sign-off slack, electrical and clocks groups
+     - +36.0 (sign-off, worst of all corners)
+     - 0.00
+     - +16.3 (sign-off, worst of all corners)
+     - --
+     - 0
+     - --
+     - 71,071 cells, 2,150 hold buffers
+   * - t5
+     - trial after b32120c
+     - GDS after ECO, SRAM clock lead window 10 to 45 ps
+     - +18.0 (ECO extraction)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,092 hold buffers; skew 53.0 ps by the tree stage's estimate
+   * - t6
+     - trial after b32120c
+     - clock tree only, SRAM clock lead window 0 to 30 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 44.7 ps by the tree stage's estimate
+   * - t7
+     - trial after e4570c1
+     - clock tree only, tree builder skew bound 60 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 54.8 ps by the tree stage's estimate, 1,098 tree cells
+   * - t8
+     - 929ddf7
+     - GDS after ECO, hold margins 13, 12 and 6 ps
+     - +23.9 (ECO extraction)
+     - --
+     - +12.8 (ECO extraction, FF)
+     - --
+     - --
+     - --
+     - 70,305 cells, 1,395 hold buffers
+   * - r16
+     - 8e90ade
+     - t8 from an empty build folder, whole sign-off run: SIGNOFF PASS, own full-load power check failed (19.819 mW)
+     - +30.8 (sign-off, worst of all corners)
+     - 0.00
+     - +12.7 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,748
+     - 70,285 cells, 1,395 hold buffers
+   * - t9
+     - trial after 8e90ade
+     - clock tree only, slew aim 50 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 69.6 ps by the tree stage's estimate, 1,330 tree buffers
+   * - t10
+     - trial after 8e90ade
+     - GDS after ECO, slew aim 60 ps
+     - +23.9 (ECO extraction)
+     - --
+     - +12.0 (ECO extraction, FF)
+     - --
+     - --
+     - --
+     - 1,742 hold buffers, 504 tree buffers
+   * - t11
+     - trial after 40c17b2
+     - clock tree only, t10 with the tree evened by skew
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 60.4 ps by the tree stage's estimate
+   * - t12
+     - trial after 40c17b2
+     - GDS after ECO, slew aim 70 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 77.5 ps by the tree stage's estimate, 1,127 tree buffers
+   * - t13
+     - trial after 40c17b2
+     - GDS after ECO, slew aim 60 ps with BUFx4 to BUFx12f
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,229 hold buffers, 1,611 tree buffers
+   * - t14
+     - trials after 8e90ade and 40c17b2
+     - clock tree only, t10 and t12 with every branch padded to the mean
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 64.7 and 71.0 ps by the tree stage's estimate
+   * - t15
+     - trial after 8e90ade
+     - GDS after ECO, t10 with branches padded to the latest
+     - +16.1 (ECO extraction)
+     - --
+     - +12.3 (ECO extraction, FF)
+     - --
+     - --
+     - --
+     - 2,739 hold buffers
+   * - t16
+     - trial after 40c17b2
+     - GDS after ECO, t12 with branches padded to the latest; sign-off slack, electrical and clocks groups
+     - +39.6 (sign-off, worst of all corners)
+     - 0.00
+     - +12.1 (sign-off, worst of all corners)
+     - --
+     - 0
+     - --
+     - 70,592 cells, 1,939 hold buffers
+   * - t17
+     - trial after 9c910f2
+     - clock tree only, release 1.1's recipe with the chains kept by location
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - skew 63.5 ps by the tree stage's estimate (r17: 63.3 ps)
+   * - r17
+     - 9c910f2
+     - release 1.1: GDS after ECO from an empty build folder, whole sign-off run: SIGNOFF PASS, every own check passed, hand-off views
+     - +46.3 (sign-off, worst of all corners)
+     - 0.00
+     - +12.3 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,739
+     - 70,812 cells, 2,082 hold buffers, 4,351 taps, 20 macros
 
 2. Records
 ==========
@@ -273,13 +433,23 @@ The runs that decided something have a short record each.
 * ``eco-trials.rst``: the ECO on extracted wires, and its extraction against sign-off's.
 * ``r14.rst``: the scan order by leaf net, signed off but over the skew target.
 * ``r15.rst``: release 1.0.
+* ``tree-cause.rst``: why r14's clock tree missed the skew target.
+* ``t4.rst``: the scan chains walked again by tree leaf after the tree.
+* ``t5.rst``, ``t6.rst``: SRAM clocks placed by arrival, and the window that holds.
+* ``t7.rst``: a tree builder skew bound above its reserve, set aside.
+* ``t8.rst``: the derived hold margins.
+* ``r16.rst``: release 1.0's tree with the hold repair at its cause, signed off, over the power target.
+* ``t9.rst`` to ``t13.rst``: the tree builder's slew aim, which holds the tree's power.
+* ``t14.rst``, ``t15.rst``, ``t16.rst``: every branch padded, first to the mean and then to the latest.
+* ``t17.rst``: the release tree with the chains kept by location.
+* ``r17.rst``: release 1.1.
 
 3. Sign-off excerpts and figure record
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
-``signoff-r15.txt`` hold the verdict lines of those runs, and
+``signoff-r17.txt`` hold the verdict lines of those runs, and
 ``signoff-r15-release.txt`` those of r15's run with the release bars. ``signoff.csv``
 is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
-and holds the main figures of r15, against which its record check
+and holds the main figures of r17, against which its record check
 compares later runs.

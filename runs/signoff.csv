@@ -4,16 +4,16 @@ pte,bench_full_start_ns,1364
 pte,bench_idle_end_ns,12856.8
 pte,bench_idle_start_ns,9652.4
 pte,bench_ts_accepted_pct,100
-pte,cell_area_um2,12222.2
+pte,cell_area_um2,11738.5
 pte,core_area_um2,29601.3
 pte,die_area_um2,31119.9
 pte,excepted_endpoints,1140
 pte,exceptions,28
-pte,hold_slack_ns,0.016672
+pte,hold_slack_ns,0.012267
 pte,max_delays_ns,5
 pte,period_ns,1.06665
-pte,power_mw,90.2925
-pte,setup_slack_ns,0.05027
+pte,power_mw,89.004
+pte,setup_slack_ns,0.046265
 pte,synth_cells,62644
 pte,timed_endpoints,68174
-pte,wire_length_um,504545
+pte,wire_length_um,513723
