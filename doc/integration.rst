@@ -11,8 +11,8 @@ Milkwort-PTE integration notes
 
 ``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
 macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
-Every figure in these notes comes from run r15, the release layout of
-commit ae291e8, and each table names the step of that run that gave it.
+Every figure in these notes comes from run r17, the layout of release 1.1
+at commit 9c910f2, and each table names the step of that run that gave it.
 
 .. image:: layout.png
    :width: 640
@@ -23,7 +23,7 @@ commit ae291e8, and each table names the step of that run that gave it.
 Each interface keeps to one edge, in bit order from the west or south end
 of the edge. Pins on the north and south edges are on M5, and those on the
 east and west edges on M4. The spans below are the pin centres in the
-final DEF of run r15.
+final DEF of run r17.
 
 ==================  ======  =====================  =========================================
 Interface           Edge    Span (um)              Pins
@@ -52,18 +52,18 @@ with aligned edges and time the paths between them both ways, so a skew
 between the two pins comes off the slack of those paths. ts_clk and
 syn_clk are asynchronous to core_clk and to each other.
 
-The worst slack of the paths between the two clocks in run r15, at SS
+The worst slack of the paths between the two clocks in run r17, at SS
 with the sign-off parasitics (trunk plan), is listed below.
 
 ======================  ==========  ==========
 Paths                   Setup (ps)  Hold (ps)
 ======================  ==========  ==========
-core_clk to axi_clk     +401.5      +100.5
-axi_clk to core_clk     +531.1      +59.4
+core_clk to axi_clk     +420.5      +101.2
+axi_clk to core_clk     +517.1      +63.9
 ======================  ==========  ==========
 
-No path of the block has less than +50.3 ps of setup slack or +16.7 ps of
-hold slack at any sign-off corner of r15. A skew of less than 16 ps between
+No path of the block has less than +46.3 ps of setup slack or +12.3 ps of
+hold slack at any sign-off corner of r17. A skew of less than 12 ps between
 the two pins, either way, is therefore covered by that sign-off, and a
 larger one must be timed on the crossing paths at every corner.
 
@@ -72,7 +72,7 @@ larger one must be timed on the crossing paths at every corner.
 
 The chip's tree sees each clock pin as one load, behind which the block's
 own tree reaches the registers after the delays below. The SS figures come
-from the trunk plan of run r15 and the TT and FF means from the clock
+from the trunk plan of run r17 and the TT and FF means from the clock
 arrival figures of its sign-off run. The mean is of each register's
 midpoint between early and late arrival. Earliest is the early arrival of
 the first register and latest the late arrival of the last, with the 5%
@@ -81,15 +81,28 @@ derates of the constraints. Times are in ps after the edge at the pin.
 ==========  =========  ===========  =======  =========  =======  =======
 Clock       Registers  SS earliest  SS mean  SS latest  TT mean  FF mean
 ==========  =========  ===========  =======  =========  =======  =======
-core_clk    14,421     220.2        256.6    297.1      191.6    155.0
-axi_clk     93         225.7        243.9    261.8      185.9    152.7
-ts_clk      1,032      117.8        131.8    148.4      100.7    83.3
-syn_clk     403        85.3         96.4     107.5      71.7     58.2
+core_clk    14,421     214.1        259.1    318.2      195.0    159.1
+axi_clk     93         241.0        260.4    279.5      198.4    162.9
+ts_clk      1,032      115.4        129.4    145.7      97.3     79.3
+syn_clk     403        73.9         94.1     107.5      70.2     56.9
 ==========  =========  ===========  =======  =========  =======  =======
 
-The SRAM clock pins are not counted. Each macro is clocked about one
-buffer ahead of the registers round it (section 6 of the physical design
-document).
+The block's tree aims at a clock slew of 70 ps at SS, so most leaf clock
+gates drive their registers without a buffer between them. The slowest
+clock edge at a register in the sign-off run of r17 is 48.4 ps at TT,
+within the 60 ps that sign-off allows.
+
+The SRAM clock pins are not counted. Each macro has a clock buffer of its
+own, hung at the level of the register tree that clocks it a little ahead
+of its registers (Milkwort-PTE physical design, section 6.3). The late
+arrivals at SS with the sign-off parasitics of r17 (``make clock-tree``
+with TREE_DEF set to the final DEF and TREE_SPEF to the sign-off SS
+parasitics) put the window SRAMs 5.0 to 29.6 ps ahead of the mean of the
+filter region's registers. The estimator's register files lie between
+0.2 ps ahead of their region's mean and 4.7 ps behind it, and the holdover
+stores 13.1 and 13.5 ps behind theirs. The SRAM clock pins arrive at 248.0
+to 297.4 ps, so the earliest comes 7.0 ps before the first core_clk
+register.
 
 3.3 Trunk plan
 --------------
@@ -99,36 +112,41 @@ first row drives one wire north to the hub buffer at about (100, 67) um,
 just south of the estimator state. The hub feeds the six regional clock
 gates, side by side in one row, and the branch buffer of the ungated
 register region. The trunk plan (``make trunk-plan``) gives the arrival at
-each tap and at the registers behind it. Its figures for run r15 at SS,
+each tap and at the registers behind it. Its figures for run r17 at SS,
 with the sign-off SS parasitics read from SPEF, are summarized below.
 
 ==============================  ============  ============
 Tap                             Early (ps)    Late (ps)
 ==============================  ============  ============
 Root buffer input               1.7           2.4
-Hub buffer input                25.4          29.4
-Six regional gate clock pins    49.1 to 49.3  58.3 to 58.6
-Ungated branch output           69.9          82.8
+Hub buffer input                25.2          29.1
+Six regional gate clock pins    48.5 to 49.0  57.5 to 58.3
+Ungated branch output           65.9          78.5
 ==============================  ============  ============
 
-The registers of each region arrive as listed below (late arrival).
+Each of the seven core_clk branches starts with BUFx12f delay buffers that
+pad it towards the latest branch, and the axi_clk tree starts with nine
+of them, which bring it towards the ungated region and its crossing
+registers. The registers of each region arrive as listed below (late
+arrival), with the number of delay buffers at the root of the branch in
+the final DEF.
 
-========  ==================  =========  ==========  ========  =========
-Region    Fed from            Registers  Earliest    Mean      Latest
-========  ==================  =========  ==========  ========  =========
-R1        u_gate_ingest       377        269.8       274.8     284.5
-R2        u_gate_filter       2,848      273.9       285.6     297.1
-R3        u_gate_estimator    6,025      267.1       275.5     289.8
-R4        u_gate_phase        1,916      269.5       277.6     287.1
-R5        u_gate_dpll         1,512      271.1       277.7     289.6
-R6        u_gate_holdover     579        268.1       275.2     285.4
-Ungated   ungated branch      1,164      258.9       276.6     289.1
-========  ==================  =========  ==========  ========  =========
+========  ==================  =======  =========  ==========  ========  =========
+Region    Fed from            Padding  Registers  Earliest    Mean      Latest
+========  ==================  =======  =========  ==========  ========  =========
+R1        u_gate_ingest       1        377        291.9       297.2     316.6
+R2        u_gate_filter       0        2,848      255.0       277.6     300.3
+R3        u_gate_estimator    1        6,025      262.5       277.9     304.7
+R4        u_gate_phase        1        1,916      257.3       285.8     303.8
+R5        u_gate_dpll         2        1,512      256.1       288.8     296.0
+R6        u_gate_holdover     3        579        262.7       283.9     293.6
+Ungated   ungated branch      1        1,164      255.1       288.0     318.2
+========  ==================  =======  =========  ==========  ========  =========
 
-The six gate clock pins lie within 0.3 ps of each other, and the core_clk
-registers of all regions within 38.2 ps. At the crossing registers axi_clk
-arrives at 258.6 to 261.8 ps (39 registers) and core_clk at 258.9 to
-288.5 ps (51 registers), within 29.9 ps of each other.
+The six gate clock pins lie within 0.8 ps of each other, and the core_clk
+registers of all regions within 63.2 ps. At the crossing registers axi_clk
+arrives at 276.1 to 278.9 ps (39 registers) and core_clk at 255.1 to
+295.9 ps (51 registers), within 40.8 ps of each other.
 
 4. Resets
 =========
@@ -198,32 +216,32 @@ the register whose clock arrival, midway between early and late, lies
 nearest the mean over all registers of that clock at the corners analysed.
 Macros and clock gates are not counted. An input delay therefore starts at
 the clock edge at the pin plus the insertion delay of that register, which
-lies within 0.1 ps of the mean of section 3.2 in run r15, and an output
+lies within 0.1 ps of the mean of section 3.2 in run r17, and an output
 delay counts back from the next such edge. A chip tree that balances a
 clock to the block's mean insertion delay thus counts the budgets from the
 edge that its own registers see. Before the block's clock tree is built,
 in synthesis and placement, the budgets count from the ideal edge at the
-pin. The SS hand-off constraints of run r15 name the reference registers
+pin. The SS hand-off constraints of run r17 name the reference registers
 below in their headers, with the arrivals they hold.
 
 ========  ==========================================================  ==========  =========
 Clock     Reference register clock pin                                Early (ps)  Late (ps)
 ========  ==========================================================  ==========  =========
-ts_clk    ``u_ts_link.u_fifo.storage[3][6]$_DFFE_PP_/CLK``            119.620     144.003
-syn_clk   ``u_syn_link.u_phase_fifo.storage[3][26]$_DFFE_PP_/CLK``    86.251      106.558
-axi_clk   ``u_axi_slave.request_data[17]$_DFFE_PP_/CLK``              226.793     260.976
+ts_clk    ``u_ts_link.u_fifo.storage[1][99]$_DFFE_PP_/CLK``           118.162     140.618
+syn_clk   ``u_syn_link.u_phase_fifo.storage[1][19]$_DFFE_PP_/CLK``    85.500      102.616
+axi_clk   ``u_axi_slave.read_data_q[22]$_DFFE_PP_/CLK``               242.404     278.378
 ========  ==========================================================  ==========  =========
 
-The sign-off timing of r15 at SS took the same axi_clk register, but
-``u_ts_link.u_fifo.storage[4][33]$_DFFE_PP_/CLK`` for ts_clk and
-``u_syn_link.u_control_fifo.read_data[10]$_DFFE_PP_/CLK`` for syn_clk,
+The sign-off timing of r17 at SS took the same axi_clk register, but
+``u_ts_link.u_fifo.storage[4][48]$_DFFE_PP_/CLK`` for ts_clk and
+``u_syn_link.u_phase_fifo.storage[1][15]$_DFFE_PP_/CLK`` for syn_clk,
 because the session that writes the hand-off constraints picks each
 reference afresh.
 
 A maximum delay counts from the reference register's late arrival, with
 the 5% derate, and a minimum delay from its early arrival. At SS in
-functional mode an AXI input must therefore be valid 960 + 261.0 =
-1,221.0 ps after the axi_clk edge at the pin and held 226.8 ps after it.
+functional mode an AXI input must therefore be valid 960 + 278.4 =
+1,238.4 ps after the axi_clk edge at the pin and held 242.4 ps after it.
 The hand-off constraints carry these sums as numbers, one file for each
 mode and corner, since the reference arrival differs by corner
 (Milkwort-PTE physical design, section 8).
@@ -259,9 +277,16 @@ they must not change while a mode lasts.
 
 In scan shift every clock runs at 200 MHz, and test_mode and scan_en are 1.
 Chain i runs from scan_in[i] to scan_out[i], and no chain mixes clocks.
-The chains of run r15, traced from its final netlist by ``make
-scan-chains``, are listed below. Output says whether scan_out gives the
-bits shifted in or their complement, because ASAP7's scan flop inverts.
+The order along the chains follows the clock tree. Once the tree is built,
+each clock's flops are walked again leaf net by leaf net, and the chains
+are cut from that walk by flop count (Milkwort-PTE physical design,
+section 5). In r17, 1,087 of the 15,921 hops between flops join two leaf
+nets, against 9,545 in the order by location that placement stitched. The
+order must therefore be read from the hand-off netlist and not derived
+from placement. The chains of run r17, traced from its final netlist by
+``make scan-chains``, are listed below. Output says whether scan_out gives
+the bits shifted in or their complement, because ASAP7's scan flop
+inverts.
 
 =====  ========  =====  ========
 Chain  Clock     Flops  Output
@@ -298,7 +323,7 @@ the die's west edge (tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm),
 is left to the chip's time-of-day and pulse-per-second wiring, 1,048
 tracks over the block's full height. In the block's DEF each is covered by
 an M7 routing obstruction one wire wide (32 nm), and no shape of the block
-lies within 32 nm of it. The own check of r15 read the 11,461 M7 wire
+lies within 32 nm of it. The own check of r17 read the 11,790 M7 wire
 pieces of its final DEF and found none on any of them. The other M7 tracks
 carry the block's signals and, on tracks 1 and 2 of every fourth group of
 three, its grid's via columns.
@@ -308,12 +333,12 @@ tracks open. Its M7 obstruction is written as strips between the 1,048
 reserved tracks, each track kept free for a wire and its spacing, so the
 chip's router can use them over the block. ``scripts/m7_tracks.py --lef``
 in ``make handoff-check`` holds the abstract's M7 obstructions to the
-tracks of the final DEF. On the views of r15 it printed the lines below.
+tracks of the final DEF. On the views of r17 it printed the lines below.
 
 .. code-block:: text
 
    m7_tracks: 1048 M7 obstructions of the abstract checked
-   m7_tracks: 1048 reserved tracks, 11461 M7 wire pieces checked
+   m7_tracks: 1048 reserved tracks, 11790 M7 wire pieces checked
    FIGURE m7_reserved_track_faults 0
    m7_tracks: PASS
 
@@ -321,7 +346,7 @@ tracks of the final DEF. On the views of r15 it printed the lines below.
 -----------------------
 
 The block's supply pins are full-height stripes on M9, listed below for
-run r15. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
+run r17. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
 
 =====  ======  =====  =====================================
 Net    Layer   Pins   Stripe centres (um)
@@ -345,29 +370,31 @@ of them.
 Full load and idle are the two windows of the testbench's workload. In
 idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
 specification). The figures below come from the own idle-power check of
-run r15 at the TT corner, with the sign-off TT parasitics. The SRAM power
+run r17 at the TT corner, with the sign-off TT parasitics. The SRAM power
 is what the macros' typical-only Liberty views give, so it is an estimate.
 
 =============  ===============  ============  ==========
 Window         Standard cells   SRAM macros   Total
 =============  ===============  ============  ==========
-Full load      19.98 mW         58.06 mW      78.04 mW
-Idle           3.17 mW          7.62 mW       10.79 mW
+Full load      18.17 mW         58.06 mW      76.24 mW
+Idle           3.01 mW          7.62 mW       10.63 mW
 =============  ===============  ============  ==========
 
-Idle takes 15.85% of the full-load standard-cell power, within the
-specification's 18%. The sign-off power analysis of r15 gives 90.29 mW at
-TT over the whole workload, because it adds the full-rate SRAM power set
-for sign-off (1.6 mW per 128x64, 2.4 mW per 256x64 and 1.0 mW per 32x46)
-to the Liberty power of each macro. The IR analysis takes that power.
+Idle takes 16.59% of the full-load standard-cell power, within the
+specification's 18%, and the full-load standard-cell power is within the
+18.4 mW that the project sets for release 1.1. The sign-off power analysis
+of r17 gives 89.00 mW at TT over the whole workload, because it adds the
+full-rate SRAM power set for sign-off (1.6 mW per 128x64, 2.4 mW per
+256x64 and 1.0 mW per 32x46) to the Liberty power of each macro. The IR
+analysis takes that power.
 
 8.2 Static IR drop
 ------------------
 
 The block's share of the static drop is 3% per rail, 21 mV at the TT
 supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
-sign-off IR analysis of r15 fed each net at all of its M9 pin stripes,
-over their full length, as ideal sources at 0.7 V, with the 90.29 mW of
+sign-off IR analysis of r17 fed each net at all of its M9 pin stripes,
+over their full length, as ideal sources at 0.7 V, with the 89.00 mW of
 section 8.1. The chip's bump sites were not modelled. The results are
 listed below with the part of the 3% that the block leaves unused.
 

@@ -50,10 +50,12 @@ Core area              29,601.3 um2
 Utilization            51.9% outside the macros
 =====================  ==============================
 
-The hold buffer term B stands for 7,620 BUFx2. The release layout (run
-r15) holds 7,563 hold buffers, of which 955 are at the macro inputs and
-6,091 on scan paths, so the term matches the count but not its cause
-(``runs/hold-trials.rst``).
+The hold buffer term B stands for 7,620 BUFx2. Release 1.0's layout (run
+r15) held 7,563 hold buffers, of which 955 were at the macro inputs and
+6,091 on scan paths, so the term matched the count but not its cause
+(``runs/hold-trials.rst``). Release 1.1's layout (run r17) holds 2,082, of
+which 1,360 are at the macro inputs and 209 on scan paths, and the outline
+keeps the room of the rest.
 
 1.2 Macros
 ----------
@@ -209,7 +211,7 @@ stitched again before the repair after the tree. Buffers that placement had
 put on the old scan nets are removed. Nothing is placed or moved, so the
 tree is the same whichever order the chains take (``runs/t17.rst``). On the
 release layout (run r17) the walk cut the hops between leaf nets from 9,545 of
-15,921 to 1,087, and 409 of those join two leaves of one net.
+15,921 to 1,087, and 409 of those join two leaves fed by one net.
 
 6. Clock tree
 =============
@@ -278,13 +280,16 @@ builder sized for the registers alone. The net is found from the leaf
 buffer nearest the pins, below the macro's own regional gate. The buffer
 starts one level above that leaf's input net and moves a level up or down
 until, at SS on the tree stage's estimate, the macro is clocked 0 to 45 ps
-ahead of the mean of that leaf's registers, and never more than 50 ps ahead
-of the latest core_clk register. A lead eases the macros' input hold of
-50 ps and their read paths, and costs their write paths. A tree level is
-worth about 35 ps, so the window is wider than a level, and the 50 ps cap
-leaves 30 ps of the skew limit to the step from estimate to extraction.
-In r14 a fixed level put the window SRAMs 46 to 56 ps ahead, at the early
-end of the tree.
+ahead of the mean of that leaf's registers and no more than 50 ps ahead of
+the latest core_clk register, as far as the levels allow. A lead eases the
+macros' input hold of 50 ps and their read paths, and costs their write
+paths. A tree level is worth about 35 ps, so the window is wider than a
+level, and the 50 ps cap leaves 30 ps of the skew limit to the step from
+estimate to extraction. The lowest level is the net that feeds the leaf's
+buffer. In r17 ten window SRAMs stopped there with the cap still missed,
+and ``g_window[12]`` came 70.2 ps ahead of the latest register at
+sign-off, at the early end of the tree; the registers alone span 63.2 ps.
+In r14 a fixed level had put the window SRAMs 46 to 56 ps ahead.
 
 6.4 Branch balance
 ------------------
@@ -304,10 +309,19 @@ FF. ``make clock-report`` prints the arrival at each trunk pin, the register
 arrivals of each region and the SRAM clock pins against their region.
 
 The measured arrival at each tap of the trunk, at SS with the sign-off
-parasitics of run @@RUN@@ (``scripts/clock_targets.tcl``), is listed below
+parasitics of run r17 (``scripts/clock_targets.tcl``), is listed below
 with the setup slack of each regional gate's enable.
 
-@@TAPS@@
+===========================  ===============  ====================
+Tap                          Arrival (ps)     Enable slack (ps)
+===========================  ===============  ====================
+u_gate_ingest.u_icg/CLK      58.3             +642.2
+u_gate_filter.u_icg/CLK      58.1             +597.8
+u_gate_estimator.u_icg/CLK   58.0             +534.0
+u_gate_phase.u_icg/CLK       57.5             +606.8
+u_gate_dpll.u_icg/CLK        57.7             +604.9
+u_gate_holdover.u_icg/CLK    57.8             +559.8
+===========================  ===============  ====================
 
 6.5 Hold repair margins
 -----------------------
@@ -329,27 +343,32 @@ nor shift hold after the ECO. Sign-off's own hold uncertainty of 8 ps, its
 derates and the 10% on the SRAM views are the same on both sides.
 
 The table below gives d for each stage on r15, which had the hand-set
-margins, and on r16, the first layout repaired with the derived ones.
+margins, on r16, the first layout repaired with the derived ones, and on
+the release run r17. The last column gives the margin that the run was
+repaired with, and the one derived from it where that differs.
 
 =============  =====  =======  =======  =======  =======  =======  ==========
 Stage          Mode   Run      Count    Median   P99      Max      Margin
 =============  =====  =======  =======  =======  =======  =======  ==========
 After tree     func   r15      19,648   +0.5     +4.3     +12.7    20 to 13
                       r16      19,090   +0.5     +4.3     +14.7    13 to 15
+                      r17      19,359   +0.6     +4.3     +11.2    15 to 12
 Global route   func   r15      21,012   +0.5     +4.7     +11.8    20 to 12
-                      r16      19,886   +0.5     +4.0     +10.8    12
+                      r16      19,886   +0.5     +4.0     +10.8    12 to 11
+                      r17      20,016   +0.6     +5.4     +11.4    12
 ECO            shift  r15      21,078   +0.5     +2.6     +5.1     5 to 6
-                      r16      20,357   +0.6     +2.7     +4.9     6
+                      r16      20,357   +0.6     +2.7     +4.9     6 to 5
+                      r17      20,363   +0.6     +2.8     +5.7     6
 =============  =====  =======  =======  =======  =======  =======  ==========
 
-The flow takes the larger of the two: 15 ps after the tree, 12 ps after
-global routing and 6 ps in the ECO (``flow/hold_margins.mk``). The most
+The flow takes the larger of r15's and r16's: 15 ps after the tree, 12 ps
+after global routing and 6 ps in the ECO (``flow/hold_margins.mk``). The most
 optimistic endpoints were the estimator register files' write inputs after
 the tree, where the estimate read the launch clock about 7 ps late and the
 wire into the macro pin about 8 ps slow, and scan hops out of the filter
 windows after global routing, whose capture clock the router's estimate
-put 15 ps later than sign-off in every window. On the release run the
-same measurement gave @@MARGINS@@
+put 15 ps later than sign-off in every window. On the release run r17
+every stage's largest d lay within the margin it was repaired with.
 
 7. Checks
 =========
@@ -440,8 +459,8 @@ so it counts from the pin to the register, or from the register's clock
 pin to the output, without the clock's insertion delay. A model refers
 every check and every clock-to-output delay to its clock pin, with the
 insertion delay inside the arc, so the same bound put on such an arc at
-the top misses by that delay. In the hand-off check of r15, the release
-model (func, SS), written without the step below, was 75 to 243 ps
+the top misses by that delay. In the hand-off check of r15, release
+1.0's model (func, SS), written without the step below, was 75 to 243 ps
 optimistic at the reset and scan inputs and 93 to 283 ps pessimistic at
 scan_out.
 
@@ -497,23 +516,23 @@ The output bound is looser because the session that writes the hand-off
 constraints picks each reference register afresh, and its pick can be a
 neighbour of the sign-off run's.
 
-The check passed on the hand-off views of r15's database, with the worst
-slacks below (ps). Every worst slack of the netlist session equalled the
-sign-off run's to 0.001 ps. The worst output slacks differed by up to
-1.14 ps (output hold at SS, syn_ctrl_data[33]).
+The check passed on the hand-off views of r17's database, with the worst
+slacks below (ps). Every worst slack of the netlist session matched the
+sign-off run's within 0.003 ps. The worst output slacks differed by up to
+0.67 ps (output hold at TT, syn_ctrl_data[34]).
 
 =============  ==============  ==============  ==============  ==============
-Mode, corner   Setup, r15      Setup, check    Hold, r15       Hold, check
+Mode, corner   Setup, r17      Setup, check    Hold, r17       Hold, check
 =============  ==============  ==============  ==============  ==============
-func, SS       50.270          50.270          41.187          41.187
-func, TT       295.149         295.149         26.488          26.488
-func, FF       388.610         388.610         16.672          16.672
-shift, SS      650.611         650.611         41.187          41.187
-shift, TT      770.014         770.014         26.488          26.488
-shift, FF      834.239         834.239         16.672          16.672
+func, SS       46.265          46.264          31.342          31.342
+func, TT       310.257         310.257         19.491          19.491
+func, FF       399.126         399.126         12.267          12.264
+shift, SS      633.004         633.004         31.342          31.342
+shift, TT      759.537         759.537         19.491          19.491
+shift, FF      827.750         827.750         12.267          12.264
 =============  ==============  ==============  ==============  ==============
 
-The model's port slack less the netlist's on the same views of r15 is
+The model's port slack less the netlist's on the same views of r17 is
 listed below (ps). Each of the 320 ports with a budget gives a setup and a
 hold slack. The reset and scan pins give a setup slack each under a bound,
 and a scan pin gives both under its shift budget.
@@ -521,17 +540,17 @@ and a scan pin gives both under its shift budget.
 =============  ============  ================  ======================  ======================
 Mode, corner   All slacks    All ports         Reset and scan slacks   Reset and scan ports
 =============  ============  ================  ======================  ======================
-func, SS       676           -11.49 to +2.17   36                      -5.39 to +0.31
-func, TT       676           -8.20 to +2.39    36                      -3.84 to +0.23
-func, FF       676           -6.29 to +2.25    36                      -2.95 to +0.22
-shift, SS      708           -13.99 to +2.17   68                      -7.68 to +1.87
-shift, TT      708           -9.69 to +2.39    68                      -6.36 to +2.15
-shift, FF      708           -7.29 to +2.25    68                      -4.74 to +2.09
+func, SS       676           -13.53 to +2.05   36                      -5.33 to +0.47
+func, TT       676           -8.58 to +2.08    36                      -3.55 to +0.28
+func, FF       676           -8.61 to +1.82    36                      -3.01 to +0.26
+shift, SS      708           -13.53 to +2.05   68                      -7.47 to +1.92
+shift, TT      708           -9.19 to +2.08    68                      -6.17 to +1.96
+shift, FF      708           -8.61 to +1.82    68                      -5.32 to +1.74
 =============  ============  ================  ======================  ======================
 
-The lowest figure in func is the hold of ts_rec_valid at every corner,
-and in shift the setup of s_axi_wdata[21], which at SS lies 1.01 ps inside
-the bound.
+The lowest figure is the hold of ts_rec_valid in both modes at SS and FF
+and in func at TT, and in shift at TT the setup of s_axi_wdata[21]. The
+lowest of all, 13.53 ps at SS, lies 1.47 ps inside the bound.
 
 The check exits 1 on a bad model or a missing one, as runs at SS on
 copies of r15's views showed. With the func SS model written without the
@@ -544,4 +563,5 @@ which only the netlist timed. Without the shift models it failed on the
 missing views before any timing. It also exits 1 when a clock is taken
 out of a hand-off SDC. With syn_clk dropped from a copy of r12's func SS
 file, 886 endpoints were unconstrained and the worst output hold slack
-moved by 24.5 ps.
+moved by 24.5 ps. These runs on bad inputs were not repeated on the views
+of r17.

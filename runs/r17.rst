@@ -121,5 +121,8 @@ The drc item drew 68 of the die's 336 windows, as in every run; it was not
 drawn again with other seeds for this release. The estimates that the
 sign-off run notes (typical-only SRAM views, supplies at the M9 pin shapes)
 stand as in release 1.0. The skew of 70.2 ps leaves 9.8 ps to the 80 ps
-limit; its late end is the ungated branch's widest leaf gates, which the
-padding cannot narrow.
+limit. Its early end is ``g_window[12]``'s SRAM clock (248.0 ps), whose
+buffer reached the lowest tree level with the 50 ps cap on its lead still
+missed, as did nine more window SRAMs; its late end is ``clockgate$_67``
+of the ungated branch (``u_regs.rx_count``, 318.2 ps), behind that
+branch's padding buffer. The registers alone span 63.2 ps.
