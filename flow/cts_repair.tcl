@@ -143,10 +143,10 @@ detailed_placement
 # of its tree while they bring its registers' mean arrival at SS nearer
 # the latest of the seven means, and axi_clk, which has no trunk at all,
 # nearer the ungated region. The branch buffer and gates stay as they
-# are, so the buffers go before the loads, not after the driver. A buffer that
-# makes its branch's latest register later than the tree's latest comes
-# out again: padding by the mean once put the slowest leaf gate of a wide
-# branch at the late end of the whole tree.
+# are, so the buffers go before the loads, not after the driver. A buffer
+# that makes its branch's latest register later than the tree's latest
+# comes out again: padding by the mean once put the slowest leaf gate of a
+# wide branch at the late end of the whole tree.
 source [file join [file dirname [info script]] clock_sinks.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -220,11 +220,12 @@ detailed_placement
 # hold of 50 ps and their read paths, but it counts in the skew and takes
 # time from their write paths. Each macro buffer moves a tree level up or
 # down until, at SS, it comes 0 to 45 ps ahead of the mean of the
-# registers on the leaf that it was hung beside, and never more than 50 ps
+# registers on the leaf that it was hung beside, and no more than 50 ps
 # ahead of the latest core_clk register, which leaves 30 ps of the skew
-# limit to the step from estimate to extraction. A level is worth about
-# 35 ps here, so the window is wider than a level. A buffer moves one way
-# only, so the search ends.
+# limit to the step from estimate to extraction. The lowest level is the
+# net that feeds the leaf's buffer, where a macro can still miss the cap.
+# A level is worth about 35 ps here, so the window is wider than a level.
+# A buffer moves one way only, so the search ends.
 set lead_min 0.0
 set lead_max 45.0
 set span_max 50.0
