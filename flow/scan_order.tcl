@@ -10,7 +10,6 @@
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc hilbert_index {x y} {
     set size 4096
