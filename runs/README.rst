@@ -449,7 +449,8 @@ The runs that decided something have a short record each.
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
 ``signoff-r17.txt`` hold the verdict lines of those runs, and
-``signoff-r15-release.txt`` those of r15's run with the release bars. ``signoff.csv``
+``signoff-r15-release.txt`` and ``signoff-r17-release.txt`` those of
+r15's and r17's runs with the release bars. ``signoff.csv``
 is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
 and holds the main figures of r17, against which its record check
 compares later runs.

@@ -40,7 +40,17 @@ and note, and ``runs/signoff.csv`` the figures that it recorded.
    idle_power: PASS full-load power is 18.175 mW, within 18.4 mW
    hold_count: PASS 2082 hold buffers, within 3000
 
-Every own check passed. The tree stage's log counts the scan hops.
+Every own check passed. A second sign-off run of the same views with
+``--release`` (the release bars, its own output folder) gave SIGNOFF PASS,
+29 passed, with the 20 figures of the record that the first run wrote
+(``runs/signoff-r17-release.txt``).
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tree stage's log counts the scan hops.
 
 .. code-block:: text
 
