@@ -8,9 +8,9 @@ hold<N>, in a flat gate-level netlist, and fails above the bound."""
 import argparse
 import re
 import sys
+from collections import Counter
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+from idle_power import Unable, read_netlist
 
 
 def main():
@@ -20,30 +20,21 @@ def main():
     args = parser.parse_args()
 
     try:
-        with open(args.netlist) as handle:
-            text = handle.read()
-    except OSError as error:
+        cells = read_netlist(args.netlist)
+    except (OSError, Unable) as error:
         print(f"hold_count: FAIL cannot read {args.netlist}: {error}")
         return 1
 
-    cells = [(master, name.lstrip("\\")) for master, name in INSTANCE.findall(text) if master not in KEYWORDS]
-    if not cells:
-        print(f"hold_count: FAIL no cell instances found in {args.netlist}")
-        return 1
-    hold = [name for master, name in cells if re.fullmatch(r"hold\d+", name)]
-    masters = {}
-    for master, name in cells:
-        if re.fullmatch(r"hold\d+", name):
-            masters[master] = masters.get(master, 0) + 1
-
+    masters = Counter(master for name, (master, pins) in cells.items() if re.fullmatch(r"hold\d+", name))
+    hold = sum(masters.values())
     print(f"FIGURE cells {len(cells)}")
-    print(f"FIGURE hold_buffers {len(hold)}")
-    for master in sorted(masters, key=masters.get, reverse=True):
-        print(f"  {master:28s}{masters[master]:7d}")
-    if len(hold) > args.max:
-        print(f"hold_count: FAIL {len(hold)} hold buffers, above {args.max}")
+    print(f"FIGURE hold_buffers {hold}")
+    for master, count in masters.most_common():
+        print(f"  {master:28s}{count:7d}")
+    if hold > args.max:
+        print(f"hold_count: FAIL {hold} hold buffers, above {args.max}")
         return 1
-    print(f"hold_count: PASS {len(hold)} hold buffers, within {args.max}")
+    print(f"hold_count: PASS {hold} hold buffers, within {args.max}")
     return 0
 
 
