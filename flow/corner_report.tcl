@@ -29,16 +29,7 @@ if {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
 }
 
-# A file that matches few nets leaves them without wires, and every figure
-# below would then read too well.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    error "corner_report: no annotation count in: $annotation"
-}
-set nets [llength [[ord::get_db_block] getNets]]
-if {$bare > 0.02 * $nets} {
-    error "corner_report: $bare of $nets drivers have no parasitics from $parasitics"
-}
+require_parasitics corner_report $parasitics
 
 # --------------------------------------------------------------------------
 # Figures

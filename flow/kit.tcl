@@ -31,3 +31,17 @@ proc read_kit_liberty {tag {corner {}} {sequential_view {}}} {
     }
     foreach macro [kit_macros] { read_liberty {*}$options $libs/$macro.lib }
 }
+
+# Parasitics that match few nets leave them without wires, and every
+# figure of the session would then read too well. More than 2% of the
+# drivers without parasitics ends the session.
+proc require_parasitics {session source} {
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+        error "$session: no annotation count in: $annotation"
+    }
+    set nets [llength [[ord::get_db_block] getNets]]
+    if {$bare > 0.02 * $nets} {
+        error "$session: $bare of $nets drivers have no parasitics from $source"
+    }
+}

@@ -92,16 +92,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "stage_hold: design, constraints and parasitics read in [expr {[clock seconds] - $started}] s"
 
-# A view that matches few nets leaves them without wires, and its slack
-# would then read too well.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    error "stage_hold: no annotation count in: $annotation"
-}
-set nets [llength [[ord::get_db_block] getNets]]
-if {$bare > 0.02 * $nets} {
-    error "stage_hold: $bare of $nets drivers have no parasitics from $parasitics"
-}
+require_parasitics stage_hold $parasitics
 
 # --------------------------------------------------------------------------
 # Cells of the database
