@@ -22,6 +22,13 @@ SYN_CYCLES = 6
 OKAY = 0
 SLVERR = 2
 
+# IRQ_STATUS bits
+IRQ_VALID_FELL = 0
+IRQ_CONVERGED_ROSE = 1
+IRQ_HOLDOVER = 8
+IRQ_SLIP = 16
+IRQ_DROP = 24
+
 
 # ------------------------------------------------------------------------
 # Integer functions
@@ -468,7 +475,7 @@ class DpllChannel:
 
 RW_REGISTERS = {
     0x0008: (0x3F, 0x3F),
-    0x0014: (0x00FF3F03, 0),
+    0x0014: (0x01FF3F03, 0),
     0x0040: (0xFFFF, 0x3400),
     0x0044: (0xFFFF, 0x3400),
     0x0048: (0xFFFF, 0x0001),
@@ -507,6 +514,7 @@ class Pte:
         self.channels = [DpllChannel() for _ in range(self.channels_count)]
         self.registers = {address: reset for address, (_, reset) in RW_REGISTERS.items()}
         self.irq_status = 0
+        self.flag_cycles = {}
         self.slip_limit = 0x00010000
         self.settle_words = 4
         self.frame_start = self.now
@@ -559,6 +567,7 @@ class Pte:
 
     def run_visit(self):
         slot = self.next_slot
+        time = self.frame_start + slot * CORE_FS
         if slot < PORTS:
             window = self.windows[slot]
             z = None
@@ -580,9 +589,9 @@ class Pte:
                 reference.frame(self.estimator.line_timeout)
             for event in self.estimator.events:
                 if event == "valid_fell":
-                    self.irq_status |= 1 << 0
+                    self.flag(IRQ_VALID_FELL, time)
                 elif event == "converged_rose":
-                    self.irq_status |= 1 << 1
+                    self.flag(IRQ_CONVERGED_ROSE, time)
             self.estimator.events = []
             self.next_slot = 0
             self.frame_start += FRAME_FS
@@ -594,7 +603,10 @@ class Pte:
         self.advance(time)
         if not self.region_on(1):
             return None
+        dropped = self.ingest.drop_count
         sample = self.ingest.take(record)
+        if self.ingest.drop_count != dropped:
+            self.flag(IRQ_DROP, time)
         if sample is not None:
             port, offset, delay = sample
             self.pending.append((time + INGEST_CYCLES * CORE_FS, "sample", port, offset, delay))
@@ -610,7 +622,7 @@ class Pte:
         self.advance(time + SYN_CYCLES * CORE_FS)
         if slot < REFERENCES:
             if self.references[slot].word(word, self.slip_limit, self.settle_words):
-                self.irq_status |= 1 << (16 + slot)
+                self.flag(IRQ_SLIP + slot, time + SYN_CYCLES * CORE_FS)
             return None
         channel_index = slot - REFERENCES
         if channel_index >= self.channels_count:
@@ -628,7 +640,7 @@ class Pte:
             source_phase = 0
         control, entered = channel.step(word, valid, source_phase, self.holdover, channel_index)
         if entered:
-            self.irq_status |= 1 << (8 + channel_index)
+            self.flag(IRQ_HOLDOVER + channel_index, time + SYN_CYCLES * CORE_FS)
             self.holdover_entries.append(channel_index)
         result = (channel_index, wrap(control, 43))
         self.control_words.append(result)
@@ -653,7 +665,10 @@ class Pte:
             self.apply_register(address, old_enable)
             return OKAY
         if address == 0x0010:
-            self.irq_status &= ~data & 0xFFFFFFFF
+            # An event in the cycle of the write keeps its bit
+            cycle = time // CORE_FS
+            kept = sum(1 << bit for bit, flagged in self.flag_cycles.items() if flagged == cycle)
+            self.irq_status &= (~data & 0xFFFFFFFF) | kept
             return OKAY
         place = self.channel_address(address)
         if place is not None and place[1] in CHANNEL_RW:
@@ -688,6 +703,14 @@ class Pte:
             self.holdover.mean_log = (value >> 8) & 0xF
         elif 0x0100 <= address < 0x0140:
             self.ingest.asymmetry[(address - 0x0100) // 4] = value
+
+    def flag(self, bit, time):
+        self.irq_status |= 1 << bit
+        self.flag_cycles[bit] = time // CORE_FS
+
+    @property
+    def irq(self):
+        return bool(self.irq_status & self.registers[0x0014])
 
     def status(self):
         estimator = self.estimator

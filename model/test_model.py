@@ -232,3 +232,87 @@ def test_register_map_responses():
     assert top.read(0, 0x021C) == (model.OKAY, 0)
     assert top.write(0, 0x0200, 0x11) == model.OKAY
     assert top.read(0, 0x021C) == (model.OKAY, None)
+
+
+# ------------------------------------------------------------------------
+# Record drop interrupt
+# ------------------------------------------------------------------------
+
+def test_drop_sets_irq_bit_24():
+    top = model.Pte()
+    drop = model.make_record(4, 0, 10, 20, 30, kind=1)
+    cycle = model.CORE_FS
+    assert top.write(0, 0x0014, 0xFFFFFFFF) == model.OKAY
+    assert top.read(0, 0x0014) == (model.OKAY, 0x01FF3F03)
+    top.write(0, 0x0014, 1 << 24)
+    # R3 off, so that no estimator event sets a bit
+    top.write(0, 0x0008, 0x3B)
+
+    top.record(10 * cycle, model.make_record(4, 0, 10, 20, 30))
+    assert top.read(11 * cycle, 0x0010) == (model.OKAY, 0)
+    top.record(20 * cycle, drop)
+    assert top.read(21 * cycle, 0x0010) == (model.OKAY, 1 << 24)
+    assert top.read(21 * cycle, 0x001C) == (model.OKAY, 1)
+    assert top.irq
+
+    # a write of 0 leaves it, a write of 1 clears it
+    top.write(30 * cycle, 0x0010, 0x00FFFFFF)
+    assert top.irq_status == 1 << 24
+    top.write(31 * cycle, 0x0010, 1 << 24)
+    assert top.irq_status == 0
+    assert not top.irq
+
+    # a drop in the cycle of the clearing write keeps the bit, in either order
+    top.record(40 * cycle, drop)
+    top.write(41 * cycle, 0x0010, 1 << 24)
+    assert top.irq_status == 0
+    top.record(50 * cycle, drop)
+    top.write(50 * cycle + 7, 0x0010, 1 << 24)
+    assert top.irq_status == 1 << 24
+    top.write(60 * cycle, 0x0010, 1 << 24)
+    top.record(60 * cycle + 7, drop)
+    assert top.irq_status == 1 << 24
+    top.write(61 * cycle, 0x0010, 1 << 24)
+    assert top.irq_status == 0
+
+    # disabled, the bit is set and irq stays low
+    top.write(70 * cycle, 0x0014, 0x00FF3F03)
+    top.record(80 * cycle, drop)
+    assert top.irq_status == 1 << 24 and not top.irq
+    assert top.read(81 * cycle, 0x001C) == (model.OKAY, 5)
+
+
+def test_drop_discarded_or_reset():
+    top = model.Pte()
+    drop = model.make_record(4, 0, 10, 20, 30, kind=3)
+    top.write(0, 0x0008, 0x3E)
+    top.record(10 * model.CORE_FS, drop)
+    assert (top.ingest.drop_count, top.irq_status) == (0, 0)
+    top.write(20 * model.CORE_FS, 0x0008, 0x3F)
+    top.record(30 * model.CORE_FS, drop)
+    assert (top.ingest.drop_count, top.irq_status) == (1, 1 << 24)
+    top.reset_core()
+    assert (top.ingest.drop_count, top.irq_status, top.registers[0x0014]) == (0, 0, 0)
+
+
+def test_drop_at_idle_entry():
+    top = model.Pte()
+    drop = model.make_record(4, 0, 10, 20, 30, kind=2)
+    cycle = model.CORE_FS
+    top.write(0, 0x0014, 1 << 24)
+    top.write(0, 0x0008, 0x3B)
+
+    # taken on R1's last edge: set once, cleared while R1 is off
+    top.record(10 * cycle, drop)
+    top.write(10 * cycle, 0x0008, 0x3A)
+    assert (top.ingest.drop_count, top.irq_status) == (1, 1 << 24) and top.irq
+    top.write(20 * cycle, 0x0010, 1 << 24)
+    assert top.read(100 * cycle, 0x0010) == (model.OKAY, 0) and not top.irq
+    top.write(110 * cycle, 0x0008, 0x3B)
+    assert top.read(200 * cycle, 0x0010) == (model.OKAY, 0)
+
+    # one edge late: neither counted nor flagged
+    top.write(210 * cycle, 0x0008, 0x3A)
+    top.record(211 * cycle, drop)
+    top.write(300 * cycle, 0x0008, 0x3B)
+    assert (top.ingest.drop_count, top.irq_status) == (1, 0)

@@ -84,7 +84,7 @@ module pte_regs
 
   localparam int ESTIMATOR_ENTRIES = 24;
   localparam logic [31:0] PARAMS = 32'((holdover_depth(CHANNELS) << 8) | CHANNELS);
-  localparam logic [31:0] IRQ_BITS = 32'h00FF_3F03;
+  localparam logic [31:0] IRQ_BITS = 32'h01FF_3F03;
 
   // Word offsets of the global registers
   localparam logic [5:0] ID = 6'h00;
@@ -168,6 +168,7 @@ module pte_regs
   logic [31:0] irq_events;
   logic est_valid_q;
   logic est_converged_q;
+  logic ingest_clocked;
   logic [31:0] rx_count;
   logic [31:0] drop_count;
   logic [13:0] combined_high;
@@ -487,7 +488,18 @@ module pte_regs
     end
   end
 
-  assign irq_events = {8'd0, slip_pulse, 2'd0, 6'(holdover_entry), 6'd0, est_converged & ~est_converged_q, est_valid_q & ~est_valid};
+  // R1's registers hold their last value while its clock is off, so a drop
+  // pulse sets the interrupt only if R1 was clocked on the edge that made
+  // it. ingest_clocked holds the gate's enable of that edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ingest_clocked <= 1'b1;
+    end else begin
+      ingest_clocked <= enable_q[0];
+    end
+  end
+
+  assign irq_events = {7'd0, drop_pulse & ingest_clocked, slip_pulse, 2'd0, 6'(holdover_entry), 6'd0, est_converged & ~est_converged_q, est_valid_q & ~est_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -223,8 +223,12 @@ class Case:
                   a=pulse_timing(hold, fall, rise), b=value or 0, c=address)
         self.time = release + 8 * AXI
 
-    def irq(self, level):
-        self.emit("irq", a=level)
+    def irq(self, level=None, held=False):
+        """irq against the model; held where axi_clk is in reset and the pin stays low."""
+        self.sync()
+        expected = 0 if held else int(self.model.irq)
+        assert level is None or level == expected, (self.name, "irq", level, expected)
+        self.emit("irq", a=expected)
 
     def note_holdover(self, when):
         for index, channel in enumerate(self.model.channels):
@@ -1260,8 +1264,302 @@ def axi():
     case.read(0x0010, mask=0x00020000, late=True)
     case.irq(0)
     case.write(0x0014, 0)
+
+    # Record drops come last, so that the register checks keep their timing.
+    record_drops(case)
+    idle_entry_drops(case)
     case.end()
     return case
+
+
+# ------------------------------------------------------------------------
+# axi: record drops and IRQ_STATUS bit 24
+# ------------------------------------------------------------------------
+
+DROP_BIT = 1 << pte.IRQ_DROP
+
+# Same-cycle trials: ts_clk cycles between the two drops, core_clk cycles
+# waited before the write, and the core_clk cycle in which the second drop is
+# counted, taken from the cycle in which the write acts. The record's
+# crossing into core_clk sets that cycle, so the values were measured on the
+# RTL with the bench's clock phases, where the trials follow the register
+# checks of the axi case. They must be measured again after a change to any
+# earlier command of the case or to the record path. A shift of the drop
+# against the write by whole cycles flips a trial at 0 or -1, and the bench
+# then fails.
+SAME_CYCLE_TRIALS = [(1, 0, 1), (1, 1, 0), (1, 2, -1), (1, 0, 2), (0, 0, -2), (3, 6, 0)]
+
+
+def reserved_record(case, port, kind):
+    return build_record(case.rng, port, 0, 700, kind=kind)
+
+
+def same_cycle_trial(case, gap, wait, offset):
+    """One drop sets bit 24, and a write of 1 to it acts offset cycles before the next drop is counted."""
+    first = case.ts_go([(0, reserved_record(case, 1, 1)), (gap, reserved_record(case, 2, 3))])
+    case.ts_at(first + 1)
+    case.drop_actions(lambda tag: tag != ("record", first + 1))
+    case.wait(wait)
+    case.emit("write", argument=pte.OKAY, a=0x0010, b=DROP_BIT)
+    case.time += 6 * AXI
+    second = case.records[first + 1][1]
+    case.at(case.time, lambda when: case.model.write(when, 0x0010, DROP_BIT))
+    case.at(case.time + offset * CORE, lambda when: case.model.record(when, second))
+    case.read(0x0010)
+    case.irq(int(offset >= 0))
+    case.read(0x001C)
+
+
+def drop_checks(case, count, status, level):
+    case.read(0x0010)
+    case.read(0x001C)
+    case.irq(level)
+    assert case.model.ingest.drop_count == count and case.model.irq_status == status, \
+        (case.name, count, case.model.ingest.drop_count, hex(case.model.irq_status))
+
+
+def record_drops(case):
+    # W1C beside a drop, same cycle and either side
+    case.write(0x0010, 0xFFFFFFFF)
+    case.write(0x0014, DROP_BIT)
+    for gap, wait, offset in SAME_CYCLE_TRIALS:
+        same_cycle_trial(case, gap, wait, offset)
+    case.write(0x0010, 0xFFFFFFFF)
+
+    # IRQ_ENABLE writable bits
+    case.write(0x0014, 0xFFFFFFFF)
+    case.read(0x0014)
+    case.write(0x0014, DROP_BIT)
+    case.read(0x0010)
+    case.irq(0)
+
+    # drop in mid-traffic
+    items = common_records(case, 240, 600)
+    items[150] = (0, reserved_record(case, 5, 2))
+    case.ts_mark()
+    first = case.ts_go(items)
+    case.ts_at(first + 100)
+    case.read(0x0010, mask=DROP_BIT)
+    case.irq(0)
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x0010)
+    case.read(0x001C)
+    case.rx_check()
+    case.irq(1)
+
+    # write of 0, then of 1
+    case.write(0x0010, ~DROP_BIT)
+    case.read(0x0010)
+    case.irq(1)
+    case.write(0x0010, DROP_BIT)
+    case.read(0x0010)
+    case.irq(0)
+    case.read(0x001C)
+
+    # drops with only bit 24 disabled
+    case.write(0x0014, 0x00FF3F03)
+    items = common_records(case, 120, 600)
+    items[40] = (0, reserved_record(case, 3, 3))
+    items[90] = (0, reserved_record(case, 12, 1))
+    case.ts_go(items)
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x0010)
+    case.irq(0)
+    case.read(0x001C)
+    case.write(0x0014, 0x01FF3F03)
+    case.irq(1)
+    case.write(0x0010, 0xFFFFFFFF)
+    case.irq(0)
+    case.write(0x0014, DROP_BIT)
+
+    # records discarded with R1 off
+    case.write(0x0008, REGION_ALL & ~0x1)
+    case.ts_go([(0, reserved_record(case, port, 1 + port % 3)) for port in range(6)])
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x001C)
+    case.read(0x0018)
+    case.read(0x0010)
+    case.irq(0)
+    case.write(0x0008, REGION_ALL)
+
+    # core_rst_n, drop still in the record FIFO at the fall
+    case.ts_go([(0, reserved_record(case, 6, 2))])
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x0010)
+    case.read(0x001C)
+    case.irq(1)
+    first = case.ts_go([(0, reserved_record(case, 7, 2))])
+    case.ts_at(first + 1)
+    core_pulse(case)
+    case.read(0x001C)
+    case.read(0x0010)
+    case.read(0x0014)
+    case.irq(0)
+
+    # core_rst_n, drop offered near the end
+    hold = 30
+    case.sync()
+    first = case.ts_go([(10, reserved_record(case, 8, 1))])
+    case.emit("reset", argument=CORE_RESET, a=hold, b=0, c=0)
+    release = case.time + hold * CORE + 700 * PS
+    case.model.now = release
+    case.model.reset_core()
+    case.reschedule_records(first, release + 3 * TS)
+    case.time = release
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x001C)
+    case.read(0x0010)
+    case.mark_base = 0
+    case.rx_check()
+    case.irq(0)
+    case.write(0x0014, DROP_BIT)
+    case.irq(1)
+    case.write(0x0010, DROP_BIT)
+    case.irq(0)
+
+    # axi_rst_n, drop counted near the end
+    # Each irq command samples just before the next axi_clk edge. The pin
+    # shows the bit again from the fifth edge after the release, so the
+    # samples before edges 1 to 5 must be low and the one before edge 6 high.
+    hold = 40
+    case.ts_go([(12, reserved_record(case, 9, 3))])
+    case.emit("reset", argument=AXI_RESET, a=hold, b=0, c=0)
+    case.time += hold * CORE
+    for _ in range(5):
+        case.irq(held=True)
+    case.irq(1)
+    case.time += 6 * AXI
+    case.read(0x0010)
+    case.read(0x001C)
+    case.read(0x0014)
+    case.irq(1)
+
+    # ts_rst_n and syn_rst_n, each alone with the bit set and the links idle
+    count = case.model.ingest.drop_count
+    case.emit("reset", argument=TS_RESET, a=25, b=0, c=0)
+    case.time += 25 * CORE
+    case.wait(20)
+    drop_checks(case, count, DROP_BIT, 1)
+    case.emit("reset", argument=SYN_RESET, a=30, b=0, c=0)
+    case.time += 30 * CORE
+    case.wait(20)
+    drop_checks(case, count, DROP_BIT, 1)
+    case.write(0x0010, DROP_BIT)
+    case.irq(0)
+
+    # ts_rst_n, drop still in the record FIFO at the fall
+    # The record is taken 1.58 ns before the pin falls and is still in the
+    # FIFO, so it is lost and neither counted nor flagged.
+    first = case.ts_go([(0, reserved_record(case, 13, 1))])
+    case.ts_at(first + 1)
+    case.drop_actions(lambda tag: tag != ("record", first))
+    case.emit("reset", argument=TS_RESET, a=25, b=0, c=0)
+    case.time += 25 * CORE
+    case.wait(40)
+    drop_checks(case, count, 0, 0)
+    case.read(0x0018)
+
+    # ts_rst_n, drop offered near the end
+    hold = 25
+    first = case.ts_go([(8, reserved_record(case, 10, 2))])
+    case.emit("reset", argument=TS_RESET, a=hold, b=0, c=0)
+    release = case.time + hold * CORE + 700 * PS
+    case.reschedule_records(first, release + 3 * TS)
+    case.ts_wait()
+    case.wait(60)
+    drop_checks(case, count + 1, DROP_BIT, 1)
+    case.write(0x0010, DROP_BIT)
+    case.irq(0)
+
+    # syn_rst_n, drop counted near the end
+    hold = 30
+    case.ts_go([(9, reserved_record(case, 11, 1))])
+    case.emit("reset", argument=SYN_RESET, a=hold, b=0, c=0)
+    case.time += hold * CORE
+    case.ts_wait()
+    case.wait(60)
+    drop_checks(case, count + 2, DROP_BIT, 1)
+    case.write(0x0010, DROP_BIT)
+    case.irq(0)
+    case.read(0x0018)
+    case.write(0x0014, 0)
+
+
+# ------------------------------------------------------------------------
+# axi: drops at the entry to idle
+# ------------------------------------------------------------------------
+
+# Idle entry trials: ts_clk cycles before the record is offered, core_clk
+# cycles waited before the write that turns R1 off, and the core_clk edge on
+# which the ingest takes the record, or would take it had R1 run on, counted
+# from R1's last edge. At edge 1 the record is left in the FIFO for the flush,
+# and at edge 8 it is the first record that the link discards. The values were
+# measured on the RTL like those of SAME_CYCLE_TRIALS, and must be measured
+# again after a change to an earlier command of the case.
+IDLE_ENTRY_TRIALS = [(3, 8, -1), (1, 0, 1), (4, 0, 8), (3, 6, 0)]
+
+
+def idle_entry_trial(case, gap, wait, edge):
+    """A reserved record reaches the ingest beside the edge on which R1 stops."""
+    first = case.ts_go([(gap, reserved_record(case, 14, 2))])
+    case.drop_actions(lambda tag: tag != ("record", first))
+    case.wait(wait)
+
+    # The model takes the record at the ingest's edge, not at the link.
+    record = case.records[first][1]
+    case.at(case.time + 6 * AXI + edge * CORE, lambda when: case.model.record(when, record))
+    case.write(0x0008, REGION_ALL & ~0x1)
+    case.wait(20)
+    case.read(0x0010)
+    case.irq(int(edge <= 0))
+
+    # cleared during idle
+    case.write(0x0010, DROP_BIT)
+    case.read(0x0010)
+    for _ in range(4):
+        case.irq(0)
+        case.wait(25)
+    case.read(0x0010)
+    case.irq(0)
+
+    # R1 back on
+    case.write(0x0008, REGION_ALL)
+    case.wait(20)
+    case.read(0x0010)
+    case.irq(0)
+
+
+def idle_entry_drops(case):
+    case.write(0x0014, DROP_BIT)
+    for gap, wait, edge in IDLE_ENTRY_TRIALS[:-1]:
+        idle_entry_trial(case, gap, wait, edge)
+        case.read(0x001C)
+        case.read(0x0018)
+    idle_entry_trial(case, *IDLE_ENTRY_TRIALS[-1])
+
+    # A record taken on R1's last edge is counted again in every cycle until
+    # R1 runs, and the model counts it once. DROP_COUNT and RX_COUNT are
+    # therefore read only after core_rst_n has cleared them.
+    core_pulse(case)
+    case.read(0x001C)
+    case.read(0x0018)
+    case.read(0x0010)
+    case.write(0x0014, DROP_BIT)
+    case.ts_go([(0, reserved_record(case, 15, 1))])
+    case.ts_wait()
+    case.wait(60)
+    case.read(0x001C)
+    case.read(0x0018)
+    case.read(0x0010)
+    case.irq(1)
+    case.write(0x0010, DROP_BIT)
+    case.irq(0)
+    case.write(0x0014, 0)
 
 
 # ------------------------------------------------------------------------
