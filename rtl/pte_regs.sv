@@ -527,16 +527,18 @@ module pte_regs
     end
   end
 
-  // Counters
+  // Counters. The ingest's pulses are registers of R1, which keep their
+  // last value while R1's clock is off, so a pulse counts only if R1 was
+  // clocked on the edge that made it, as for IRQ_STATUS bit 24.
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_count <= '0;
       drop_count <= '0;
     end else begin
-      if (rx_pulse) begin
+      if (rx_pulse & ingest_clocked) begin
         rx_count <= rx_count + 32'd1;
       end
-      if (drop_pulse) begin
+      if (drop_pulse & ingest_clocked) begin
         drop_count <= drop_count + 32'd1;
       end
     end
