@@ -232,14 +232,22 @@ can tell release 1.2 by writing 1 to IRQ_ENABLE bit 24 and reading it back.
 Bits that a release leaves unused are ignored on write but may be defined
 by a later release, so software must write them as 0.
 
-RX_COUNT and DROP_COUNT count on the register side from pulses of the
-ingest, whose registers keep their last value while R1 is off. A record
-that the ingest takes on the last clock edge of R1 before the region is
-turned off is therefore counted again in every core_clk cycle until R1 runs
-again, in releases 1.0 to 1.2. Software must not rely on either count
-across an idle period. IRQ_STATUS bit 24 takes a drop only on an edge on
-which R1 was clocked, so it is set once by such a record and can be cleared
-while R1 is off.
+RX_COUNT counts each record that the ingest takes, and DROP_COUNT each such
+record of a reserved kind, exactly once, in the core_clk cycle in which
+IRQ_STATUS bit 24 would be set for a drop. This holds for a record taken
+on R1's last clock edge before the region is turned off: it is counted once
+and the counts then stay as they are until R1 runs again. A core_rst_n
+reset clears both counts, and a record is never counted both before and
+after it.
+
+In releases 1.0 to 1.2 a record that the ingest took on R1's last edge
+before idle was counted again in every core_clk cycle until R1 ran again,
+because the ingest's pulses keep their last value while R1 is off. Release
+1.3 counts it once. ID, PARAMS and every register bit are the same in 1.2
+and 1.3, so no register read tells the two apart. Software that must know
+the release takes it from the device's revision, and software written for
+1.2 runs unchanged on 1.3, since 1.2 already told it not to rely on either
+count across an idle period.
 
 3.2 Estimator and line reference registers
 ------------------------------------------
