@@ -242,7 +242,10 @@ idle entry                  a reserved record taken one edge before R1's last
                             edge, one taken too late and flushed at the
                             return, one that the link discards, and one taken
                             on R1's last edge, which sets bit 24 once, is
-                            cleared during idle and stays clear
+                            cleared during idle and stays clear. DROP_COUNT
+                            and RX_COUNT are read after each trial, and
+                            twice during the idle period of the last one
+                            (release 1.3, section 1.8)
 ==========================  ==================================================
 
 The bench cannot aim a record at a given core_clk cycle, so the six
@@ -254,9 +257,10 @@ axi case needs the probe again.
 
 The idle-entry trials were placed with another probe. The record of the
 last trial is taken on the edge that clears REGION_ENABLE bit 0, where
-drop_pulse stays 1 while R1 is off. DROP_COUNT and RX_COUNT then count it
-in every cycle of idle (interface, section 3.1), which the model leaves
-out, so the counts are compared again only after a core_rst_n pulse.
+drop_pulse and rx_pulse stay 1 while R1 is off. Release 1.2 counts it in
+every cycle of idle (interface, section 3.1), which the model leaves out,
+so on release 1.2 the counts of that trial were compared only after a
+core_rst_n pulse.
 
 The axi run fails on the release 1.1 RTL, at the first read of IRQ_ENABLE
 bit 24, and on an RTL copy without ingest_clocked in the last idle-entry
@@ -275,6 +279,68 @@ about twelve core_clk cycles, so no access sequence tells it apart. A
 fifth copy, with ingest_clocked reset to 0 in place of 1, passed too. The
 reset also clears drop_pulse, so no drop can meet the first cycle after
 it, and the two cannot differ.
+
+1.8 Release 1.3
+---------------
+
+Release 1.3 counts a pulse of the ingest in RX_COUNT and DROP_COUNT only
+when R1 was clocked on the edge that made it (interface, section 3.1). The
+model already counted each record once, as the ingest takes it, and is
+unchanged. A model test takes a record on R1's last edge and compares both
+counts during a long idle period and after R1 returns. A model copy that
+counts such a record again in every idle cycle fails it.
+
+The last idle-entry trial of the axi run reads DROP_COUNT and RX_COUNT
+twice during idle, and every trial is followed by a read of both after R1
+returns. The new reads follow the write that turns R1 off, so no record of
+the trials moves. They are the only change to the cases, six reads in
+``axi_cmd.hex``. A monitor bound into ``pte_regs`` from the build folder
+showed the trial's timing in the simulator. The record makes rx_pulse and
+drop_pulse on R1's last edge (13,090.2 ns), they are counted on the next
+core_clk edge, and they stay at 1 for the 232 edges of idle, until the
+flush on R1's first edge at its return clears them. The two reads of
+DROP_COUNT during idle are answered 48 and 212 core_clk cycles after R1's
+last edge.
+
+The runs below were made with the commands that follow the table. Release
+1.2's ``rtl/pte_regs.sv`` (commit e5a2cfa) differs from release 1.3's only
+in the counters' condition, which lacks ingest_clocked, so it is also the
+mutant that drops ingest_clocked from that condition. It was checked out in
+place of the RTL's file for its run and restored after it. The two copies
+with one counter changed were run in the simulator with ``+keep_going``
+through ``tools/benchsim.sh``, from RTL copies in the build folder.
+
+==================================  ============================================
+RTL                                 Result
+==================================  ============================================
+release 1.3                         design and bench pass, 18 of 18 items, every
+                                    run BENCH PASS (1.75 s of simulation)
+release 1.2                         bench fails in the axi run alone, at the
+                                    first read during idle ("read of 001c gave
+                                    00000030, expected 00000006 under mask
+                                    ffffffff")
+release 1.2, ``+keep_going``        six reads fail. DROP_COUNT gives 0x30,
+                                    0xD4 and 0xEE, RX_COUNT 0x3C, 0xE0 and
+                                    0xEE, and the model 6 in all six
+RX_COUNT without ingest_clocked     the three reads of RX_COUNT fail
+DROP_COUNT without ingest_clocked   the three reads of DROP_COUNT fail
+==================================  ============================================
+
+.. code-block:: text
+
+   python3 -m pytest -q model
+   python3 tests/gen_cases.py
+   signoff run signoff/pte.toml --only design,bench --out build/signoff/bench
+   signoff run signoff/pte.toml --only design,bench --out build/signoff/bench_1.2
+
+The final count on release 1.2, 0xEE, is the model's 6 and one count for
+each of the 232 edges of idle. On release 1.3 the reads cannot tell a
+record taken on R1's last edge from one taken an edge earlier, since both
+are counted once. The failure on release 1.2 is what shows that the trial
+still lands on R1's last edge. The coverage check (``signoff run
+signoff/pte.toml --only coverage``) gave 98.8% of lines (1304 of 1320) and
+98.2% of branches (537 of 547), as in release 1.2. The mutant check was not
+run.
 
 2. Coverage and mutants
 =======================
@@ -362,8 +428,10 @@ The points below are known and not covered.
 * A failure among the register checks of the axi run ends the run before
   its drop checks.
 * The drop and idle-entry trials rest on probe measurements. A change to
-  any earlier command of the axi case needs the probes again, and a shift
-  of the last idle-entry trial alone by one edge would pass unnoticed.
+  any earlier command of the axi case needs the probes again. A shift of
+  the last idle-entry trial to one edge later fails the read of bit 24, but
+  a shift to one edge earlier passes on the RTL of release 1.3. Only a run
+  on release 1.2's counters, which then passes as well, would show it.
 * Two review draws of the mutants on release 1.2's sources, ``signoff run
   signoff/pte_eco.toml --only mutants`` with ``--seed 2`` and ``--seed 3``,
   caught 25 and 22 of 30 (the bar is 26) and 18 and 19 of 20 in control
@@ -374,9 +442,10 @@ The points below are known and not covered.
   a reset synchronizer's settle stage and the record FIFO's full flag. None lies in the logic of release 1.2, and the one
   drawn at its input, drop_pulse stuck at 0, was caught by the axi run.
   No test was added for them.
-* The counts of the erratum of section 3.1 of the interface are not
-  compared during idle, and only REGION_ENABLE 0x3E is tried, not the
-  fuller idle value.
+* DROP_COUNT and RX_COUNT are compared during idle after the last
+  idle-entry trial only, where the record is taken on R1's last edge. The
+  other trials compare them after R1 returns, and only REGION_ENABLE 0x3E
+  is tried, not the fuller idle value.
 * After the placed core_rst_n pulses in mid-traffic only RX_COUNT and the
   register reads are compared with the model. The line references and the
   windows that the traffic fills are not read, and no feedback word runs

@@ -316,3 +316,26 @@ def test_drop_at_idle_entry():
     top.record(211 * cycle, drop)
     top.write(300 * cycle, 0x0008, 0x3B)
     assert (top.ingest.drop_count, top.irq_status) == (1, 0)
+
+
+def test_counts_hold_through_idle():
+    top = model.Pte()
+    drop = model.make_record(4, 0, 10, 20, 30, kind=2)
+    cycle = model.CORE_FS
+    top.write(0, 0x0008, 0x3B)
+    top.record(5 * cycle, model.make_record(4, 0, 10, 20, 30))
+
+    # taken on R1's last edge: counted once, then held for the whole idle period
+    top.record(10 * cycle, drop)
+    top.write(10 * cycle, 0x0008, 0x3A)
+    for time in (11, 12, 40, 400, 4000):
+        assert top.read(time * cycle, 0x0018) == (model.OKAY, 2)
+        assert top.read(time * cycle, 0x001C) == (model.OKAY, 1)
+
+    # R1 back on
+    top.write(5000 * cycle, 0x0008, 0x3B)
+    for time in (5001, 5002, 5100):
+        assert top.read(time * cycle, 0x0018) == (model.OKAY, 2)
+        assert top.read(time * cycle, 0x001C) == (model.OKAY, 1)
+    top.record(5200 * cycle, drop)
+    assert (top.ingest.rx_count, top.ingest.drop_count) == (3, 2)

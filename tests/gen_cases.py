@@ -1503,8 +1503,13 @@ def record_drops(case):
 # again after a change to an earlier command of the case.
 IDLE_ENTRY_TRIALS = [(3, 8, -1), (1, 0, 1), (4, 0, 8), (3, 6, 0)]
 
+# The last trial alone reads DROP_COUNT and RX_COUNT during idle. Its reads
+# follow the write that turns R1 off, so no record of the trials moves. Its
+# record leaves drop_pulse and rx_pulse at 1 for the whole idle period, which
+# a counter that ignores ingest_clocked counts in every cycle.
 
-def idle_entry_trial(case, gap, wait, edge):
+
+def idle_entry_trial(case, gap, wait, edge, counts=False):
     """A reserved record reaches the ingest beside the edge on which R1 stops."""
     first = case.ts_go([(gap, reserved_record(case, 14, 2))])
     case.drop_actions(lambda tag: tag != ("record", first))
@@ -1517,6 +1522,9 @@ def idle_entry_trial(case, gap, wait, edge):
     case.wait(20)
     case.read(0x0010)
     case.irq(int(edge <= 0))
+    if counts:
+        case.read(0x001C)
+        case.read(0x0018)
 
     # cleared during idle
     case.write(0x0010, DROP_BIT)
@@ -1526,6 +1534,9 @@ def idle_entry_trial(case, gap, wait, edge):
         case.wait(25)
     case.read(0x0010)
     case.irq(0)
+    if counts:
+        case.read(0x001C)
+        case.read(0x0018)
 
     # R1 back on
     case.write(0x0008, REGION_ALL)
@@ -1536,15 +1547,13 @@ def idle_entry_trial(case, gap, wait, edge):
 
 def idle_entry_drops(case):
     case.write(0x0014, DROP_BIT)
-    for gap, wait, edge in IDLE_ENTRY_TRIALS[:-1]:
-        idle_entry_trial(case, gap, wait, edge)
+    last = len(IDLE_ENTRY_TRIALS) - 1
+    for number, trial in enumerate(IDLE_ENTRY_TRIALS):
+        idle_entry_trial(case, *trial, counts=number == last)
         case.read(0x001C)
         case.read(0x0018)
-    idle_entry_trial(case, *IDLE_ENTRY_TRIALS[-1])
 
-    # A record taken on R1's last edge is counted again in every cycle until
-    # R1 runs, and the model counts it once. DROP_COUNT and RX_COUNT are
-    # therefore read only after core_rst_n has cleared them.
+    # core_rst_n clears both counts, and a drop after it counts from 0
     core_pulse(case)
     case.read(0x001C)
     case.read(0x0018)
