@@ -62,7 +62,19 @@ $(DESIGN_DIR)/floorplan/inputs.stamp: FORCE
 	$(STAMP) $@ flow/config.mk flow/floorplan.tcl $(PIN_ORDER) flow/pdn.tcl flow/reserved_tracks.tcl
 
 $(DESIGN_DIR)/place/inputs.stamp: FORCE
-	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl
+	$(STAMP) $@ flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place.tcl flow/spare_cells.tcl
+
+# Spare-cell groups are planned on the floorplan's rows and placed after
+# global placement (physical design, section 9).
+PLATFORM_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
+SPARE_SITES   = $(DESIGN_DIR)/floorplan/spare_sites.tsv
+
+$(DESIGN_DIR)/floorplan/spare.stamp: FORCE
+	$(STAMP) $@ scripts/spare_plan.py scripts/spare_cells.py
+
+$(SPARE_SITES): $(FLOORPLAN_DEF) $(DESIGN_DIR)/floorplan/spare.stamp
+	python3 scripts/spare_plan.py $(FLOORPLAN_DEF) --lef $(PLATFORM_LEFS) --out $@.new
+	mv $@.new $@
 
 # The flow's own database of the netlist is removed too, because the flow
 # takes 1_2_yosys.v as old and would otherwise keep a stale 1_synth.odb.
@@ -72,9 +84,9 @@ $(FLOORPLAN_DEF): $(ORFS_RESULTS)/1_2_yosys.v $(DESIGN_DIR)/floorplan/inputs.sta
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(LAYOUT_TOOL) flow/write_def.tcl
 
-$(PLACE_DEF): $(FLOORPLAN_DEF) $(DESIGN_DIR)/place/inputs.stamp
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(SPARE_SITES) $(DESIGN_DIR)/place/inputs.stamp
 	rm -f $(ORFS_RESULTS)/3_*
-	$(ORFS_MAKE) place
+	$(ORFS_MAKE) SPARE_SITES=$(abspath $(SPARE_SITES)) place
 	mkdir -p $(dir $@)
 	STAGE_DB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ STAGE_VERILOG=$(PLACE_NETLIST) $(LAYOUT_TOOL) flow/write_def.tcl
 	python3 scripts/check_floorplan.py $@ --config flow/config.mk

@@ -664,3 +664,128 @@ hold_slack_shift_FF_ns taken out           sign-off record     no figure hold_sl
 No timer on the search path                none                neither sta nor openroad is installed
 Netlist cut in half                        netlist             session netlist_func_SS stopped (exit 1)
 =========================================  ==================  ==================================================
+
+9. Spare cells
+==============
+
+From release 1.3 the placement carries groups of spare cells, so that a
+later fix can be made in the metal layers alone, with every base layer as
+released.
+
+9.1 Group
+---------
+
+A group holds the cells below, in two adjacent rows, 3.19 um wide. Release
+1.2's change took four gates and one flop, and a group holds such a change
+twice over. Every cell is of the LVT flavour, like the flops and the tree.
+
+==========  ==========  =====  ============  =========================================
+Cell        Master      Count  Area (um2)    Connections
+==========  ==========  =====  ============  =========================================
+flop0/1     SDFHx1      2      0.729         D tied low, CLK on core_clk (ungated),
+                                             SE on scan_en, SI and QN in a scan chain
+inv0/1      INVx1       2      0.087         inputs tied low, output open
+buf         BUFx2       1      0.073         as above
+nand        NAND2x1     1      0.087         as above
+nor         NOR2x1      1      0.087         as above
+aoi         AOI21x1     1      0.117         as above
+oai         OAI21x1     1      0.117         as above
+xor         XOR2x2      1      0.160         as above
+tielo       TIELOx1     1      0.044         drives every tied input of the group
+tiehi       TIEHIx1     1      0.044         output open, a constant 1 for a fix
+Group                   12     1.546
+==========  ==========  =====  ============  =========================================
+
+The kit has no two-input multiplexer, so the group has an XOR gate. Cells
+are named ``spare_GG_CELL`` and the tie net ``spare_GG_low``, with GG the
+group's number.
+
+9.2 Count and sites
+-------------------
+
+A fix must find a complete group within 20 um (Manhattan) of the cells it
+touches, so every standard cell lies within 20 um of the centre of a
+group's outline. The cell density is about the same in every region of the
+floorplan, so the reach sets the count. Group centres lie on a lattice of
+rows 18 um apart with points 36 um apart along a row, every other row
+shifted by 18 um, so that the diamonds of 18 um around them tile the core.
+Each lattice point takes the nearest free site, and a point whose diamond
+holds no row is dropped. Row area still more than 19 um from every group
+then gets a group at the free site that reaches most of it. The 1 um left
+of the 20 um covers a cell's half width at the edge of a row.
+
+A site is a pair of rows with room for the group between fixed cells. It
+lies outside every macro's 2 um keep-out, off every tap and regional gate,
+3 um clear of the gates at the hub, and outside the trunk's corridor, which
+runs 4 um either side of the core_clk pin from the south edge of the core
+to the hub. The sites are planned on the floorplan's rows
+(``scripts/spare_plan.py``), before any logic is placed.
+
+The plan on the floorplan of release 1.3 gives the groups below. The
+density is the placed logic's share of the row area at placement.
+
+==============  ==========  ========  =======  ============
+Region          Row area    Density   Groups   Spare area
+==============  ==========  ========  =======  ============
+west channel    1,759 um2   55.0%     6        9.3 um2
+north centre    6,507 um2   55.4%     18       27.8 um2
+east channel    1,759 um2   54.0%     8        12.4 um2
+south west      4,217 um2   55.5%     12       18.5 um2
+south east      6,059 um2   55.5%     13       20.1 um2
+Total           20,300 um2  55.3%     57       88.1 um2
+==============  ==========  ========  =======  ============
+
+The north centre lies between the inner window columns north of their
+lowest edge, the channels between each column pair, and the south half is
+split at the die's centre line. Of the 57 groups, 42 are lattice points and
+15 were added for reach. The spare area is 0.75% of release 1.2's
+standard-cell area (11,739 um2), within the bounds of 0.5% and 1.5%.
+
+9.3 Stage
+---------
+
+``flow/spare_cells.tcl`` runs after the first global placement and before
+the scan chains are stitched. It creates each group at its planned sites,
+FIRM, so that legalization, the tree builder and repair place around it.
+The gates, ties and tie nets are dont_touch, so that repair, buffering,
+the tree builder and hold repair leave them as they are. The flops are not,
+because the tree builder stops on a dont_touch sink.
+
+The spare flops hang on the ungated core_clk branch and sit in the scan
+chains, for the reasons below.
+
+* A fix of the register file, such as release 1.2's, needs an ungated
+  register. A flop on a regional leaf would need its clock pin moved to an
+  ungated leaf, and a flop with a tied clock a new clock wire, both of
+  which change the tree's balance after its sign-off. With the flops on the
+  tree, a fix adds no sink and the tree stays as timed. The cost is 114
+  more sinks on the ungated branch, clocked in idle too. The Liberty view
+  gives each flop about 0.6 fJ of internal energy per cycle and 0.49 fF at
+  its clock pin, about 0.8 uW at 937.5 MHz and 0.1 mW for all of them, in
+  full load and in idle. The tree's skew and insertion delay include them.
+* A fix that uses a spare flop leaves every chain as it is, and its
+  register is scanned like the others. The cost is 9 or 10 more flops in
+  each core_clk chain (1,211 or 1,212 in place of 1,202), and as many more
+  shift cycles. A fix that needs a register outside scan, such as the
+  first stage of a synchronizer, must take the flop out of its chain by
+  joining its SI and QN nets in metal.
+* A spare flop captures its tied D in capture cycles, so its own faults
+  are observed through the chain like those of any register.
+
+9.4 Check and lookup
+--------------------
+
+``scripts/spare_check.py`` holds a DEF to the plan: every group complete,
+by master, at its planned sites and orientation; every standard cell within
+20 um of a group; no group in a keep-out, on a tap or in the trunk's
+corridor; every spare input on its group's tie net and no gate output
+loaded; each spare flop's clock on the ungated core_clk tree, SE on
+scan_en and SI and QN in a chain; and the spare area within 0.5% and 1.5%
+of the other standard cells. Given the placed DEF as well, it fails on any
+spare cell resized, moved or removed since placement. It runs on the placed
+DEF in CI and on the final DEF in ``make signoff``, and exits 1 on any miss
+or when it cannot read its inputs.
+
+``scripts/spare_nearest.py`` lists, for a net, a pin or a location, the
+nearest unused spare cells of each master with their distances. A
+metal-only fix starts from it.

@@ -62,7 +62,7 @@ export MAX_ROUTING_LAYER   = M7
 # --------------------------------------------------------------------------
 export PLACE_DENSITY                = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/global_place.tcl
 
 # --------------------------------------------------------------------------
 # Repair

@@ -1,0 +1,67 @@
+# ==========================================================================
+# spare_cells.tcl  Spare-cell groups at their planned sites
+# ==========================================================================
+# Runs after the first global placement, before the scan chains are
+# stitched, so that the spare flops join the chains like any other flop.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set sites_file [open $::env(SPARE_SITES)]
+set lines [lsearch -all -inline -not -regexp [split [read $sites_file] \n] {^(#|$)}]
+close $sites_file
+if {[llength $lines] == 0} { error "spare_cells: no sites in $::env(SPARE_SITES)" }
+
+set clock_net  [[$block findBTerm core_clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+if {$clock_net eq "NULL" || $enable_net eq "NULL"} { error "spare_cells: core_clk or scan_en has no net" }
+
+# Cells
+set groups {}
+foreach line $lines {
+    lassign [split $line \t] group region name master x y orient
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} { error "spare_cells: no master $master" }
+    if {[$block findInst $name] ne "NULL"} { error "spare_cells: $name exists already" }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient [string map {N R0 FS MX S R180 FN MY} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend groups $group $inst
+}
+
+# Ties, clocks and scan enable. Gate outputs stay open.
+set flops 0
+dict for {group insts} $groups {
+    set low  [$block findInst [format spare_%02d_tielo $group]]
+    set high [$block findInst [format spare_%02d_tiehi $group]]
+    if {$low eq "NULL" || $high eq "NULL"} { error "spare_cells: group $group lacks a tie cell" }
+    set tie_net [odb::dbNet_create $block [format spare_%02d_low $group]]
+    [$low findITerm L] connect $tie_net
+    foreach inst $insts {
+        if {$inst eq $low || $inst eq $high} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            switch [[$iterm getMTerm] getName] {
+                CLK     { $iterm connect $clock_net }
+                SE      { $iterm connect $enable_net }
+                SI      {}
+                default { $iterm connect $tie_net }
+            }
+        }
+        if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+    }
+}
+
+# Repair, the tree builder and hold repair leave the gates, ties and tie
+# nets alone. The flops stay free, because the tree builder stops on a
+# dont_touch sink.
+set untouched {}
+dict for {group insts} $groups {
+    foreach inst $insts {
+        if {![string match SDF* [[$inst getMaster] getName]]} { lappend untouched [$inst getName] }
+    }
+}
+set_dont_touch [get_cells $untouched]
+set_dont_touch [get_nets spare_*_low]
+puts "spare_cells: [dict size $groups] groups, [llength $lines] cells, $flops flops on core_clk"
