@@ -786,6 +786,14 @@ spare cell resized, moved or removed since placement. It runs on the placed
 DEF in CI and on the final DEF in ``make signoff``, and exits 1 on any miss
 or when it cannot read its inputs.
 
+A group counts for reach only when all 12 of its cells are as planned. The
+two rows of a group differ in width, and the planner lets a tap stand in
+the outline beside the shorter row, so the check fails only on a tap under
+a spare cell. A flop's clock is traced back through buffers and an even
+number of inverters to the core_clk pin, and through
+``core_clk_ungated_branch`` once the tree is built. Its scan enable is
+traced the same way to scan_en.
+
 ``scripts/spare_nearest.py`` lists, for a net, a pin or a location, the
 nearest unused spare cells of each master with their distances. A
 metal-only fix starts from it.
