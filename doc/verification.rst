@@ -20,11 +20,15 @@ Run               Contents
 ================  ============================================================
 workload          a record offered on every ts_clk cycle, accepted share,
                   full-load and idle windows for power
-window            minimum and rescan rules, a write after the last rescan read
+window            minimum and rescan rules, a write after the last rescan read,
+                  a rescan started by the new minimum, R2 gated alone
 estimator         frequency tracking and step, packet-only combined offset,
-                  timeouts, an estimator with no valid packet input
+                  timeouts, an estimator with no valid packet input, the
+                  flush after valid inputs, gains of small variances
 dpll              control words, line select, slips, sticky fall-back, line
-                  timeouts of every reference
+                  timeouts of every reference, feedback of both channels on
+                  every syn_clk cycle, slip counts and limits, settling, the
+                  first line word after core_rst_n
 holdover          records, mean over valid records, fall-back with none
 idle              idle entry and exit in mid-traffic, R3 gated under a channel
 axi               every response case, both core_clk phases, indirect reads
@@ -90,8 +94,9 @@ with the checker bound in, in four states, through
 BENCH PASS, and fails the whole check when no run put the core registers
 into reset after power-up.
 
-On the RTL the check passes, with 26 entries into reset checked (23 in
-reset_core and 3 in select). It was run on a copy of the RTL in the build
+On the RTL with the cases of release 1.3 the check passes, with 30
+entries into reset checked (23 in reset_core, 3 each in axi and select,
+and 1 in dpll). It was run on a copy of the RTL in the build
 folder whose ``u_reset_core`` has ``HOLD_STAGES`` 0 in place of 2, with the
 command below.
 
@@ -335,6 +340,125 @@ the mutant is equivalent at the ports under the interface as written. The
 sign-off command counts an output in every cycle, valid or not, so it stays
 a survivor.
 
+2.1 Review draws of release 1.3
+-------------------------------
+
+The mutants check was run on release 1.3's RTL (commit 695226d) in the
+default draw and in the review draws ``--seed 2`` and ``--seed 3``, each
+with ``signoff run signoff/pte.toml --only mutants``. The draws were run
+first with the cases of that commit and then with the cases that carry the
+stimulus below. The table gives the caught counts of each run.
+
+====================  ======  ==============  ==============
+Draw                  Bar     Cases of        New cases
+                              695226d
+====================  ======  ==============  ==============
+Default, all          26      28 of 30        28 of 30
+Default, control      14      18 of 20        18 of 20
+Seed 2, all           26      25 of 30        30 of 30
+Seed 2, control       14      18 of 20        19 of 20
+Seed 3, all           26      22 of 30        28 of 30
+Seed 3, control       14      19 of 20        20 of 20
+====================  ======  ==============  ==============
+
+Release 1.2's sources gave the same counts in both review draws. No draw
+places a mutant in release 1.3's change to RX_COUNT and DROP_COUNT. With the
+new cases ``signoff run signoff/pte.toml --only design,bench,coverage``
+passes, its twelve runs take 1.6 s of simulation together, and coverage
+stays at release 1.2's figures of section 2 (1304 of 1320 lines, 537 of 547
+branches). The reset-order check of section 1.2 passes as well.
+
+The stimulus added to each case is listed below with the survivors that it
+catches. Each addition failed on the mutated designs of its last column,
+and every run passes on the RTL.
+
+==========  ===============================================  ==================
+Case        Added stimulus                                   Catches
+==========  ===============================================  ==================
+window      128 samples per port with the minimum oldest,    7 (seed 2)
+            then a write of delay 200 over that entry. It
+            loses to the minimum but is the new one, so the
+            rescan must take its first read
+window      records of the smallest delays while only R2 is  16 (seed 3)
+            gated, with every window register read
+estimator   IRQ_STATUS bits 0 and 1 cleared after the flush  22 (seed 3)
+            that follows valid inputs, and read with C 100
+            cycles later
+estimator   six samples of port 3 after a flush, its entry   9 (seed 2), 0 and
+            read after every update, with R = 0x06C9,        26 (seed 3)
+            Q = 0x8001 and KF = 0
+dpll        64 feedback words of both channels on            19 (seed 2)
+            consecutive syn_clk cycles
+dpll        core_rst_n, then one word of every reference     2, 24 and 104
+            2^33 from its last word before the reset, 127    (seed 2), 6, 30
+            and then 128 slips of every reference, three     and 105 (seed 3)
+            and then four words after a slip at SETTLE 4,
+            and steps of exactly the limit and one more, up
+            and down, at limits 0x00010000 and 0x2C6A35D9
+==========  ===============================================  ==================
+
+The window survivors were an SRAM clock pin inverted, which returns each
+rescan read one address late, and R2's gate enable stuck at 1. Seed 3's
+mutant 22 holds live[9] of the estimator at 1, so visits left in the
+pipeline when R3 stopped reach the combination after the flush and set
+EST_VALID and EST_CONVERGED for one frame. R = 0x06C9 keeps every
+innovation variance below 2^15, where the divider normalizes by a left
+shift (seed 2's mutant 9), and gives the fourth update a remainder within
+32 of the divisor (seed 3's mutant 0, remainder bit 5 stuck at 1). With
+KF = 0 and a noise code of exponent 16, which adds less than one LSB over
+20 frames, the expected states do not depend on the elapsed counts, and a
+shift of the noise term by 8 (seed 3's mutant 26) changes the gains. Seed
+2's mutant 19 inverts the clock of R4's gate. A feedback word then holds
+the phase FIFO for as long as its channel is busy, so words of both
+channels on every syn_clk cycle overrun the FIFO. The line words check the
+slip pulse of a first word, every bit of each slip count, the reload of
+the settle count on a slip and each bit of the limit in both compares.
+
+The survivors left in the review draws are listed below. Those of the
+default draw are the four of section 2.
+
+======  ======  ====================================  ==============================================
+Draw    Mutant  Place                                 Reason
+======  ======  ====================================  ==============================================
+seed 2  102     record FIFO, full flag in the         changes the stored word only for a record
+                storage write                         offered while the FIFO is full, which no input
+                                                      sequence brings about
+seed 3  8       synthesizer link, core side's reset   opens the core side two core_clk cycles sooner,
+                synchronizer, settle_first stuck at   still well before the syn_clk side opens
+                1
+seed 3  21      estimator state SRAM B, write enable  writes only during and after a reset or flush,
+                stuck at 1                            to entries that are not initialized
+======  ======  ====================================  ==============================================
+
+Mutant 102 stores a record offered while the record FIFO is full. The core
+side takes one record per core_clk cycle, 2.4 times the link rate. While
+R1 is off, the link stops writing two ts_clk cycles after the gate closes,
+and the flush at the return of R1 drops what it wrote. The FIFO never holds
+more than a few of its eight records, and a full FIFO with a record offered
+cannot arise. A copy of the RTL that reported the write side's view of the
+FIFO ran all twelve runs. While the core side was out of reset it never saw
+more than three records, and it never saw a full FIFO with a record
+offered.
+
+Mutant 8 releases the core side of the synthesizer FIFOs two core_clk
+cycles sooner after a reset, within 2.1 ns of the pin in place of 4.3 ns.
+The syn_clk side opens on the fourth syn_clk edge after the last pin rises,
+at least 19.2 ns after it, and neither FIFO moves a word before both sides
+are open, so no port changes. The only exception would be R4 turned off
+during a syn_rst_n pulse and turned on after its release, where the core
+side opens two cycles after the gate instead of four and a word could be
+taken one syn_clk edge sooner. The interface gives no time for that case,
+and R4 runs in idle, so nothing is checked there.
+
+Mutant 21 writes the state SRAM of f and p on every edge, where the RTL
+writes only when a visit reaches write-back. The two differ only while a
+reset or a flush is on and in the 20 cycles after it, before the first
+visit reaches write-back, and every entry is uninitialized then. The first
+visit of an uninitialized entry either initializes f and p from its
+measurement or writes zeros, without using what it read, and indirect
+reads capture the write-back registers, not the SRAM. No output can
+change.
+
 3. Open points
 ==============
 
@@ -364,16 +488,16 @@ The points below are known and not covered.
 * The drop and idle-entry trials rest on probe measurements. A change to
   any earlier command of the axi case needs the probes again, and a shift
   of the last idle-entry trial alone by one edge would pass unnoticed.
-* Two review draws of the mutants on release 1.2's sources, ``signoff run
-  signoff/pte_eco.toml --only mutants`` with ``--seed 2`` and ``--seed 3``,
-  caught 25 and 22 of 30 (the bar is 26) and 18 and 19 of 20 in control
-  logic. Their 16 survivors lie in logic of release 1.1: the line phase
-  unit's slip detection, settling and slip counts (six), the divider (two),
-  the estimator's noise term, state write and pipeline valid bits (three),
-  an SRAM's clock pin and a regional gate's clock and enable pins (three),
-  a reset synchronizer's settle stage and the record FIFO's full flag. None lies in the logic of release 1.2, and the one
-  drawn at its input, drop_pulse stuck at 0, was caught by the axi run.
-  No test was added for them.
+* Seed 2's mutant 102 and seed 3's mutants 8 and 21 survive the review
+  draws with the reasons of section 2.1. That of mutant 8 does not hold
+  when R4 is turned off during a syn_rst_n pulse.
+* The model does not flag EST_VALID falling when a flush clears it, as
+  the RTL does. The estimator case therefore clears IRQ_STATUS bits 0 and 1
+  after its first flush. The write lands about 10 core_clk cycles after the
+  flush's own flag and about 20 before a stale visit could reach the
+  combination, and a change of the access timing can move it.
+* The new cases of section 2.1 were run on the RTL only. The gate-level
+  runs of the sign-off command were not repeated with them.
 * The counts of the erratum of section 3.1 of the interface are not
   compared during idle, and only REGION_ENABLE 0x3E is tried, not the
   fuller idle value.

@@ -292,6 +292,14 @@ class Case:
         noise = 0 if hold else self.rng.randrange(-2, 3)
         return [0, reference, pte.wrap(self.line_base[reference] + count * self.line_step[reference] + noise, 35)]
 
+    def exact_line_word(self, reference, step):
+        """The next word of reference exactly step after its last word on the link."""
+        last = next(word[2] for word in reversed(self.words) if word[1] == reference)
+        value = pte.wrap(last + step, 35)
+        self.line_base[reference] = value - self.line_count[reference] * self.line_step[reference]
+        self.line_count[reference] += 1
+        return [0, reference, value]
+
     def feedback_word(self, channel, spread=40):
         noise = self.rng.randrange(-spread, spread + 1)
         return [0, 8 + channel, lambda model: pte.wrap(model.channels[channel].phase + noise, 35)]
@@ -618,6 +626,33 @@ def window():
     case.wait(100)
     for port in range(0, pte.PORTS, 5):
         case.read(0x0C00 + 4 * port)
+
+    # The write that starts this rescan carries the new minimum. The oldest
+    # entry holds the minimum, and every other entry a larger delay than the write.
+    fill = []
+    for step in range(128):
+        for port in range(pte.PORTS):
+            delay = 100 if step == 0 else 5000 + step
+            fill.append((0, build_record(rng, port, rng.randrange(1 << 24), delay, asymmetry[port])))
+    case.ts_go(fill)
+    case.ts_wait()
+    case.wait(400)
+    case.ts_go([(0, build_record(rng, port, rng.randrange(1 << 24), 200, asymmetry[port])) for port in range(pte.PORTS)])
+    case.ts_wait()
+    case.wait(300)
+    window_registers(case)
+
+    # With R2 gated the windows take no sample. These carry the smallest
+    # delays, so one that reached a window would show as its minimum.
+    case.write(0x0008, REGION_ALL & ~0x2)
+    case.ts_go([(0, build_record(rng, port, 4321, 1 + port, asymmetry[port])) for port in range(pte.PORTS)])
+    case.ts_wait()
+    case.wait(100)
+    window_registers(case)
+    case.write(0x0008, REGION_ALL)
+    case.wait(20)
+    for port in range(0, pte.PORTS, 5):
+        case.read(0x0C00 + 4 * port)
     case.end()
     return case
 
@@ -656,6 +691,27 @@ def tracking_chains(offsets, spacing, q_code, r_code, kf):
     return table, nominal
 
 
+def tracked_updates(case, port, offsets, spacing, q_code, r_code, kf):
+    """One sample of port every spacing frames, with its estimator entry read after every update."""
+    steps = len(offsets)
+    table, nominal = tracking_chains(offsets, spacing, q_code, r_code, kf)
+    base = len(case.expected)
+    for step in range(steps):
+        for path in range(2 * steps + 1):
+            x, f, p = table[step][path] or (0, 0, 0)
+            for value in (x, pte.asr(x, 32), f, p):
+                case.add_expected(pte.wrap(value, 32))
+    items = [(0 if step == 0 else spacing * 10 - 1, build_record(case.rng, port, offsets[step], 900)) for step in range(steps)]
+    first = case.ts_go(items)
+    for step in range(steps):
+        case.ts_at(first + step + 1)
+        case.wait(3 * 24 + 30)
+        case.emit("est_step", argument=steps, a=port, b=base, c=step)
+        case.time += 4 * (8 * AXI + 30 * CORE)
+    case.ts_wait()
+    return nominal
+
+
 def estimator():
     case = Case("estimator", 33, 300)
     rng = case.rng
@@ -674,21 +730,7 @@ def estimator():
             offsets.append(40000 + step // 8)
         else:
             offsets.append(40000 + 1 + (step - steps // 2) // 3)
-    table, nominal = tracking_chains(offsets, spacing, q_code, 0x3400, kf)
-    base = len(case.expected)
-    for step in range(steps):
-        for path in range(2 * steps + 1):
-            x, f, p = table[step][path] or (0, 0, 0)
-            for value in (x, pte.asr(x, 32), f, p):
-                case.add_expected(pte.wrap(value, 32))
-    items = [(0 if step == 0 else spacing * 10 - 1, build_record(rng, 0, offsets[step], 900)) for step in range(steps)]
-    first = case.ts_go(items)
-    for step in range(steps):
-        case.ts_at(first + step + 1)
-        case.wait(3 * 24 + 30)
-        case.emit("est_step", argument=steps, a=0, b=base, c=step)
-        case.time += 4 * (8 * AXI + 30 * CORE)
-    case.ts_wait()
+    nominal = tracked_updates(case, 0, offsets, spacing, q_code, 0x3400, kf)
     case.wait(100)
     case.read(0x0C00)
 
@@ -700,7 +742,14 @@ def estimator():
     # A line variance 25 octaves above the packets' puts the line inputs at the smallest weight
     case.write(0x0044, 0xFC00)
     case.write(0x0008, REGION_ALL)
-    case.wait(20)
+
+    # No visit of the inputs valid before idle may reach the combination
+    # after the flush. The flush itself flags EST_VALID falling, so the
+    # flags are cleared first.
+    case.write(0x0010, 0x3)
+    case.wait(100)
+    case.read(0x0010, mask=0x3)
+    case.read(0x0020)
     case.read(0x000C, mask=0x3)
     for reference in range(pte.REFERENCES):
         case.line_step[reference] = rng.randrange(-60000, 60000)
@@ -779,6 +828,20 @@ def estimator():
         case.ts_at(first + step + 1)
         case.wait(3 * 24 + 30)
         case.read(estimator_address(7, 2))
+
+    # Small variances, read after every update. With no frequency gain and a
+    # process noise below one LSB over 20 frames, no gain depends on the
+    # elapsed count. Every innovation variance lies below 2^15, where the
+    # divider normalizes by a left shift, and R = 0x06C9 gives the fourth
+    # update a remainder within 32 of the divisor.
+    case.write(0x0008, REGION_IDLE)
+    case.write(0x0008, REGION_ALL)
+    r_code = 0x06C9
+    q_code = (16 << 11) | 1
+    case.write(0x0040, r_code)
+    case.write(0x0048, q_code)
+    case.write(0x0050, 0)
+    tracked_updates(case, 3, (5000, -60000, 70000, -80000, 90000, -50000), 20, q_code, r_code, 0)
     case.end()
     return case
 
@@ -806,6 +869,12 @@ def dpll():
     case.drain()
     case.control_check()
     case.read(0x000C, mask=0x3F03)
+
+    # Feedback words of both channels on every syn_clk cycle, the fastest the
+    # link allows. Each channel is then busy for most of the gap to its next word.
+    case.syn_go([case.feedback_word(index % pte.CHANNELS) for index in range(64)])
+    case.drain()
+    case.control_check()
 
     # A slip on reference 3 (cycle 6) drops channel 1 to holdover at its next
     # update (cycle 7), and it stays there after the reference settles.
@@ -910,8 +979,57 @@ def dpll():
     case.drain()
     case.read(0x0090)
     case.write(0x005C, 0xFFFFFF)
+    line_limits(case)
     case.end()
     return case
+
+
+def line_limits(case):
+    # The first word after core_rst_n is far from the last word before it,
+    # and must neither slip nor make its reference valid.
+    core_pulse(case)
+    references = range(pte.REFERENCES)
+    for reference in references:
+        case.line_base[reference] += 1 << 33
+    case.syn_go([case.line_word(reference) for reference in references])
+    case.drain()
+    case.read(0x0090)
+    case.read(0x0010, mask=0x00FF0000)
+
+    # 127 slips on every reference, then one more, so that every bit of
+    # each count is read as 0 and as 1
+    for reference in references:
+        case.line_step[reference] = (1 << 20) + 4096 * reference
+    case.syn_go([case.line_word(reference) for _ in range(127) for reference in references])
+    case.drain()
+    case.read(0x0088)
+    case.read(0x008C)
+    case.syn_go([case.line_word(reference) for reference in references])
+    case.drain()
+    case.read(0x0088)
+    case.read(0x008C)
+    case.read(0x0010, mask=0x00FF0000)
+    case.write(0x0010, 0x00FF0000)
+
+    # Settling after a slip
+    for reference in references:
+        case.line_step[reference] = 1000 * reference - 3500
+    for rounds in (case.model.settle_words - 1, 1):
+        case.syn_go([case.line_word(reference) for _ in range(rounds) for reference in references])
+        case.drain()
+        case.read(0x0090)
+
+    # Steps of exactly the limit do not slip and one more does, in both
+    # directions, at the reset limit and at one with bits set across its width.
+    for limit, group in ((0x00010000, range(4)), (0x2C6A35D9, range(4, 8))):
+        case.write(0x0080, limit)
+        steps = (limit, limit + 1, -limit, -limit - 1)
+        case.syn_go([case.exact_line_word(reference, step) for reference, step in zip(group, steps)])
+        case.drain()
+        case.read(0x0088)
+        case.read(0x008C)
+        case.read(0x0090)
+    case.write(0x0080, 0x00010000)
 
 
 # ------------------------------------------------------------------------
