@@ -227,8 +227,9 @@ Records still in the timestamp FIFO when ts_rst_n or core_rst_n is
 asserted are lost, and are neither counted nor flagged.
 
 In releases 1.0 and 1.1 bit 24 reads 0 and ignores writes in both
-registers, and ID and PARAMS are the same in all three releases. Software
-can tell release 1.2 by writing 1 to IRQ_ENABLE bit 24 and reading it back.
+registers, and ID and PARAMS are the same in every release. Software can
+tell release 1.2 or later by writing 1 to IRQ_ENABLE bit 24 and reading it
+back.
 Bits that a release leaves unused are ignored on write but may be defined
 by a later release, so software must write them as 0.
 
@@ -244,10 +245,18 @@ In releases 1.0 to 1.2 a record that the ingest took on R1's last edge
 before idle was counted again in every core_clk cycle until R1 ran again,
 because the ingest's pulses keep their last value while R1 is off. Release
 1.3 counts it once. ID, PARAMS and every register bit are the same in 1.2
-and 1.3, so no register read tells the two apart. Software that must know
-the release takes it from the device's revision, and software written for
-1.2 runs unchanged on 1.3, since 1.2 already told it not to rely on either
-count across an idle period.
+and 1.3, so no register read and no sequence that software can run tells
+the two apart: the difference shows only when a record arrives on R1's
+last edge, which software cannot arrange. Software learns the block's
+release from the chip that carries it, whose integration notes must give
+it (integration notes, section 9). Software written for 1.2 runs unchanged
+on 1.3, since 1.2 already told it not to rely on either count across an
+idle period.
+
+A count takes a pulse only when REGION_ENABLE bit 0 was set on the edge
+that made it. With test_mode high the regional gate clocks R1 whatever the
+enable, and records that R1 then takes while bit 0 is clear are neither
+counted nor flagged. test_mode is low in function (section 1.4).
 
 3.2 Estimator and line reference registers
 ------------------------------------------

@@ -528,8 +528,8 @@ module pte_regs
   end
 
   // Counters. The ingest's pulses are registers of R1, which keep their
-  // last value while R1's clock is off, so a pulse counts only if R1 was
-  // clocked on the edge that made it, as for IRQ_STATUS bit 24.
+  // last value while R1's clock is off, so a pulse counts only if R1's
+  // enable was set on the edge that made it, as for IRQ_STATUS bit 24.
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_count <= '0;
