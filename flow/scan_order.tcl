@@ -241,6 +241,7 @@ foreach clock $::clock_order {
 # --------------------------------------------------------------------------
 # The old links come off first. A buffer that placement put on a scan net
 # drives nothing afterwards and is removed, and so is any buffer behind it.
+# Spare cells are dont_touch and stay.
 foreach insts [dict values $flops] {
     foreach inst $insts { [$inst findITerm SI] disconnect }
 }
@@ -253,7 +254,7 @@ set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
         set net [$output getNet]
         if {$net ne "NULL"} {
