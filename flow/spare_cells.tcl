@@ -16,6 +16,50 @@ set clock_net  [[$block findBTerm core_clk] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 if {$clock_net eq "NULL" || $enable_net eq "NULL"} { error "spare_cells: core_clk or scan_en has no net" }
 
+# Clock of each core_clk register: its region's net above any leaf clock
+# gate, or the port's net where it is ungated
+proc region_net {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {}} { return NULL }
+        if {[regexp {^u_gate_\w+[./]u_icg$} [string map {\\ {}} [$driver getName]]]} { return $net }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return NULL }
+        set net [$input getNet]
+    }
+    return $net
+}
+
+set registers {}
+set source_of {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $source_of $net]} { dict set source_of $net [region_net $net] }
+    set source [dict get $source_of $net]
+    if {$source eq "NULL" || ([llength [$source getBTerms]] && $source ne $clock_net)} continue
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y $source]
+}
+if {[llength $registers] == 0} { error "spare_cells: no core_clk register found" }
+
+proc nearest_clock {x y} {
+    set best {}
+    foreach register $::spare_registers {
+        lassign $register rx ry net
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    return [lindex $best 1]
+}
+set ::spare_registers $registers
+
 # Cells
 set groups {}
 foreach line $lines {
@@ -31,7 +75,7 @@ foreach line $lines {
 }
 
 # Ties, clocks and scan enable. Gate outputs stay open.
-set flops 0
+set clock_count {}
 dict for {group insts} $groups {
     set low  [$block findInst [format spare_%02d_tielo $group]]
     set high [$block findInst [format spare_%02d_tiehi $group]]
@@ -43,13 +87,20 @@ dict for {group insts} $groups {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             switch [[$iterm getMTerm] getName] {
-                CLK     { $iterm connect $clock_net }
+                CLK     { $iterm connect [nearest_clock {*}[$inst getLocation]] }
                 SE      { $iterm connect $enable_net }
                 SI      {}
                 default { $iterm connect $tie_net }
             }
         }
-        if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            set source core_clk
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set source [[$iterm getInst] getName] }
+            }
+            dict incr clock_count $source
+        }
     }
 }
 
@@ -64,4 +115,7 @@ dict for {group insts} $groups {
 }
 set_dont_touch [get_cells $untouched]
 set_dont_touch [get_nets spare_*_low]
-puts "spare_cells: [dict size $groups] groups, [llength $lines] cells, $flops flops on core_clk"
+puts "spare_cells: [dict size $groups] groups, [llength $lines] cells"
+dict for {net count} $clock_count {
+    puts [format "spare_cells:   %3d flops on %s" $count $net]
+}

@@ -19,6 +19,7 @@ from def_reader import DefError
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 TREE_ROOT_PORT = "core_clk"
 UNGATED_BRANCH = "core_clk_ungated_branch"
+REGION_GATE = re.compile(r"^u_gate_\w+[./]u_icg$")
 ENABLE_PORT = "scan_en"
 AREA_BOUNDS = (0.005, 0.015)
 SHOWN = 6
@@ -333,11 +334,41 @@ def chain_loads(design, macros, net, flop):
     return ends
 
 
+def trace_clock(design, macros, net):
+    """Walk back from a flop's clock net through buffers, inverters and at
+    most one regional gate: the end, the gate passed, the cells passed, and
+    what stopped the walk when it ends short of a port."""
+    cells = []
+    gate = None
+    for _ in range(200):
+        drivers = design.drivers(macros, net)
+        if len(drivers) != 1:
+            return None, gate, cells, "%d drivers on %s" % (len(drivers), net)
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return drivers[0], gate, cells, None
+        master = design.components[instance][0]
+        if REGION_GATE.match(instance.replace("\\", "")) and gate is None:
+            gate = instance
+            input_pin = "CLK"
+        elif passable(master):
+            inputs = macros[master].inputs()
+            input_pin = inputs[0] if len(inputs) == 1 else None
+        else:
+            return None, gate, cells, "%s (%s)" % (instance, master)
+        cells.append(instance)
+        net = design.net_of(instance, input_pin) if input_pin else None
+        if net is None:
+            return None, gate, cells, "%s input open" % instance
+    return None, gate, cells, "a loop at %s" % net
+
+
 def check_flops(plan, design, macros):
     tree_built = UNGATED_BRANCH in design.components
     tree_nets = sum(1 for net in design.nets if net.startswith("clknet_"))
     faults = []
     depths = {"CLK": [], "SE": []}
+    clocks = {}
     flops = 0
     if not tree_built and tree_nets:
         faults.append("%d clknet_ nets but no %s" % (tree_nets, UNGATED_BRANCH))
@@ -348,19 +379,30 @@ def check_flops(plan, design, macros):
                 continue
             flops += 1
 
-            # Clock and scan enable, each of the port's polarity
+            # Clock and scan enable, each of the port's polarity. The clock
+            # is the region's, through its regional gate, or the ungated
+            # branch's, and passes no leaf clock gate.
             for pin, port in (("CLK", TREE_ROOT_PORT), ("SE", ENABLE_PORT)):
                 net = design.net_of(flop, pin)
-                end, cells, stop = trace_back(design, macros, net, passable) if net else (None, [], "no net")
+                gate = None
+                if net is None:
+                    end, cells, stop = None, [], "no net"
+                elif pin == "CLK":
+                    end, gate, cells, stop = trace_clock(design, macros, net)
+                else:
+                    end, cells, stop = trace_back(design, macros, net, passable)
                 inverters = sum(1 for instance in cells if def_reader.is_inverter(design.components[instance][0]))
                 if end != ("PIN", port):
                     faults.append("%s/%s reaches %s, not the %s port" % (flop, pin, stop or named(design, end), port))
                 elif inverters % 2:
                     faults.append("%s/%s inverted, %d inverters from %s" % (flop, pin, inverters, port))
-                elif pin == "CLK" and tree_built and UNGATED_BRANCH not in cells:
+                elif pin == "CLK" and tree_built and gate is None and UNGATED_BRANCH not in cells:
                     faults.append("%s/CLK misses %s" % (flop, UNGATED_BRANCH))
                 else:
                     depths[pin].append(len(cells))
+                    if pin == "CLK":
+                        region = gate.replace("\\", "").split(".")[0].split("/")[0] if gate else "ungated"
+                        clocks[region] = clocks.get(region, 0) + 1
 
             # Scan in and out
             net = design.net_of(flop, "SI")
@@ -381,11 +423,12 @@ def check_flops(plan, design, macros):
     def span(values):
         return "%d" % min(values) if min(values) == max(values) else "%d to %d" % (min(values), max(values))
 
+    by_clock = ", ".join("%d %s" % (count, region) for region, count in sorted(clocks.items()))
     if tree_built:
-        clock = "CLK on the ungated core_clk tree through %s, %s cells from the port" % (UNGATED_BRANCH,
-                                                                                       span(depths["CLK"]))
+        clock = "CLK on core_clk (%s), %s cells from the port" % (by_clock, span(depths["CLK"]))
     else:
-        clock = "CLK on core_clk with no gate, %s cells from the port (no tree in this DEF)" % span(depths["CLK"])
+        clock = "CLK on core_clk (%s), %s cells from the port (no tree in this DEF)" % (by_clock,
+                                                                                     span(depths["CLK"]))
     text = "%d flops, %s, SE on scan_en through %s buffers and inverters, SI and QN in a chain" % (
         flops, clock, span(depths["SE"]))
     return report(True, "flops", text)
