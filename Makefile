@@ -171,130 +171,10 @@ $(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
 # --------------------------------------------------------------------------
-# Release 1.2: functional ECO on release 1.1's final database
-# --------------------------------------------------------------------------
-# The frozen sources stay as they are, so the targets above still build
-# release 1.1. The patch changes a copy of the RTL, the model and the
-# cases, and the ECO works on a copy of 1.1's final database.
-.PHONY: eco-source eco-synth eco-edits release-eco eco-equivalence
-
-RELEASE_PATCH   = eco/release_1.2.patch
-RELEASE_BUILD   = $(BUILD)/release_1.2
-RELEASE_SRC     = $(RELEASE_BUILD)/src
-RELEASE_FOLDERS = rtl model tests
-RELEASE_JSON    = $(RELEASE_SRC)/design.json
-RELEASE_SYNTH   = $(RELEASE_BUILD)/synth/$(RTL_TOP).v
-RELEASE_LAYOUT  = $(RELEASE_BUILD)/layout
-RELEASE_EDITS   = $(RELEASE_LAYOUT)/edits.tsv
-RELEASE_RESULTS = $(ORFS_WORK)/results/asap7/pte/release_1.2
-RELEASE_DEF     = $(RELEASE_BUILD)/final/pte.def
-RELEASE_NETLIST = $(RELEASE_BUILD)/final/pte.v
-RELEASE_GDS     = $(RELEASE_BUILD)/final/pte.gds
-
-eco-source: $(RELEASE_JSON)
-eco-edits: $(RELEASE_EDITS)
-release-eco: $(RELEASE_GDS)
-
-$(RELEASE_BUILD)/source.stamp: FORCE
-	mkdir -p $(RELEASE_BUILD)
-	$(STAMP) $@ $(RELEASE_PATCH) design.json scripts/eco_design.py \
-	    $(shell find $(RELEASE_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
-
-$(RELEASE_JSON): $(RELEASE_BUILD)/source.stamp
-	rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
-	cp -r $(RELEASE_FOLDERS) design.json $(RELEASE_SRC)/
-	patch -p1 -s -d $(RELEASE_SRC) --no-backup-if-mismatch < $(RELEASE_PATCH)
-	cd $(RELEASE_SRC) && python3 tests/gen_cases.py > gen_cases.log
-	python3 scripts/eco_design.py $(RELEASE_SRC) $(RELEASE_FOLDERS)
-
-# Synthesis of the patched RTL, with the 1.1 script and settings
-RELEASE_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_JSON))
-
-eco-synth: $(RELEASE_SYNTH)
-
-$(RELEASE_BUILD)/synth/inputs.stamp: $(RELEASE_JSON) FORCE
-	$(STAMP) $@ $(RELEASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-
-$(RELEASE_SYNTH) eco-equivalence: private DESIGN_DIR = $(RELEASE_BUILD)
-$(RELEASE_SYNTH) eco-equivalence: private RTL_FILES = $(RELEASE_RTL)
-
-$(RELEASE_SYNTH): $(RELEASE_BUILD)/synth/inputs.stamp
-	$(run_synthesis)
-
-# The synthesized netlist of the patched RTL against that RTL, as CI proves
-# release 1.1's placed netlist. Sign-off's equiv check proves the ECO's
-# netlist against this synthesized netlist.
-eco-equivalence: $(RELEASE_SYNTH)
-	$(call run_equivalence,$(RELEASE_SYNTH))
-
-# The edit list: the changed registers' new cones, copied into the 1.1
-# layout down to the nets that it already carries. The cone script needs
-# the SAT solver of python-sat.
-$(RELEASE_LAYOUT)/edits.stamp: FORCE
-	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ scripts/eco_cones.py scripts/idle_power.py
-
-# The edits were made and reviewed on release 1.1's final DEF of run r17,
-# whose SHA-256 eco/release_1.1_def.sha256 holds, so a rebuilt database
-# that differs stops the ECO.
-$(RELEASE_EDITS): $(RELEASE_SYNTH) $(FINAL_GDS) $(RELEASE_LAYOUT)/edits.stamp eco/release_1.1_def.sha256
-	echo "$$(cat eco/release_1.1_def.sha256)  $(FINAL_DEF)" | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.1 DEF differs from run r17's"; exit 1; }
-	python3 scripts/eco_cones.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --new $(RELEASE_SYNTH) \
-	    --liberty $(ASAP7_LIBS) --out $@.new > $(RELEASE_LAYOUT)/cones.log || { cat $(RELEASE_LAYOUT)/cones.log; exit 1; }
-	cat $(RELEASE_LAYOUT)/cones.log
-	mv $@.new $@
-
-# The ECO's database takes the place of the fill stage's in a flow variant
-# of its own, whose final report and GDS merge are the flow's.
-$(RELEASE_LAYOUT)/layout.stamp: FORCE
-	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ flow/release_eco.tcl flow/libraries.tcl flow/kit.tcl flow/hold_margins.mk $(FUNC_SDC) $(SHIFT_SDC)
-
-# The first pass edits and times the edit in functional mode, the second
-# times it in shift mode.
-$(RELEASE_RESULTS)/6_1_fill.odb: $(RELEASE_EDITS) $(RELEASE_LAYOUT)/layout.stamp
-	mkdir -p $(RELEASE_RESULTS)
-	rm -f $(RELEASE_RESULTS)/6_* $(RELEASE_LAYOUT)/state.tcl
-	ECO_START_DB=$(ORFS_RESULTS)/6_final.odb ECO_EDITS=$(RELEASE_EDITS) ECO_END_DB=$(RELEASE_LAYOUT)/func.odb \
-	    ECO_SDC=$(FUNC_SDC) ECO_STATE=$(RELEASE_LAYOUT)/state.tcl ECO_SPEF_DIR=$(RELEASE_LAYOUT) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYOUT_TOOL) flow/release_eco.tcl > $(RELEASE_LAYOUT)/func.log 2>&1 \
-	    || { tail -30 $(RELEASE_LAYOUT)/func.log; exit 1; }
-	ECO_START_DB=$(RELEASE_LAYOUT)/func.odb ECO_EDITS= ECO_END_DB=$@ \
-	    ECO_SDC=$(SHIFT_SDC) ECO_STATE=$(RELEASE_LAYOUT)/state.tcl ECO_SPEF_DIR=$(RELEASE_LAYOUT) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYOUT_TOOL) flow/release_eco.tcl > $(RELEASE_LAYOUT)/shift.log 2>&1 \
-	    || { tail -30 $(RELEASE_LAYOUT)/shift.log; exit 1; }
-	grep -h -E '^release_eco: ' $(RELEASE_LAYOUT)/func.log $(RELEASE_LAYOUT)/shift.log | grep -v -E ' (through|to) .* setup ' || true
-	cp $(ORFS_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/6_1_fill.sdc
-
-$(RELEASE_GDS): $(RELEASE_RESULTS)/6_1_fill.odb
-	$(ORFS_MAKE) FLOW_VARIANT=release_1.2 do-6_report do-gds
-	mkdir -p $(dir $@)
-	STAGE_DB=$(RELEASE_RESULTS)/6_final.odb STAGE_DEF=$(RELEASE_DEF) $(LAYOUT_TOOL) flow/write_def.tcl
-	cp $(RELEASE_RESULTS)/6_final.v $(RELEASE_NETLIST)
-	cp $(RELEASE_RESULTS)/6_final.gds $@
-
-$(RELEASE_DEF) $(RELEASE_NETLIST): $(RELEASE_GDS)
-
-# --------------------------------------------------------------------------
 # Released views
 # --------------------------------------------------------------------------
 # Sign-off, the own checks, the hand-off and the reports below read the
-# views of one release: 1.2 by default, and with RELEASE=1.1 the layout of
-# release 1.1 alone.
-RELEASE ?= 1.2
-
-ifeq ($(RELEASE),1.2)
-SIGNOFF_CONFIG = signoff/pte_eco.toml
-SIGNOFF_OUT    = $(BUILD)/signoff/pte_eco
-VIEW_DB        = $(RELEASE_RESULTS)/6_final.odb
-VIEW_DEF       = $(RELEASE_DEF)
-VIEW_NETLIST   = $(RELEASE_NETLIST)
-VIEW_GDS       = $(RELEASE_GDS)
-VIEW_JSON      = $(RELEASE_JSON)
-VIEW_RTL       = $(RELEASE_SRC)
-VIEW_DIR       = $(RELEASE_BUILD)
-else ifeq ($(RELEASE),1.1)
+# final views of release 1.3.
 SIGNOFF_CONFIG = signoff/pte.toml
 SIGNOFF_OUT    = $(BUILD)/signoff/pte
 VIEW_DB        = $(ORFS_RESULTS)/6_final.odb
@@ -304,9 +184,6 @@ VIEW_GDS       = $(FINAL_GDS)
 VIEW_JSON      = design.json
 VIEW_RTL       = .
 VIEW_DIR       = $(DESIGN_DIR)
-else
-$(error RELEASE is 1.1 or 1.2)
-endif
 
 clock-report: $(CTS_DEF)
 	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc \
@@ -373,7 +250,7 @@ equivalence: $(EQ_NETLIST)
 # --------------------------------------------------------------------------
 # Model, unit benches and the continuous-integration set
 # --------------------------------------------------------------------------
-.PHONY: cases test signoff-function eco-function check-place ci
+.PHONY: cases test signoff-function check-place ci
 
 cases:
 	python3 tests/gen_cases.py
@@ -388,19 +265,18 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/pte.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
+SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_SITES) --floorplan $(FLOORPLAN_DEF) --lef $(PLATFORM_LEFS)
+
 check-place: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
+	$(SPARE_CHECK) $(PLACE_DEF)
 	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(PLACE_DEF)
 	python3 scripts/vt_mix.py $(PLACE_DEF)
 
 early: $(PLACE_DEF)
 	signoff run signoff/pte.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
-# Release 1.2's function checks run on the patched copy of the sources.
-eco-function: $(RELEASE_JSON)
-	signoff run signoff/pte_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
-
-ci: test signoff-function eco-function place check-place equivalence eco-equivalence early
+ci: test signoff-function place check-place equivalence early
 
 # --------------------------------------------------------------------------
 # Scan shift
@@ -464,16 +340,15 @@ handoff:
 	cp $(PIN_ORDER) $(HANDOFF_DIR)/pins.csv
 	$(MAKE) handoff-check
 
-# The abstract of release 1.2 against release 1.1's: the ECO changes no
-# pin and no size, while the obstructions follow its wires. LEF_BASE is
-# release 1.1's hand-off abstract, made by make handoff RELEASE=1.1, or
-# the one released with it.
+# The abstract of release 1.3 against release 1.2's: the same pins and
+# size, while the obstructions follow the wires. LEF_BASE is release 1.2's
+# hand-off abstract, or the pin list made from it.
 .PHONY: lef-compare
 
-LEF_BASE ?= $(DESIGN_DIR)/handoff/pte.lef
+LEF_BASE ?= flow/abstract_pins_1.2.txt
 
 lef-compare:
-	python3 scripts/lef_compare.py $(LEF_BASE) $(RELEASE_BUILD)/handoff/pte.lef
+	python3 scripts/lef_compare.py $(LEF_BASE) $(HANDOFF_DIR)/pte.lef
 
 # A fresh timing session reads the views back and holds them to the
 # sign-off run's figures.
@@ -492,7 +367,7 @@ handoff-check:
 
 # Each check is a target of its own, so that make -k runs every one of them
 # whatever the others give.
-OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power own-hold
+OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power own-hold own-spares
 
 .PHONY: $(OWN_CHECKS)
 
@@ -528,6 +403,11 @@ own-power:
 
 own-hold:
 	python3 scripts/hold_count.py $(VIEW_NETLIST) --max 3000
+
+# The spare cells as planned, unchanged since placement, and the cell area
+# without them within the release's 11,800 um2.
+own-spares:
+	$(SPARE_CHECK) $(VIEW_DEF) --placed $(PLACE_DEF) --max-area 11800
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

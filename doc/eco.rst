@@ -13,6 +13,15 @@ ECO on the final database of release 1.1 (run r17, layout commit
 sources and scripts of 1.1 stay as they are. make builds the 1.1 database
 first, and the ECO works on a copy of it.
 
+From release 1.3 the change is part of the sources, and the patch, the
+make targets and the sign-off configuration of 1.2 are gone from the
+project. Release 1.2 rebuilds from commit e2e676b, where they stand
+(README, section 5). ``scripts/eco_cones.py``, ``scripts/eco_design.py``
+and ``flow/release_eco.tcl`` stay as the project's functional-ECO flow: a
+later all-layer fix takes them with targets of its own, and a metal-only
+fix starts from the spare cells of release 1.3 (physical design, section
+9). This document describes the flow as release 1.2 ran it.
+
 1. Change
 =========
 

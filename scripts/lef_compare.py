@@ -2,13 +2,18 @@
 # ==========================================================================
 # lef_compare.py  Pins and size of two abstracts of one block
 # ==========================================================================
-"""Usage: lef_compare.py BASE.lef NEW.lef
+"""Usage: lef_compare.py BASE NEW.lef
+       lef_compare.py --write-pins LEF PIN_LIST [SOURCE...]
 
 Passes when both abstracts hold one macro of the same name, class, size and
 symmetry, with the same pins, each of the same direction, use and port
 shapes. Obstructions follow the routing and may differ: their shapes are
 counted by layer and reported. Exits 1 on any difference in the pins or the
 size, or when a file cannot be read.
+
+BASE is an abstract or a pin list that --write-pins made from one. A pin
+list holds the macro, its header and its pins, and no obstructions, which
+are then not counted. SOURCE words name the abstract in the list's header.
 """
 
 import re
@@ -20,9 +25,37 @@ class Unreadable(Exception):
     pass
 
 
+PIN_LIST = "# abstract pins"
+
+
+def read_pin_list(text, path):
+    lines = text.splitlines()
+    if not lines or not lines[0].startswith(PIN_LIST):
+        raise Unreadable(f"{path} is not a pin list")
+    name, header, pins = None, {}, {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line or line.startswith("#"):
+            continue
+        kind, _, rest = line.partition("\t")
+        if kind == "MACRO":
+            name = rest
+        elif kind in ("CLASS", "SIZE", "SYMMETRY", "ORIGIN"):
+            header[kind] = None if rest == "-" else rest
+        elif kind == "PIN":
+            pin, _, body = rest.partition("\t")
+            pins.setdefault(pin, []).append(body)
+        else:
+            raise Unreadable(f"{path}, line {number}: {line}")
+    if name is None or len(header) != 4 or not pins:
+        raise Unreadable(f"{path} lacks the macro, its header or its pins")
+    return name, header, pins, None
+
+
 def read_macro(path):
     with open(path) as handle:
         text = handle.read()
+    if text.startswith(PIN_LIST):
+        return read_pin_list(text, path)
     macros = re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S)
     if len(macros) != 1:
         raise Unreadable(f"{path} holds {len(macros)} macros, not one")
@@ -52,7 +85,25 @@ def read_macro(path):
     return name, header, pins, obstructions
 
 
+def write_pins(lef, out, source):
+    try:
+        name, header, pins, _ = read_macro(lef)
+    except (OSError, Unreadable) as error:
+        print(f"lef_compare: FAIL {error}")
+        return 1
+    lines = [f"{PIN_LIST} of {name}, written by scripts/lef_compare.py --write-pins from {source or lef}", f"MACRO\t{name}"]
+    lines += [f"{key}\t{header[key] if header[key] is not None else '-'}" for key in ("CLASS", "SIZE", "SYMMETRY", "ORIGIN")]
+    for pin in sorted(pins):
+        lines += [f"PIN\t{pin}\t{line}" for line in pins[pin]]
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"lef_compare: {len(pins)} pins of {name} written to {out}")
+    return 0
+
+
 def main():
+    if len(sys.argv) >= 4 and sys.argv[1] == "--write-pins":
+        return write_pins(sys.argv[2], sys.argv[3], " ".join(sys.argv[4:]))
     if len(sys.argv) != 3:
         print(__doc__.strip())
         return 1
@@ -77,11 +128,17 @@ def main():
         elif base[2][pin] != new[2][pin]:
             faults.append(f"pin {pin} differs")
 
-    removed = base[3] - new[3]
-    added = new[3] - base[3]
+    if base[3] is None:
+        print(f"FIGURE lef_pins {len(new[2])}")
+        print("lef_compare: the base is a pin list, so obstructions are not compared")
+        removed = added = Counter()
+    else:
+        removed = base[3] - new[3]
+        added = new[3] - base[3]
     layers = sorted({layer for layer, _ in list(removed) + list(added)}, key=str)
-    print(f"FIGURE lef_pins {len(new[2])}")
-    print(f"FIGURE obstruction_shapes_changed {sum(removed.values()) + sum(added.values())}")
+    if base[3] is not None:
+        print(f"FIGURE lef_pins {len(new[2])}")
+        print(f"FIGURE obstruction_shapes_changed {sum(removed.values()) + sum(added.values())}")
     for layer in layers:
         print(f"lef_compare: obstructions on {layer}: {sum(n for (l, _), n in removed.items() if l == layer)} "
               f"shapes gone, {sum(n for (l, _), n in added.items() if l == layer)} new")

@@ -116,8 +116,11 @@ reason = "each reset pin clears its own and its partner domain's reset synchroni
 # --------------------------------------------------------------------------
 # Release targets
 # --------------------------------------------------------------------------
-# Release 1.1 recovers area from the hold buffers of 1.0. Setup at SS in
-# both modes stays at zero or above through the slack check.
+# Release 1.1 recovers area from the hold buffers of 1.0 and holds the
+# cells to 11,800 um2. Release 1.3 adds the spare cells' 111.4 um2
+# (physical design, section 9), and the own spare check holds the other
+# cells to 11,800 um2. Setup at SS in both modes stays at zero or above
+# through the slack check.
 [[goal]]
 figure = "cell_area_um2"
-max = 11800
+max = 11911.4

@@ -1,1 +1,0 @@
-47c655c56f02f7b39ac14022833e8e9fbbf5bcb49cd3f512b20a9465a80ce320
