@@ -130,6 +130,13 @@ set_dont_touch [get_nets {core_clk_trunk core_clk_hub}]
 # branch below the hub, leaf clock gates included. Tree cells are LVT,
 # like the flops.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_arguments [list -sink_clustering_enable -repair_clock_nets -buf_list $tree_buffers]
+# Sinks are clustered by 32 within 25 um. With release 1.3's spare flops on
+# the regional nets, the builder's default clustering left hold repair above
+# its 3,000-buffer limit (4,553 buffers) and clusters of 16 within 20 um
+# cost about 0.5 mW of clock power; 32 within 25 um gave the fewest hold
+# buffers (2,495) and the lowest clock power of the trials in the spare-cell
+# trial record (runs, spare-trials).
+set tree_arguments [list -sink_clustering_enable -repair_clock_nets -buf_list $tree_buffers \
+    -sink_clustering_size 32 -sink_clustering_max_diameter 25]
 if {[info exists ::tree_options]} { lappend tree_arguments {*}$::tree_options }
 set ::env(CTS_ARGS) $tree_arguments
