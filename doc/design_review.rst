@@ -344,3 +344,92 @@ listed below.
      - The interface gives the probe: IRQ_ENABLE bit 24 reads back 1 only
        in release 1.2.
      - Interface text. Run axi reads IRQ_ENABLE bit 24.
+
+6. Release 1.3 review
+=====================
+
+The counter change of release 1.3 and the spare-cell plan were reviewed
+against the interface, the plan's scripts and the first placed database
+with spares, before the release layout was built. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The scan order script swept every buffer and inverter with an open
+       output after the tree, so the tree stage stopped at the first spare
+       inverter (ODB-0362). A tool that allowed it would have removed 171
+       spare cells.
+     - high
+     - The sweep leaves dont_touch cells alone.
+     - Spare check on the final DEF of run r18, every group complete.
+   * - 33
+     - The 114 spare flops hung on the ungated branch, which they stretched
+       from 93 to 156 um. With the 34 tree buffers that served them alone
+       they drew about 0.38 mW in full load and in idle, which took both
+       power limits over.
+     - high
+     - Each spare flop takes the clock of the nearest core_clk register:
+       its region's net, or the ungated branch where that register is
+       ungated. Regional spares stop with their region.
+     - Own power check and spare check of run r18.
+   * - 34
+     - The sign-off goal held cell area to 11,800 um2, which release 1.2
+       already used to 11,739 um2, so the spare area broke it.
+     - high
+     - The goal adds the plan's spare area, with its reason in the
+       configuration, and the spare check holds the other cells to
+       11,800 um2.
+     - Sign-off goals and own spare check of run r18.
+   * - 35
+     - The plan named a check and a lookup script that did not exist.
+     - medium
+     - Both are written. The check runs in CI on the placed DEF and in
+       make signoff on the final one.
+     - runs/spare-check.rst: eleven bad copies, each failing.
+   * - 36
+     - The interface told software to take the release from a device
+       revision that no document defines, and its bit-24 probe takes 1.3
+       for 1.2.
+     - medium
+     - No register may change in release 1.3, so the interface states that
+       no read or sequence tells 1.3 from 1.2, the probe finds 1.2 or
+       later, and the integration notes ask the chip to record the block's
+       release.
+     - Interface and integration text. Not covered by a test.
+   * - 37
+     - The README still listed the counter erratum as open.
+     - low
+     - The README lists it as closed in release 1.3.
+     - README.
+   * - 38
+     - With test_mode high, R1 is clocked while REGION_ENABLE bit 0 is
+       clear, and the records it then takes are not counted, while the
+       comment spoke of R1's clock.
+     - low
+     - The comment and the interface speak of the enable and give the test
+       mode case. test_mode is low in function.
+     - Interface text. Not simulated.
+   * - 39
+     - The plan's chain lengths were wrong, and an odd number of spares in
+       a chain turns the polarity of its scan output, since every scan flop
+       inverts. Removing a spare from a chain by joining its SI and QN nets
+       would short two outputs.
+     - low
+     - The plan gives the chains of run r18 and the integration notes their
+       table, and a spare leaves its chain by cutting its QN from the next
+       SI and joining that SI to the spare's SI net.
+     - make scan-chains and scan shift on run r18.
+   * - 40
+     - Release 1.2's change, mapped onto the group's gates, takes one each
+       of NAND2, NOR2, AOI21 and OAI21, so a group held it once, not twice.
+     - low
+     - A group holds two of each of these gates.
+     - Spare check of run r18, 16 cells a group.
