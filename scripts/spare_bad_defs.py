@@ -15,10 +15,10 @@ import sys
 MOVED = "spare_20_inv1"
 REMOVED = "spare_30_xor"
 RESIZED = ("spare_40_buf", "BUFx4_ASAP7_75t_L")
-LOADED_OUTPUT = ("spare_10_nand", "Y")
+LOADED_OUTPUT = ("spare_10_nand0", "Y")
 TIED_INPUT = ("spare_11_xor", "B")
 GATED_FLOP = "spare_12_flop0"
-GATE_OUTPUT = "( u_gate_phase.u_icg GCLK )"
+LEAF_GATE_OUTPUT = "( clockgate$_11 GCLK )"
 HUB_DRIVER = "( core_clk_trunk_hub Y )"
 REACH_GROUP = 45
 KEEPOUT_GROUP = 50
@@ -140,8 +140,8 @@ def main():
 
     copy = Copy(original)
     copy.disconnect(GATED_FLOP, "CLK")
-    copy.connect_after(GATE_OUTPUT, GATED_FLOP, "CLK")
-    write("f_gated_clock", copy, "%s/CLK moved from core_clk to the net of u_gate_phase.u_icg/GCLK" % GATED_FLOP)
+    copy.connect_after(LEAF_GATE_OUTPUT, GATED_FLOP, "CLK")
+    write("f_leaf_gate_clock", copy, "%s/CLK moved to the net of the leaf gate clockgate$_11/GCLK" % GATED_FLOP)
 
     # The hub net exists once the tree is built.
     if any(HUB_DRIVER in line for line in original):
@@ -153,7 +153,7 @@ def main():
     # Group faults
     copy = Copy(original)
     copy.remove(group_cells(copy, REACH_GROUP))
-    write("g_group_removed", copy, "group %d's 12 cells and their connections removed" % REACH_GROUP)
+    write("g_group_removed", copy, "group %d's cells and their connections removed" % REACH_GROUP)
 
     copy = Copy(original)
     cells = group_cells(copy, KEEPOUT_GROUP)
