@@ -675,30 +675,34 @@ released.
 9.1 Group
 ---------
 
-A group holds the cells below, in two adjacent rows, 3.19 um wide. Release
-1.2's change took four gates and one flop, and a group holds such a change
+A group holds the cells below, in two adjacent rows, 3.19 um wide.
+Release 1.2's change, mapped onto these masters, took one each of NAND2,
+NOR2, AOI21, OAI21 and INV and one flop, and a group holds such a change
 twice over. Every cell is of the LVT flavour, like the flops and the tree.
 
 ==========  ==========  =====  ============  =========================================
 Cell        Master      Count  Area (um2)    Connections
 ==========  ==========  =====  ============  =========================================
-flop0/1     SDFHx1      2      0.729         D tied low, CLK on core_clk (ungated),
-                                             SE on scan_en, SI and QN in a scan chain
+flop0/1     SDFHx1      2      0.729         D tied low, CLK on the nearest core_clk
+                                             register's regional net, SE on scan_en,
+                                             SI and QN in a scan chain
 inv0/1      INVx1       2      0.087         inputs tied low, output open
 buf         BUFx2       1      0.073         as above
-nand        NAND2x1     1      0.087         as above
-nor         NOR2x1      1      0.087         as above
-aoi         AOI21x1     1      0.117         as above
-oai         OAI21x1     1      0.117         as above
+nand0/1     NAND2x1     2      0.175         as above
+nor0/1      NOR2x1      2      0.175         as above
+aoi0/1      AOI21x1     2      0.233         as above
+oai0/1      OAI21x1     2      0.233         as above
 xor         XOR2x2      1      0.160         as above
 tielo       TIELOx1     1      0.044         drives every tied input of the group
 tiehi       TIEHIx1     1      0.044         output open, a constant 1 for a fix
-Group                   12     1.546
+Group                   16     1.954
 ==========  ==========  =====  ============  =========================================
 
-The kit has no two-input multiplexer, so the group has an XOR gate. Cells
-are named ``spare_GG_CELL`` and the tie net ``spare_GG_low``, with GG the
-group's number.
+The lower row holds the flops, the low tie, the inverters and one NAND2,
+the upper row the rest. The kit has no two-input multiplexer, so the group
+has an XOR gate; a multiplexer is one AOI21 and one INV, or two NAND2 and
+one INV. Cells are named ``spare_GG_CELL`` and the tie net
+``spare_GG_low``, with GG the group's number.
 
 9.2 Count and sites
 -------------------
@@ -722,27 +726,30 @@ to the hub. The sites are planned on the floorplan's rows
 (``scripts/spare_plan.py``), before any logic is placed.
 
 The plan on the floorplan of release 1.3 gives the groups below. The
-density is the placed logic's share of the row area at placement.
+density is the standard cells' share of the row area in the placed
+database of run r18, spare cells included and taps left out, with the
+row area sampled every site along each row outside the macros
+(``scripts/spare_density.py``).
 
-==============  ==========  ========  =======  ============
-Region          Row area    Density   Groups   Spare area
-==============  ==========  ========  =======  ============
-west channel    1,759 um2   55.0%     6        9.3 um2
-north centre    6,507 um2   55.4%     18       27.8 um2
-east channel    1,759 um2   54.0%     8        12.4 um2
-south west      4,217 um2   55.5%     12       18.5 um2
-south east      6,059 um2   55.5%     13       20.1 um2
-Total           20,300 um2  55.3%     57       88.1 um2
-==============  ==========  ========  =======  ============
+==============  ==========  ========  =======  ======  ============
+Region          Row area    Density   Groups   Cells   Spare area
+==============  ==========  ========  =======  ======  ============
+west channel    1,753 um2   55.9%     6        96      11.7 um2
+north centre    6,486 um2   56.1%     18       288     35.2 um2
+east channel    1,753 um2   55.1%     8        128     15.6 um2
+south west      4,240 um2   55.8%     12       192     23.4 um2
+south east      6,067 um2   55.8%     13       208     25.4 um2
+Total           20,300 um2  55.8%     57       912     111.4 um2
+==============  ==========  ========  =======  ======  ============
 
 The north centre lies between the inner window columns north of their
 lowest edge, the channels between each column pair, and the south half is
 split at the die's centre line. Of the 57 groups, 42 are lattice points and
-15 were added for reach. The spare area is 0.75% of release 1.2's
-standard-cell area (11,739 um2), within the bounds of 0.5% and 1.5%.
+15 were added for reach. The spare area, 111.4 um2, is 0.95% of release
+1.2's standard-cell area (11,739 um2), within the bounds of 0.5% and 1.5%.
 
-9.3 Stage
----------
+9.3 Stage and spare flops
+-------------------------
 
 ``flow/spare_cells.tcl`` runs after the first global placement and before
 the scan chains are stitched. It creates each group at its planned sites,
@@ -751,26 +758,61 @@ The gates, ties and tie nets are dont_touch, so that repair, buffering,
 the tree builder and hold repair leave them as they are. The flops are not,
 because the tree builder stops on a dont_touch sink.
 
-The spare flops hang on the ungated core_clk branch and sit in the scan
-chains, for the reasons below.
+Each spare flop takes the clock of the nearest core_clk register: that
+register's regional net above the leaf clock gates, or the core_clk
+port's net where that register is ungated. In run r18 the 114 flops hang
+on the regional nets as below, and the tree builder balances them with
+the other sinks.
 
-* A fix of the register file, such as release 1.2's, needs an ungated
-  register. A flop on a regional leaf would need its clock pin moved to an
-  ungated leaf, and a flop with a tied clock a new clock wire, both of
-  which change the tree's balance after its sign-off. With the flops on the
-  tree, a fix adds no sink and the tree stays as timed. The cost is 114
-  more sinks on the ungated branch, clocked in idle too. The Liberty view
-  gives each flop about 0.6 fJ of internal energy per cycle and 0.49 fF at
-  its clock pin, about 0.8 uW at 937.5 MHz and 0.1 mW for all of them, in
-  full load and in idle. The tree's skew and insertion delay include them.
-* A fix that uses a spare flop leaves every chain as it is, and its
-  register is scanned like the others. The cost is 9 or 10 more flops in
-  each core_clk chain (1,211 or 1,212 in place of 1,202), and as many more
-  shift cycles. A fix that needs a register outside scan, such as the
-  first stage of a synchronizer, must take the flop out of its chain by
-  joining its SI and QN nets in metal.
-* A spare flop captures its tied D in capture cycles, so its own faults
-  are observed through the chain like those of any register.
+=============================  =====
+Clock net                      Flops
+=============================  =====
+``u_gate_estimator.u_icg``     46
+``u_gate_filter.u_icg``        27
+``u_gate_phase.u_icg``         12
+``u_gate_dpll.u_icg``          12
+``u_gate_ingest.u_icg``        10
+``u_gate_holdover.u_icg``      3
+core_clk, ungated              4
+=============================  =====
+
+The choices and their costs are below.
+
+* On the tree, not tied: a fix of a register, such as release 1.2's, needs
+  a clocked flop. A flop with a tied clock would need a new clock wire
+  from a leaf, which changes the tree's balance after its sign-off; a flop
+  on the tree adds no sink to a fix, and its clock arrival is in the
+  signed-off skew and insertion delay. The cost is 114 more sinks, whose
+  clock pins (about 0.49 fF and 0.6 fJ per cycle each by the Liberty view)
+  draw about 0.1 mW in full load.
+* On the regional nets, not the ungated branch: a regional spare stops
+  with its region in idle, and the ungated branch keeps its length. A
+  first plan hung all 114 flops on the ungated branch; it stretched that
+  branch from 93 to 156 um and, with the 34 buffers that served the
+  spares alone, drew about 0.38 mW in full load and in idle (Milkwort-PTE
+  design review, section 6). The cost is that a fix of an ungated
+  register, such as the register file, finds an ungated spare flop only
+  near the 4 that sit by ungated registers, or must move a regional
+  spare's clock pin to an ungated leaf in metal, which moves that flop's
+  arrival by the difference of the two branches.
+* Above the leaf gates: no spare flop hangs behind a leaf clock gate, whose
+  enable belongs to its own registers, so a fix never inherits another
+  register's enable.
+* In scan: a spare flop captures its tied D in capture cycles, so its own
+  faults are observed through its chain like those of any register, and a
+  fix that uses it leaves every chain's length as it is. The cost is 9 or
+  10 more flops in each core_clk chain (1,209 or 1,211 in run r18, against
+  1,193 to 1,203 in release 1.2), and as many more shift cycles. Since
+  the scan flop has only an inverting output, a chain that gains an odd
+  number of flops turns the polarity of its scan_out: in run r18 every
+  core_clk chain's output is inverted (Milkwort-PTE integration notes,
+  section 6).
+* Out of its chain for a fix: a fix that needs a register outside scan,
+  such as the first stage of a synchronizer, takes the flop out of its
+  chain by cutting its QN from the next flop's SI and joining that SI to
+  the spare's own SI net. Joining the spare's SI and QN nets instead would
+  short two outputs. The chain is then one flop shorter and its output
+  turns polarity, which the test patterns must follow.
 
 9.4 Check and lookup
 --------------------
@@ -779,20 +821,24 @@ chains, for the reasons below.
 by master, at its planned sites and orientation; every standard cell within
 20 um of a group; no group in a keep-out, on a tap or in the trunk's
 corridor; every spare input on its group's tie net and no gate output
-loaded; each spare flop's clock on the ungated core_clk tree, SE on
-scan_en and SI and QN in a chain; and the spare area within 0.5% and 1.5%
-of the other standard cells. Given the placed DEF as well, it fails on any
-spare cell resized, moved or removed since placement. It runs on the placed
-DEF in CI and on the final DEF in ``make signoff``, and exits 1 on any miss
-or when it cannot read its inputs.
+loaded; each spare flop's clock traced to the core_clk pin through at most
+one regional gate and no leaf gate, SE on scan_en and SI and QN in a
+chain; and the spare area within 0.5% and 1.5% of the other standard
+cells, which ``--max-area`` holds to 11,800 um2. Given the placed DEF as
+well, it fails on any spare cell resized, moved or removed since
+placement. It runs on the placed DEF in CI (``make check-place``) and on
+the final DEF in ``make signoff``, and exits 1 on any miss or when it
+cannot read its inputs. Its runs on bad inputs are recorded in the spare
+check's run record (runs, spare-check).
 
-A group counts for reach only when all 12 of its cells are as planned. The
-two rows of a group differ in width, and the planner lets a tap stand in
-the outline beside the shorter row, so the check fails only on a tap under
-a spare cell. A flop's clock is traced back through buffers and an even
-number of inverters to the core_clk pin, and through
-``core_clk_ungated_branch`` once the tree is built. Its scan enable is
-traced the same way to scan_en.
+A group counts for reach only when all 16 of its cells are as planned.
+The two rows of a group differ in width, and the planner lets a tap stand
+in the outline beside the shorter row, so the check fails only on a tap
+under a spare cell. A flop's clock is traced back through buffers, an
+even number of inverters and at most one regional gate to the core_clk
+pin; once the tree is built, a flop that passes no regional gate must pass
+``core_clk_ungated_branch``. Its scan enable is traced the same way to
+scan_en.
 
 ``scripts/spare_nearest.py`` lists, for a net, a pin or a location, the
 nearest unused spare cells of each master with their distances. A
