@@ -265,11 +265,14 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/pte.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_SITES) --floorplan $(FLOORPLAN_DEF) --lef $(PLATFORM_LEFS)
+# The check takes the sites and the DEF first, since --lef takes every
+# word after it.
+SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_SITES)
+SPARE_CHECK_OPTIONS = --floorplan $(FLOORPLAN_DEF) --lef $(PLATFORM_LEFS)
 
 check-place: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF) --config flow/config.mk
-	$(SPARE_CHECK) $(PLACE_DEF)
+	$(SPARE_CHECK) $(PLACE_DEF) $(SPARE_CHECK_OPTIONS)
 	python3 scripts/pin_order.py check $(PIN_ORDER) --def $(PLACE_DEF)
 	python3 scripts/vt_mix.py $(PLACE_DEF)
 
@@ -407,7 +410,7 @@ own-hold:
 # The spare cells as planned, unchanged since placement, and the cell area
 # without them within the release's 11,800 um2.
 own-spares:
-	$(SPARE_CHECK) $(VIEW_DEF) --placed $(PLACE_DEF) --max-area 11800
+	$(SPARE_CHECK) $(VIEW_DEF) --placed $(PLACE_DEF) --max-area 11800 $(SPARE_CHECK_OPTIONS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
