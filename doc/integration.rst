@@ -11,10 +11,12 @@ Milkwort-PTE integration notes
 
 ``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
 macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
-Every figure in sections 2 to 8 comes from run r17, the layout of release
-1.1 at commit 9c910f2, and each table names the step of that run that gave
-it. Release 1.2 (run e3, commit ed2a17f) is that layout with a functional
-ECO, and section 9 gives what it changes for the chip.
+Every figure in sections 2 to 8 comes from run r18, the layout of release
+1.3 at commit 990f7f3, and each table names the step of that run that gave
+it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's layout (run
+r17) with a functional ECO, and section 9 gives what it changed for the
+chip. Release 1.3 is a new layout of the same block with spare cells, and
+section 10 gives what it changes against release 1.2.
 
 .. image:: layout.png
    :width: 640
@@ -25,7 +27,7 @@ ECO, and section 9 gives what it changes for the chip.
 Each interface keeps to one edge, in bit order from the west or south end
 of the edge. Pins on the north and south edges are on M5, and those on the
 east and west edges on M4. The spans below are the pin centres in the
-final DEF of run r17.
+final DEF of run r18, the same as in releases 1.1 and 1.2.
 
 ==================  ======  =====================  =========================================
 Interface           Edge    Span (um)              Pins
@@ -54,18 +56,18 @@ with aligned edges and time the paths between them both ways, so a skew
 between the two pins comes off the slack of those paths. ts_clk and
 syn_clk are asynchronous to core_clk and to each other.
 
-The worst slack of the paths between the two clocks in run r17, at SS
+The worst slack of the paths between the two clocks in run r18, at SS
 with the sign-off parasitics (trunk plan), is listed below.
 
 ======================  ==========  ==========
 Paths                   Setup (ps)  Hold (ps)
 ======================  ==========  ==========
-core_clk to axi_clk     +420.5      +101.2
-axi_clk to core_clk     +517.1      +63.9
+core_clk to axi_clk     +418.1      +97.5
+axi_clk to core_clk     +509.4      +62.3
 ======================  ==========  ==========
 
-No path of the block has less than +46.3 ps of setup slack or +12.3 ps of
-hold slack at any sign-off corner of r17. A skew of less than 12 ps between
+No path of the block has less than +41.0 ps of setup slack or +12.5 ps of
+hold slack at any sign-off corner of r18. A skew of less than 12 ps between
 the two pins, either way, is therefore covered by that sign-off, and a
 larger one must be timed on the crossing paths at every corner.
 
@@ -74,7 +76,7 @@ larger one must be timed on the crossing paths at every corner.
 
 The chip's tree sees each clock pin as one load, behind which the block's
 own tree reaches the registers after the delays below. The SS figures come
-from the trunk plan of run r17 and the TT and FF means from the clock
+from the trunk plan of run r18 and the TT and FF means from the clock
 arrival figures of its sign-off run. The mean is of each register's
 midpoint between early and late arrival. Earliest is the early arrival of
 the first register and latest the late arrival of the last, with the 5%
@@ -83,28 +85,28 @@ derates of the constraints. Times are in ps after the edge at the pin.
 ==========  =========  ===========  =======  =========  =======  =======
 Clock       Registers  SS earliest  SS mean  SS latest  TT mean  FF mean
 ==========  =========  ===========  =======  =========  =======  =======
-core_clk    14,421     214.1        259.1    318.2      195.0    159.1
-axi_clk     93         241.0        260.4    279.5      198.4    162.9
-ts_clk      1,032      115.4        129.4    145.7      97.3     79.3
-syn_clk     403        73.9         94.1     107.5      70.2     56.9
+core_clk    14,536     187.6        233.9    277.2      176.1    143.8
+axi_clk     93         207.6        225.2    242.9      170.7    139.0
+ts_clk      1,032      101.5        116.1    132.1      86.5     70.2
+syn_clk     403        97.5         112.6    128.0      85.4     70.3
 ==========  =========  ===========  =======  =========  =======  =======
 
 The block's tree aims at a clock slew of 70 ps at SS, so most leaf clock
 gates drive their registers without a buffer between them. The slowest
-clock edge at a register in the sign-off run of r17 is 48.4 ps at TT,
-within the 60 ps that sign-off allows.
+clock edge at a register in the sign-off run of r18 is 48.8 ps at TT,
+within the 60 ps that sign-off allows. The core_clk registers include
+release 1.3's 114 spare flops.
 
 The SRAM clock pins are not counted. Each macro has a clock buffer of its
 own, hung at the level of the register tree that clocks it a little ahead
 of its registers (Milkwort-PTE physical design, section 6.3). The late
-arrivals at SS with the sign-off parasitics of r17 (``make clock-tree``
+arrivals at SS with the sign-off parasitics of r18 (``make clock-tree``
 with TREE_DEF set to the final DEF and TREE_SPEF to the sign-off SS
-parasitics) put the window SRAMs 5.0 to 29.6 ps ahead of the mean of the
-filter region's registers. The estimator's register files lie between
-0.2 ps ahead of their region's mean and 4.7 ps behind it, and the holdover
-stores 13.1 and 13.5 ps behind theirs. The SRAM clock pins arrive at 248.0
-to 297.4 ps, so the earliest comes 7.0 ps before the first core_clk
-register.
+parasitics) put the window SRAMs 18.9 to 36.4 ps ahead of the mean of the
+filter region's registers. The estimator's register files lie 5.7 to
+10.0 ps behind their region's mean, and the holdover stores 10.5 and
+11.4 ps ahead of theirs. The SRAM clock pins arrive at 227.1 to 261.1 ps,
+so the earliest comes 7.5 ps after the first core_clk register.
 
 3.3 Trunk plan
 --------------
@@ -114,41 +116,41 @@ first row drives one wire north to the hub buffer at about (100, 67) um,
 just south of the estimator state. The hub feeds the six regional clock
 gates, side by side in one row, and the branch buffer of the ungated
 register region. The trunk plan (``make trunk-plan``) gives the arrival at
-each tap and at the registers behind it. Its figures for run r17 at SS,
+each tap and at the registers behind it. Its figures for run r18 at SS,
 with the sign-off SS parasitics read from SPEF, are summarized below.
 
 ==============================  ============  ============
 Tap                             Early (ps)    Late (ps)
 ==============================  ============  ============
 Root buffer input               1.7           2.4
-Hub buffer input                25.2          29.1
-Six regional gate clock pins    48.5 to 49.0  57.5 to 58.3
-Ungated branch output           65.9          78.5
+Hub buffer input                24.5          28.3
+Six regional gate clock pins    47.3 to 47.8  56.3 to 56.9
+Ungated branch output           72.4          85.7
 ==============================  ============  ============
 
-Each of the seven core_clk branches starts with BUFx12f delay buffers that
-pad it towards the latest branch, and the axi_clk tree starts with nine
-of them, which bring it towards the ungated region and its crossing
-registers. The registers of each region arrive as listed below (late
-arrival), with the number of delay buffers at the root of the branch in
-the final DEF.
+Each of the seven core_clk branches may start with BUFx12f delay buffers
+that pad it towards the target of the tree stage, and the axi_clk tree
+starts with six of them, which bring it towards the ungated region and
+its crossing registers. The registers of each region arrive as listed
+below (late arrival), with the number of delay buffers that the tree
+stage put at the root of the branch (its log).
 
 ========  ==================  =======  =========  ==========  ========  =========
 Region    Fed from            Padding  Registers  Earliest    Mean      Latest
 ========  ==================  =======  =========  ==========  ========  =========
-R1        u_gate_ingest       1        377        291.9       297.2     316.6
-R2        u_gate_filter       0        2,848      255.0       277.6     300.3
-R3        u_gate_estimator    1        6,025      262.5       277.9     304.7
-R4        u_gate_phase        1        1,916      257.3       285.8     303.8
-R5        u_gate_dpll         2        1,512      256.1       288.8     296.0
-R6        u_gate_holdover     3        579        262.7       283.9     293.6
-Ungated   ungated branch      1        1,164      255.1       288.0     318.2
+R1        u_gate_ingest       1        387        263.1       267.0     269.3
+R2        u_gate_filter       0        2,875      239.2       263.5     277.2
+R3        u_gate_estimator    0        6,071      235.3       251.1     263.1
+R4        u_gate_phase        1        1,928      232.3       256.9     269.5
+R5        u_gate_dpll         1        1,524      225.5       252.9     267.4
+R6        u_gate_holdover     2        582        229.4       249.5     269.1
+Ungated   ungated branch      0        1,169      219.6       247.0     263.1
 ========  ==================  =======  =========  ==========  ========  =========
 
-The six gate clock pins lie within 0.8 ps of each other, and the core_clk
-registers of all regions within 63.2 ps. At the crossing registers axi_clk
-arrives at 276.1 to 278.9 ps (39 registers) and core_clk at 255.1 to
-295.9 ps (51 registers), within 40.8 ps of each other.
+The six gate clock pins lie within 0.7 ps of each other, and the core_clk
+registers of all regions within 57.6 ps. At the crossing registers axi_clk
+arrives at 236.5 to 240.7 ps (39 registers) and core_clk at 230.7 to
+243.1 ps (51 registers), within 12.4 ps of each other.
 
 4. Resets
 =========
@@ -218,32 +220,32 @@ the register whose clock arrival, midway between early and late, lies
 nearest the mean over all registers of that clock at the corners analysed.
 Macros and clock gates are not counted. An input delay therefore starts at
 the clock edge at the pin plus the insertion delay of that register, which
-lies within 0.1 ps of the mean of section 3.2 in run r17, and an output
+lies within 0.1 ps of the mean of section 3.2 in run r18, and an output
 delay counts back from the next such edge. A chip tree that balances a
 clock to the block's mean insertion delay thus counts the budgets from the
 edge that its own registers see. Before the block's clock tree is built,
 in synthesis and placement, the budgets count from the ideal edge at the
-pin. The SS hand-off constraints of run r17 name the reference registers
+pin. The SS hand-off constraints of run r18 name the reference registers
 below in their headers, with the arrivals they hold.
 
 ========  ==========================================================  ==========  =========
 Clock     Reference register clock pin                                Early (ps)  Late (ps)
 ========  ==========================================================  ==========  =========
-ts_clk    ``u_ts_link.u_fifo.storage[1][99]$_DFFE_PP_/CLK``           118.162     140.618
-syn_clk   ``u_syn_link.u_phase_fifo.storage[1][19]$_DFFE_PP_/CLK``    85.500      102.616
-axi_clk   ``u_axi_slave.read_data_q[22]$_DFFE_PP_/CLK``               242.404     278.378
+ts_clk    ``u_ts_link.u_fifo.storage[4][36]$_DFFE_PP_/CLK``           105.305     126.834
+syn_clk   ``u_syn_link.u_phase_fifo.storage[0][34]$_DFFE_PP_/CLK``    102.965     122.189
+axi_clk   ``u_axi_slave.read_data_q[14]$_DFFE_PP_/CLK``               210.164     240.328
 ========  ==========================================================  ==========  =========
 
-The sign-off timing of r17 at SS took the same axi_clk register, but
-``u_ts_link.u_fifo.storage[4][48]$_DFFE_PP_/CLK`` for ts_clk and
-``u_syn_link.u_phase_fifo.storage[1][15]$_DFFE_PP_/CLK`` for syn_clk,
-because the session that writes the hand-off constraints picks each
-reference afresh.
+The sign-off timing of r18 at SS took the same syn_clk register, but
+``u_ts_link.u_fifo.storage[7][61]$_DFFE_PP_/CLK`` for ts_clk and
+``u_axi_slave.read_data_q[18]$_DFFE_PP_/CLK`` for axi_clk, because the
+session that writes the hand-off constraints picks each reference
+afresh.
 
 A maximum delay counts from the reference register's late arrival, with
 the 5% derate, and a minimum delay from its early arrival. At SS in
-functional mode an AXI input must therefore be valid 960 + 278.4 =
-1,238.4 ps after the axi_clk edge at the pin and held 242.4 ps after it.
+functional mode an AXI input must therefore be valid 960 + 240.3 =
+1,200.3 ps after the axi_clk edge at the pin and held 210.2 ps after it.
 The hand-off constraints carry these sums as numbers, one file for each
 mode and corner, since the reference arrival differs by corner
 (Milkwort-PTE physical design, section 8).
@@ -282,10 +284,10 @@ Chain i runs from scan_in[i] to scan_out[i], and no chain mixes clocks.
 The order along the chains follows the clock tree. Once the tree is built,
 each clock's flops are walked again leaf net by leaf net, and the chains
 are cut from that walk by flop count (Milkwort-PTE physical design,
-section 5). In r17, 1,087 of the 15,921 hops between flops join two leaf
-nets, against 9,545 in the order by location that placement stitched. The
+section 5). In r18, 1,090 of the 16,036 hops between flops join two leaf
+nets, against 9,738 in the order by location that placement stitched. The
 order must therefore be read from the hand-off netlist and not derived
-from placement. The chains of run r17, traced from its final netlist by
+from placement. The chains of run r18, traced from its final netlist by
 ``make scan-chains``, are listed below. Output says whether scan_out gives
 the bits shifted in or their complement, because ASAP7's scan flop
 inverts.
@@ -293,26 +295,29 @@ inverts.
 =====  ========  =====  ========
 Chain  Clock     Flops  Output
 =====  ========  =====  ========
-0      core_clk  1,202  true
-1      core_clk  1,202  true
-2      core_clk  1,202  true
-3      core_clk  1,202  true
-4      core_clk  1,202  true
-5      core_clk  1,202  true
-6      core_clk  1,202  true
-7      core_clk  1,202  true
-8      core_clk  1,202  true
-9      core_clk  1,202  true
-10     core_clk  1,202  true
-11     core_clk  1,193  inverted
+0      core_clk  1,211  inverted
+1      core_clk  1,211  inverted
+2      core_clk  1,211  inverted
+3      core_clk  1,211  inverted
+4      core_clk  1,211  inverted
+5      core_clk  1,211  inverted
+6      core_clk  1,211  inverted
+7      core_clk  1,211  inverted
+8      core_clk  1,211  inverted
+9      core_clk  1,211  inverted
+10     core_clk  1,211  inverted
+11     core_clk  1,209  inverted
 12     axi_clk   91     inverted
 13     ts_clk    515    inverted
 14     ts_clk    515    inverted
 15     syn_clk   401    inverted
 =====  ========  =====  ========
 
-The chains hold 15,937 flops. The 12 flops with an asynchronous clear, the
-first two stages of the reset synchronizers, are on no chain.
+The chains hold 16,052 flops, release 1.3's 114 spare flops among them
+(Milkwort-PTE physical design, section 9.3). The 12 flops with an
+asynchronous clear, the first two stages of the reset synchronizers, are
+on no chain. ``make scan-shift`` shifted a pattern through every chain of
+run r18's final netlist and read it back as the table gives.
 
 7. Routing and power grid
 =========================
@@ -325,7 +330,7 @@ the die's west edge (tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm),
 is left to the chip's time-of-day and pulse-per-second wiring, 1,048
 tracks over the block's full height. In the block's DEF each is covered by
 an M7 routing obstruction one wire wide (32 nm), and no shape of the block
-lies within 32 nm of it. The own check of r17 read the 11,790 M7 wire
+lies within 32 nm of it. The own check of r18 read the 11,605 M7 wire
 pieces of its final DEF and found none on any of them. The other M7 tracks
 carry the block's signals and, on tracks 1 and 2 of every fourth group of
 three, its grid's via columns.
@@ -335,12 +340,12 @@ tracks open. Its M7 obstruction is written as strips between the 1,048
 reserved tracks, each track kept free for a wire and its spacing, so the
 chip's router can use them over the block. ``scripts/m7_tracks.py --lef``
 in ``make handoff-check`` holds the abstract's M7 obstructions to the
-tracks of the final DEF. On the views of r17 it printed the lines below.
+tracks of the final DEF. On the views of r18 it printed the lines below.
 
 .. code-block:: text
 
    m7_tracks: 1048 M7 obstructions of the abstract checked
-   m7_tracks: 1048 reserved tracks, 11790 M7 wire pieces checked
+      m7_tracks: 1048 reserved tracks, 11605 M7 wire pieces checked
    FIGURE m7_reserved_track_faults 0
    m7_tracks: PASS
 
@@ -348,7 +353,7 @@ tracks of the final DEF. On the views of r17 it printed the lines below.
 -----------------------
 
 The block's supply pins are full-height stripes on M9, listed below for
-run r17. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
+run r18, as in releases 1.1 and 1.2. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
 
 =====  ======  =====  =====================================
 Net    Layer   Pins   Stripe centres (um)
@@ -372,20 +377,21 @@ of them.
 Full load and idle are the two windows of the testbench's workload. In
 idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
 specification). The figures below come from the own idle-power check of
-run r17 at the TT corner, with the sign-off TT parasitics. The SRAM power
+run r18 at the TT corner, with the sign-off TT parasitics. The SRAM power
 is what the macros' typical-only Liberty views give, so it is an estimate.
 
 =============  ===============  ============  ==========
 Window         Standard cells   SRAM macros   Total
 =============  ===============  ============  ==========
-Full load      18.17 mW         58.06 mW      76.24 mW
-Idle           3.01 mW          7.62 mW       10.63 mW
+Full load      19.02 mW         58.06 mW      77.08 mW
+Idle           3.09 mW          7.62 mW       10.71 mW
 =============  ===============  ============  ==========
 
-Idle takes 16.59% of the full-load standard-cell power, within the
-specification's 18%, and the full-load standard-cell power is within the
-18.4 mW that the project sets for release 1.1. The sign-off power analysis
-of r17 gives 89.00 mW at TT over the whole workload, because it adds the
+Idle takes 16.26% of the full-load standard-cell power, within the
+specification's 18%. The full-load standard-cell power is 0.62 mW above
+the 18.4 mW that the project set for release 1.1, where release 1.2 drew
+18.18 mW; the miss is open (section 10). The sign-off power analysis of
+r18 gives 89.72 mW at TT over the whole workload, because it adds the
 full-rate SRAM power set for sign-off (1.6 mW per 128x64, 2.4 mW per
 256x64 and 1.0 mW per 32x46) to the Liberty power of each macro. The IR
 analysis takes that power.
@@ -395,8 +401,8 @@ analysis takes that power.
 
 The block's share of the static drop is 3% per rail, 21 mV at the TT
 supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
-sign-off IR analysis of r17 fed each net at all of its M9 pin stripes,
-over their full length, as ideal sources at 0.7 V, with the 89.00 mW of
+sign-off IR analysis of r18 fed each net at all of its M9 pin stripes,
+over their full length, as ideal sources at 0.7 V, with the 89.72 mW of
 section 8.1. The chip's bump sites were not modelled. The results are
 listed below with the part of the 3% that the block leaves unused.
 
@@ -452,3 +458,98 @@ must not be relied on across an idle period of R1, as in release 1.1.
 Software can tell release 1.2 by writing 1 to IRQ_ENABLE bit 24 and
 reading it back, since ID and PARAMS are unchanged.
 
+
+10. Release 1.3
+===============
+
+Release 1.3 is a new layout of the same block (run r18, commit 990f7f3):
+release 1.2's RTL with RX_COUNT and DROP_COUNT counting each record once
+(interface, section 3.1), placed and routed again on release 1.2's
+floorplan, with groups of spare cells for later metal-only fixes.
+
+10.1 What stays
+---------------
+
+Nothing changes at the pins. The ports, pin shapes and layers, pin order,
+outline, power pins and reserved M7 tracks are those of releases 1.1 and
+1.2: the abstract's 382 pins and its size equal release 1.2's
+(``make lef-compare`` against the pin list of release 1.2's hand-off LEF),
+the pin order check passed on the DEF and the LEF, and the abstract leaves
+the 1,048 reserved tracks open. The clocks, port budgets, constraints and
+reset rules are unchanged.
+
+10.2 What an integrator of release 1.2 changes
+----------------------------------------------
+
+Every view is new, since the layout is: the GDS, DEF, netlist, SPEF, the
+abstract's obstructions, the timing models and the hand-off constraints.
+Take them together from one hand-off folder.
+
+* Clock tree. The block's insertion delays fell (section 3.2): core_clk's
+  SS mean from 259.1 to 233.9 ps and its latest arrival from 318.2 to
+  277.2 ps, axi_clk's mean from 260.4 to 225.2 ps, ts_clk's from 129.4 to
+  116.1 ps, while syn_clk's rose from 94.1 to 112.6 ps. A chip tree
+  balanced to release 1.2's means must be balanced again, and the crossing
+  between core_clk and axi_clk timed again if the two pins' skew changes.
+* Port timing. The hand-off constraints carry the new reference arrivals
+  (section 5.2), so the chip's budgets at each port move with them.
+* Test. Each core_clk chain holds 9 or 10 more flops (1,211 or 1,209), the
+  spare flops among them, and every chain's output is now inverted
+  (section 6). Test patterns must be generated again from release 1.3's
+  netlist.
+* Power. The full-load standard-cell power at TT is 19.02 mW, 0.85 mW
+  more than release 1.2's, and the sign-off power 89.72 mW (section 8.1).
+  The static IR drop is unchanged at 1.26% on VDD and 1.56% on VSS.
+* Software. RX_COUNT and DROP_COUNT no longer count a record again during
+  idle. No register or access sequence tells release 1.3 from 1.2, since
+  ID, PARAMS and every other register are unchanged: the chip should
+  record which release of the block it carries, for instance in its own
+  identification register.
+
+The figures of sections 3 and 8 against release 1.2 are listed below.
+
+=================================  ==============  ==============
+Figure                             e3 (1.2)        r18 (1.3)
+=================================  ==============  ==============
+Worst setup slack (SS)             +46.3 ps        +41.0 ps
+Worst hold slack (FF)              +12.3 ps        +12.5 ps
+core_clk insertion, SS latest      318.2 ps        277.2 ps
+core_clk skew                      70.2 ps         57.6 ps
+axi_clk to core_clk skew           40.8 ps         12.4 ps
+Full-load power (own, TT)          18.177 mW       19.025 mW
+Idle power (own, TT)               3.017 mW        3.094 mW
+Power (sign-off)                   89.01 mW        89.72 mW
+Static IR drop, VDD and VSS        1.26%, 1.56%    1.26%, 1.56%
+=================================  ==============  ==============
+
+10.3 Spare cells
+----------------
+
+The placement holds 57 groups of 16 spare cells, 912 cells and 111.4 um2
+in all, so that a later fix can be made in the metal layers alone. Every
+standard cell lies within 20 um of a complete group (19.04 um at worst in
+run r18). A group holds two SDFHx1 scan flops, two INVx1, a BUFx2, two
+each of NAND2x1, NOR2x1, AOI21x1 and OAI21x1, an XOR2x2, a TIELOx1 and a
+TIEHIx1, all LVT (physical design, section 9). The groups lie by region as
+below.
+
+==============  ======  =====  ============
+Region          Groups  Cells  Area (um2)
+==============  ======  =====  ============
+west channel    6       96     11.7
+north centre    18      288    35.2
+east channel    8       128    15.6
+south west      12      192    23.4
+south east      13      208    25.4
+Total           57      912    111.4
+==============  ======  =====  ============
+
+Cells are named ``spare_GG_CELL`` (GG from 00 to 56) and each group's tie
+net ``spare_GG_low``. Gate inputs are tied low through the group's
+TIELOx1, gate outputs are open, and the gates, ties and tie nets are
+dont_touch. The spare flops take the clock of their nearest core_clk
+register's regional net (4 of the 114 are ungated), SE from scan_en, and
+sit in the scan chains. ``scripts/spare_nearest.py`` lists, for a net, a
+pin or a location of the final DEF, the nearest unused spare cells of each
+master. A chip that flattens the block for its own ECOs must keep these
+cells and nets, and their dont_touch, as they are.

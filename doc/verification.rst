@@ -356,19 +356,20 @@ figures below. A dry run of CI at commit e1863a4, on a clean clone with an
 empty HOME, the release 1.0 run r15 at commit ae291e8 and the release 1.1
 run r17 at commit 9c910f2 gave the same figures. The sign-off run of
 release 1.2 (run e3, ``signoff/pte_eco.toml``) ran the same checks on the
-patched sources and cases.
+patched sources and cases, and the sign-off run of release 1.3 (run r18,
+commit 990f7f3) on release 1.3's sources and cases.
 
-==========================  =============  ===============  ===============
-Figure                      Bar            Release 1.1      Release 1.2
-==========================  =============  ===============  ===============
-Bench runs                  all pass       12 of 12         12 of 12
-Lines                       90%            98.8% (1299 of   98.8% (1304 of
-                                           1315)            1320)
-Branches                    90%            98.2% (535 of    98.2% (537 of
-                                           545)             547)
-Mutants, all                26 of 30       28 caught        28 caught
-Mutants, control logic      14 of 20       18 caught        18 caught
-==========================  =============  ===============  ===============
+==========================  =============  ===============  ===============  ===============
+Figure                      Bar            Release 1.1      Release 1.2      Release 1.3
+==========================  =============  ===============  ===============  ===============
+Bench runs                  all pass       12 of 12         12 of 12         12 of 12
+Lines                       90%            98.8% (1299 of   98.8% (1304 of   98.8% (1304 of
+                                           1315)            1320)            1320)
+Branches                    90%            98.2% (535 of    98.2% (537 of    98.2% (537 of
+                                           545)             547)             547)
+Mutants, all                26 of 30       28 caught        28 caught        28 caught
+Mutants, control logic      14 of 20       18 caught        18 caught        18 caught
+==========================  =============  ===============  ===============  ===============
 
 The branch of the AXI slave that no run reaches is the recovery from an
 unused state encoding, which no input can lead to. The test_mode arms of
@@ -564,8 +565,9 @@ The points below are known and not covered.
   after its first flush. The write lands about 10 core_clk cycles after the
   flush's own flag and about 20 before a stale visit could reach the
   combination, and a change of the access timing can move it.
-* The new cases of section 2.1 were run on the RTL only. The gate-level
-  runs of the sign-off command were not repeated with them.
+* The new cases of section 2.1 were run on the RTL in the review draws.
+  The sign-off run of release 1.3 (r18) ran them on its routed netlist
+  too (gatesim, 24 of 24 items passed), in the default draw only.
 * DROP_COUNT and RX_COUNT are compared during idle after the last
   idle-entry trial only, where the record is taken on R1's last edge. The
   other trials compare them after R1 returns, and only REGION_ENABLE 0x3E
