@@ -47,6 +47,7 @@ INK = 0x202020
 PITCH = 0.85
 MACRO_FILL = 0xE8E8E8
 TRUNK = 0x000000
+SPARE = 0x000000
 
 
 # --------------------------------------------------------------------------
@@ -223,12 +224,14 @@ def main():
     die_layer = canvas.layer(1, 0xFFFFFF, INK, 1, 1)
     macro_layer = canvas.layer(2, MACRO_FILL, INK, 0, 2)
     trunk_layer = canvas.layer(3, TRUNK)
+    spare_layer = canvas.layer(6, SPARE)
     plate_layer = canvas.layer(5, 0xFFFFFF)
     ink_layer = canvas.layer(4, INK)
 
     # Die, cells and macros
     canvas.box(die_layer, *die)
     drawn = 0
+    spares = 0
     blocks = {}
     for name, (master, x, y, orient) in components.items():
         width, height, kind, _ = masters[master]
@@ -237,6 +240,10 @@ def main():
         if kind == "BLOCK":
             canvas.box(macro_layer, x, y, x + width, y + height)
             blocks[name] = db.DBox(x, y, x + width, y + height)
+        elif name.startswith("spare_"):
+            canvas.box(spare_layer, x, y, x + width, y + height)
+            spares += 1
+            drawn += 1
         elif not FILL_CELL.match(master):
             region = label.get(name, ("", "other"))[1]
             canvas.box(region_layers.get(region, region_layers["other"]), x, y, x + width, y + height)
@@ -298,6 +305,7 @@ def main():
         + [(macro_layer, "box", "SRAM macro"), (None, "text", "W: filter window")],
         [(trunk_layer, "line", "core_clk trunk")]
         + [(pin_layers[group], "pin", words) for group, _, _, words in INTERFACES],
+        [(spare_layer, "box", "spare cells")],
     ]
     rows = max(len(column) for column in columns)
     key = 3.8
@@ -316,7 +324,7 @@ def main():
 
     frame = db.DBox(die[0] - 5, die[1] - 10 - rows * 5.5, max(die[2], x - 9) + 5, die[3] + 12)
     canvas.save(arguments.out, frame, arguments.width)
-    print(f"layout_picture: {drawn} cells, {len(wires)} trunk wire pieces, {len(pins)} pins, wrote {arguments.out}")
+    print(f"layout_picture: {drawn} cells ({spares} spare), {len(wires)} trunk wire pieces, {len(pins)} pins, wrote {arguments.out}")
     return 0
 
 
