@@ -463,7 +463,8 @@ worst-paths:
 # in the two sign-off sessions.
 MARGIN_DIR     = $(DESIGN_DIR)/hold_margins
 MARGIN_THREADS = 4
-MARGIN_DUMPS   = signoff_shift cts grt eco signoff_func
+MARGIN_SIGNOFF = $(foreach mode,shift func,$(foreach corner,SS TT FF,signoff_$(mode)_$(corner)))
+MARGIN_DUMPS   = $(wordlist 1,3,$(MARGIN_SIGNOFF)) cts grt eco $(wordlist 4,6,$(MARGIN_SIGNOFF))
 
 HOLD_TOOL_cts  = $(LAYOUT_TOOL)
 HOLD_VIEW_cts  = STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc STAGE_MODE=func \
@@ -475,14 +476,16 @@ HOLD_TOOL_eco  = $(LAYOUT_TOOL)
 HOLD_VIEW_eco  = STAGE_DB=$(ORFS_RESULTS)/5_route.odb STAGE_SDC=$(SHIFT_SDC) STAGE_MODE=shift \
                  STAGE_PARASITICS=$(ECO_DIR)/after.spef STAGE_CORNERS='SS SS TT TT FF FF' STAGE_LIBERTY=flow
 
-HOLD_TOOL_signoff_func  = openroad -no_init -threads $(THREADS) -exit
-HOLD_VIEW_signoff_func  = STAGE_DEF=$(VIEW_DEF) STAGE_SDC=$(FUNC_SDC) STAGE_MODE=func \
-                          STAGE_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_CORNERS='SS SS TT TT FF FF' \
-                          STAGE_LIBERTY=signoff
-HOLD_TOOL_signoff_shift = $(HOLD_TOOL_signoff_func)
-HOLD_VIEW_signoff_shift = STAGE_DEF=$(VIEW_DEF) STAGE_SDC=$(SHIFT_SDC) STAGE_MODE=shift \
-                          STAGE_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef STAGE_CORNERS='SS SS TT TT FF FF' \
-                          STAGE_LIBERTY=signoff
+# Sign-off is timed one corner a session, as the sign-off command times
+# it: with the three corners loaded together, r18's FF hold slack differed
+# from the sign-off run's by up to 3.07 ps, and by 0.001 ps with FF alone.
+HOLD_TOOL_signoff = openroad -no_init -threads $(THREADS) -exit
+hold_view_signoff = STAGE_DEF=$(VIEW_DEF) STAGE_SDC=$(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC)) \
+                    STAGE_MODE=$(1) STAGE_PARASITICS=$(SIGNOFF_OUT)/parasitics/$(2).spef \
+                    STAGE_CORNERS='$(2) $(2)' STAGE_LIBERTY=signoff
+$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+    $(eval HOLD_TOOL_signoff_$(mode)_$(corner) = $$(HOLD_TOOL_signoff))\
+    $(eval HOLD_VIEW_signoff_$(mode)_$(corner) = $$(call hold_view_signoff,$(mode),$(corner)))))
 
 .PHONY: hold-margins
 
@@ -492,7 +495,7 @@ hold-margins: run-named
 	python3 scripts/hold_margin.py --run $(RUN) --out $(MARGIN_DIR)/hold_margins.txt \
 	    --stage CTS $(MARGIN_DIR)/cts $(CTS_HOLD_MARGIN) --stage GRT $(MARGIN_DIR)/grt $(GRT_HOLD_MARGIN) \
 	    --stage ECO $(MARGIN_DIR)/eco $(ECO_HOLD_MARGIN) \
-	    --signoff $(MARGIN_DIR)/signoff_func $(MARGIN_DIR)/signoff_shift --signoff-run $(SIGNOFF_OUT)
+	    --signoff $(MARGIN_SIGNOFF:%=$(MARGIN_DIR)/%) --signoff-run $(SIGNOFF_OUT)
 
 $(MARGIN_DIR)/%.tsv:
 	$(HOLD_VIEW_$*) STAGE_OUT=$(MARGIN_DIR)/$* $(HOLD_TOOL_$*) scripts/stage_hold.tcl \

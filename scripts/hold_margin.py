@@ -251,7 +251,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "PREFIX", "MARGIN"),
                         help="a stage's dump and the margin that it ran with, ps")
-    parser.add_argument("--signoff", nargs="+", required=True, metavar="PREFIX", help="sign-off dumps, one a mode")
+    parser.add_argument("--signoff", nargs="+", required=True, metavar="PREFIX", help="sign-off dumps, one a mode or one a mode and corner")
     parser.add_argument("--signoff-run", help="sign-off run folder whose endpoint slack the sign-off dumps must match")
     parser.add_argument("--run", required=True, help="name of the run whose views these are")
     parser.add_argument("--out", help="file for the report")
@@ -259,15 +259,29 @@ def main():
     args = parser.parse_args()
 
     lines = [f"Hold margins of run {args.run}", "", "Sign-off views:"]
+    # A mode's sign-off dumps may each hold one corner, since a timing
+    # session with several corners loaded mixes their delays; they are
+    # joined into one view of the mode here.
     signoff = {}
     for prefix in args.signoff:
         dump = load_dump(prefix)
         mode = dump["header"]["mode"]
-        signoff[mode] = dump
-        lines.append(f"  {mode}: {dump['header']['design']}, {dump['header']['parasitics']}, "
-                     f"Liberty as {dump['header']['liberty']} reads it")
+        lines.append(f"  {mode} {' '.join(tag for _, tag in dump['pairs'])}: {dump['header']['design']}, "
+                     f"{dump['header']['parasitics']}, Liberty as {dump['header']['liberty']} reads it")
         if args.signoff_run:
             check_signoff(dump, args.signoff_run, lines)
+        if mode not in signoff:
+            signoff[mode] = dump
+            continue
+        joined = signoff[mode]
+        if dump["header"]["design"] != joined["header"]["design"]:
+            raise ValueError(f"{prefix}: design {dump['header']['design']}, not {joined['header']['design']}")
+        for pair in dump["pairs"]:
+            if any(pair[1] == tag for _, tag in joined["pairs"]):
+                raise ValueError(f"{prefix}: corner {pair[1]} of mode {mode} is in two sign-off dumps")
+            joined["pairs"].append(pair)
+            joined["rows"][pair] = dump["rows"][pair]
+        joined["cells"].update(dump["cells"])
     lines += ["", "Stage views:"]
 
     all_rows, near_rows, apart_rows, group_rows, margins, outliers = [], [], [], [], [], []
