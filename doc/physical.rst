@@ -343,22 +343,31 @@ nor shift hold after the ECO. Sign-off's own hold uncertainty of 8 ps, its
 derates and the 10% on the SRAM views are the same on both sides.
 
 The table below gives d for each stage on r15, which had the hand-set
-margins, on r16, the first layout repaired with the derived ones, and on
-the release run r17. The last column gives the margin that the run was
-repaired with, and the one derived from it where that differs.
+margins, on r16, the first layout repaired with the derived ones, on the
+release run r17 and on release 1.3's run r18. The last column gives the
+margin that the run was repaired with, and the one derived from it where
+that differs. From r18 on, the sign-off side is timed one corner a
+session, as the sign-off command times it: with the three corners loaded
+in one session, r18's FF hold slacks differed from the sign-off run's by
+up to 3.07 ps on endpoints near 40 ps, which the target's own comparison
+with the sign-off run refused, and by 0.001 ps with FF alone. r15 to r17
+were timed with the three corners in one session.
 
 =============  =====  =======  =======  =======  =======  =======  ==========
 Stage          Mode   Run      Count    Median   P99      Max      Margin
 =============  =====  =======  =======  =======  =======  =======  ==========
 After tree     func   r15      19,648   +0.5     +4.3     +12.7    20 to 13
                       r16      19,090   +0.5     +4.3     +14.7    13 to 15
-                      r17      19,359   +0.6     +4.3     +11.2    15 to 12
+                                            r17      19,359   +0.6     +4.3     +11.2    15 to 12
+                      r18      22,713   +0.5     +4.4     +24.4    15 to 25
 Global route   func   r15      21,012   +0.5     +4.7     +11.8    20 to 12
                       r16      19,886   +0.5     +4.0     +10.8    12 to 11
-                      r17      20,016   +0.6     +5.4     +11.4    12
+                                            r17      20,016   +0.6     +5.4     +11.4    12
+                      r18      23,392   +0.5     +4.3     +12.2    12 to 13
 ECO            shift  r15      21,078   +0.5     +2.6     +5.1     5 to 6
                       r16      20,357   +0.6     +2.7     +4.9     6 to 5
-                      r17      20,363   +0.6     +2.8     +5.7     6
+                                            r17      20,363   +0.6     +2.8     +5.7     6
+                      r18      23,596   +0.5     +2.4     +5.2     6
 =============  =====  =======  =======  =======  =======  =======  ==========
 
 The flow takes the larger of r15's and r16's: 15 ps after the tree, 12 ps
@@ -369,6 +378,21 @@ wire into the macro pin about 8 ps slow, and scan hops out of the filter
 windows after global routing, whose capture clock the router's estimate
 put 15 ps later than sign-off in every window. On the release run r17
 every stage's largest d lay within the margin it was repaired with.
+
+On r18 the counts are larger, since each sign-off corner now counts its
+own endpoints below 40 ps, and the rule gives 25 ps after the tree and
+13 ps after global routing. The tree stage's largest d, 24.4 ps, is a scan
+hop into window 12 (``g_window[12].u_window.min_sample[29]$_DFFE_PP_/SI``)
+whose launch clock the tree stage's estimate put 26 ps later than
+sign-off. Scan hops are repaired again in shift mode in the ECO, whose
+largest d is 5.2 ps, within its 6 ps. Over the functional endpoints alone
+the tree stage's largest d is 14.9 ps at an SRAM input and 10.6 ps at a
+register, within 15 ps. After global routing the largest d, 12.2 ps at
+``u_estimator.gain_product[6]$_DFF_P_/D``, lies 0.2 ps over the 12 ps
+margin, and that endpoint keeps +20.8 ps at sign-off. The flow keeps
+15, 12 and 6 ps for release 1.3, whose layout signed off with them; a
+later layout should take 13 ps after global routing, and a tree-stage
+margin for functional endpoints alone would stay at 15 ps.
 
 7. Checks
 =========
@@ -782,9 +806,9 @@ The choices and their costs are below.
   a clocked flop. A flop with a tied clock would need a new clock wire
   from a leaf, which changes the tree's balance after its sign-off; a flop
   on the tree adds no sink to a fix, and its clock arrival is in the
-  signed-off skew and insertion delay. The cost is 114 more sinks, whose
-  clock pins (about 0.49 fF and 0.6 fJ per cycle each by the Liberty view)
-  draw about 0.1 mW in full load.
+  signed-off skew and insertion delay. The cost is 114 more sinks, clocked on
+  every edge while their region runs: 0.137 mW in full load in run r18,
+  1.2 uW a flop, like an estimator register (run record r18, section 5).
 * On the regional nets, not the ungated branch: a regional spare stops
   with its region in idle, and the ungated branch keeps its length. A
   first plan hung all 114 flops on the ungated branch; it stretched that
