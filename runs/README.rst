@@ -438,6 +438,26 @@ standard-cell area without fill and taps.
      - 0
      - 11,739
      - 70,815 cells, 2,082 hold buffers, 4,351 taps, 20 macros
+   * - spare trials
+     - between 3754974 and 71d2bbe
+     - release 1.3 flows to GDS with spare cells, tree clustering and power recovery varied (see spare-trials.rst)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,484 to 4,553 hold buffers; h kept: 2,495
+   * - r18
+     - 990f7f3
+     - release 1.3: GDS from an empty build folder with spare cells, whole sign-off run: SIGNOFF PASS, every own check but full-load power passed, hand-off views
+     - +41.0 (sign-off, worst of all corners)
+     - 0.00
+     - +12.5 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,708 (11,596 without spares)
+     - 70,664 cells, 912 spare cells, 2,495 hold buffers, 4,351 taps, 20 macros
 
 2. Records
 ==========
@@ -477,15 +497,24 @@ The runs that decided something have a short record each.
 * ``e1.rst``: the first release 1.2 ECO, set aside after its review.
 * ``e2.rst``: the release 1.2 ECO with the register that the review asked for.
 * ``e3.rst``: release 1.2.
+* ``spare-trials.rst``: the tree builder's clustering with release 1.3's
+  spare flops, and the hold buffers and power it gave.
+* ``spare-check.rst``: the spare-cell check and lookup on r18's DEFs, and
+  the check's runs on bad inputs.
+* ``r18.rst``: release 1.3, with the cause of its power miss and the hold
+  margins' fourth data point.
 
 3. Sign-off excerpts and figure record
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
-``signoff-r17.txt`` and ``signoff-e3.txt`` hold the verdict lines of those
-runs, and ``signoff-r15-release.txt``, ``signoff-r17-release.txt`` and
-``signoff-e3-release.txt`` those of r15's, r17's and e3's runs with the
-release bars. ``signoff.csv`` is written
-by the sign-off command (``make signoff SIGNOFF_ARGS=--record``) and holds
-the main figures of r17 under pte and of e3 under pte_eco, against which
-each configuration's record check compares later runs.
+``signoff-r17.txt``, ``signoff-e3.txt`` and ``signoff-r18.txt`` hold the
+verdict lines of those runs, and ``signoff-r15-release.txt``,
+``signoff-r17-release.txt``, ``signoff-e3-release.txt`` and
+``signoff-r18-release.txt`` those of r15's, r17's, e3's and r18's runs
+with the release bars. ``signoff-r18-drc.txt`` holds the two further drc
+draws of r18. ``signoff.csv`` is written by the sign-off command (``make
+signoff SIGNOFF_ARGS=--record``) and holds the main figures of r18 under
+pte, against which the record check of ``signoff/pte.toml`` compares
+later runs, and those of e3 under pte_eco, whose configuration stands at
+release 1.2's commits.

@@ -71,6 +71,7 @@ saved in q and was left out.
 Trial a shows the cost of this release's synthesis against release 1.1's:
 without spare cells its power estimate was 19.18 mW, against 18.36 mW for
 release 1.1's layout by the same estimate. Release 1.2's change and the
-counter fix change the synthesized netlist throughout (61,918 synthesized cells against 62,664), and the
-estimator and clock nets carried most of the difference. The full-load
-figure at sign-off is given in the release 1.3 run record.
+counter fix change the synthesized netlist throughout (61,918 synthesized
+cells against 62,664), and the estimator and clock nets carried most of
+the difference. The full-load figure at sign-off is given in the release
+1.3 run record.
