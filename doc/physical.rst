@@ -289,7 +289,10 @@ estimate to extraction. The lowest level is the net that feeds the leaf's
 buffer. In r17 ten window SRAMs stopped there with the cap still missed,
 and ``g_window[12]`` came 70.2 ps ahead of the latest register at
 sign-off, at the early end of the tree; the registers alone span 63.2 ps.
-In r14 a fixed level had put the window SRAMs 46 to 56 ps ahead.
+In r14 a fixed level had put the window SRAMs 46 to 56 ps ahead. In
+release 1.3's run r18 they came 18.9 to 36.4 ps ahead of their region's
+mean at sign-off and after the first register, within the cap
+(integration notes, section 3.2).
 
 6.4 Branch balance
 ------------------
@@ -322,6 +325,11 @@ u_gate_phase.u_icg/CLK       57.5             +606.8
 u_gate_dpll.u_icg/CLK        57.7             +604.9
 u_gate_holdover.u_icg/CLK    57.8             +559.8
 ===========================  ===============  ====================
+
+On release 1.3's run r18 the six taps arrive at 56.3 to 56.9 ps, within
+0.7 ps of each other, and the worst enable slack is +615.5 ps
+(``u_gate_holdover``); the tree stage padded the branches with 0 to 2
+delay buffers and axi_clk with 6.
 
 6.5 Hold repair margins
 -----------------------
@@ -415,8 +423,8 @@ it cannot read its inputs.
 =================
 
 ``make handoff`` writes the views of the signed-off layout into
-``build/release_1.2/handoff`` for release 1.2, and into
-``build/pte/handoff`` for release 1.1 with ``RELEASE=1.1``. It reads the
+``build/pte/handoff``: release 1.3's from its own commits, and release
+1.2's into ``build/release_1.2/handoff`` from release 1.2's commits. It reads the
 release's final database and the sign-off run's parasitics as they stand
 and never starts the layout, so a missing input fails it. The files are
 listed below.
@@ -550,7 +558,8 @@ constraints picks each reference register afresh, and its pick can be a
 neighbour of the sign-off run's.
 
 The check passed on the hand-off views of r17's database, with the worst
-slacks below (ps). Every worst slack of the netlist session matched the
+slacks below (ps), and on those of release 1.3's run r18, with the
+models' port slacks from 3.13 ps below to 2.38 ps above the netlist's. Every worst slack of the netlist session matched the
 sign-off run's within 0.003 ps. The worst output slacks differed by up to
 0.67 ps (output hold at TT, syn_ctrl_data[34]).
 
