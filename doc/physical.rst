@@ -291,8 +291,9 @@ and ``g_window[12]`` came 70.2 ps ahead of the latest register at
 sign-off, at the early end of the tree; the registers alone span 63.2 ps.
 In r14 a fixed level had put the window SRAMs 46 to 56 ps ahead. In
 release 1.3's run r18 they came 18.9 to 36.4 ps ahead of their region's
-mean at sign-off and after the first register, within the cap
-(integration notes, section 3.2).
+mean at sign-off, and the earliest, ``g_window[12]`` at 227.1 ps, 50.1 ps
+ahead of the latest register and 7.5 ps after the first (integration
+notes, section 3.2).
 
 6.4 Branch balance
 ------------------
