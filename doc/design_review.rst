@@ -379,7 +379,7 @@ below.
      - Each spare flop takes the clock of the nearest core_clk register:
        its region's net, or the ungated branch where that register is
        ungated. Regional spares stop with their region.
-          - Own power check and spare check of run r18. The spare flops drew
+     - Own power check and spare check of run r18. The spare flops drew
        0.137 mW there; the full-load power, 19.025 mW, stays over 18.4 mW,
        mostly through the tree's clock gates and buffers (run record r18,
        section 5).

@@ -367,15 +367,15 @@ Stage          Mode   Run      Count    Median   P99      Max      Margin
 =============  =====  =======  =======  =======  =======  =======  ==========
 After tree     func   r15      19,648   +0.5     +4.3     +12.7    20 to 13
                       r16      19,090   +0.5     +4.3     +14.7    13 to 15
-                                            r17      19,359   +0.6     +4.3     +11.2    15 to 12
+                      r17      19,359   +0.6     +4.3     +11.2    15 to 12
                       r18      22,713   +0.5     +4.4     +24.4    15 to 25
 Global route   func   r15      21,012   +0.5     +4.7     +11.8    20 to 12
                       r16      19,886   +0.5     +4.0     +10.8    12 to 11
-                                            r17      20,016   +0.6     +5.4     +11.4    12
+                      r17      20,016   +0.6     +5.4     +11.4    12
                       r18      23,392   +0.5     +4.3     +12.2    12 to 13
 ECO            shift  r15      21,078   +0.5     +2.6     +5.1     5 to 6
                       r16      20,357   +0.6     +2.7     +4.9     6 to 5
-                                            r17      20,363   +0.6     +2.8     +5.7     6
+                      r17      20,363   +0.6     +2.8     +5.7     6
                       r18      23,596   +0.5     +2.4     +5.2     6
 =============  =====  =======  =======  =======  =======  =======  ==========
 

@@ -58,32 +58,32 @@ lists as ``own_power``.
 
 The figures against release 1.2's run e3 are listed below.
 
-==================================  ==============  ==============
-Figure                              e3 (1.2)        r18 (1.3)
-==================================  ==============  ==============
-Worst setup slack (SS)              +46.3 ps        +41.0 ps
-Worst hold slack (FF)               +12.3 ps        +12.5 ps
-Synthesized cells                   62,644 (1.1)    61,898
-Placed cells                        70,815          70,664
-Standard-cell area                  11,739.1 um2    11,707.7 um2
-of which spare cells                --              111.4 um2
-Hold buffers                        2,082           2,495
-Full-load power (own, TT)           18.177 mW       19.025 mW
-Idle power (own, TT)                3.017 mW        3.094 mW
-Idle over full load                 16.60%          16.26%
-Power (sign-off)                    89.01 mW        89.72 mW
-Wire length                         513,723 um (1.1) 509,299 um
-core_clk skew                       70.2 ps         57.6 ps
-core_clk insertion delay            318.2 ps        277.2 ps
-axi_clk to core_clk skew            40.8 ps         12.4 ps
-Trunk balance                       0.8 ps          0.7 ps
-Gate enable slack                   +533.8 ps       +615.5 ps
-Clock slew (TT)                     48.4 ps         48.8 ps
-IR drop VDD, VSS                    1.26%, 1.56%    1.26%, 1.56%
-SLVT share                          6.13%           6.14%
-Reserved M7 tracks used             0               0
-Scan chains (core_clk)              1,193 to 1,203  1,209 to 1,211
-==================================  ==============  ==============
+==================================  ================  ==============
+Figure                              e3 (1.2)          r18 (1.3)
+==================================  ================  ==============
+Worst setup slack (SS)              +46.3 ps          +41.0 ps
+Worst hold slack (FF)               +12.3 ps          +12.5 ps
+Synthesized cells                   62,644 (1.1)      61,898
+Placed cells                        70,815            70,664
+Standard-cell area                  11,739.1 um2      11,707.7 um2
+of which spare cells                --                111.4 um2
+Hold buffers                        2,082             2,495
+Full-load power (own, TT)           18.177 mW         19.025 mW
+Idle power (own, TT)                3.017 mW          3.094 mW
+Idle over full load                 16.60%            16.26%
+Power (sign-off)                    89.01 mW          89.72 mW
+Wire length                         513,723 um (1.1)  509,299 um
+core_clk skew                       70.2 ps           57.6 ps
+core_clk insertion delay            318.2 ps          277.2 ps
+axi_clk to core_clk skew            40.8 ps           12.4 ps
+Trunk balance                       0.8 ps            0.7 ps
+Gate enable slack                   +533.8 ps         +615.5 ps
+Clock slew (TT)                     48.4 ps           48.8 ps
+IR drop VDD, VSS                    1.26%, 1.56%      1.26%, 1.56%
+SLVT share                          6.13%             6.14%
+Reserved M7 tracks used             0                 0
+Scan chains (core_clk)              1,193 to 1,203    1,209 to 1,211
+==================================  ================  ==============
 
 Figures marked (1.1) are release 1.1's run r17, which release 1.2's ECO
 left as they were within a few cells.
