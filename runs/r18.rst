@@ -113,6 +113,18 @@ drc alone, ``--seed 3``     68 of 336    PASS, 0     60,851 in 14 rules
 The command does not list the windows that it draws, so how far the three
 draws overlap, and whether they hold spare cells, was not counted.
 
+``make handoff`` wrote the views into ``build/pte/handoff`` and its check
+passed: every worst setup and hold slack of a plain timing session on the
+hand-off netlist, SPEF and constraints matched the sign-off run's within
+0.001 ps, and every worst output slack within 0.062 ps; the models'
+port slacks lay from 3.13 ps below to 2.38 ps above the netlist's
+(reset and scan ports from 3.13 below to 2.26 above). ``make
+lef-compare`` found the abstract's 382 pins and its size equal to release
+1.2's pin list (``flow/abstract_pins_1.2.txt``), and failed (exit 1,
+``pin VDD differs``) on a copy of that list with one VDD stripe moved by
+0.1 um. The pin order and reserved-track checks passed on the hand-off
+DEF and LEF.
+
 3. Clock tree before routing
 ============================
 
