@@ -19,7 +19,6 @@ from def_reader import DefError
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 TREE_ROOT_PORT = "core_clk"
 UNGATED_BRANCH = "core_clk_ungated_branch"
-REGION_GATE = re.compile(r"^u_gate_\w+[./]u_icg$")
 ENABLE_PORT = "scan_en"
 AREA_BOUNDS = (0.005, 0.015)
 SHOWN = 6
@@ -335,32 +334,22 @@ def chain_loads(design, macros, net, flop):
 
 
 def trace_clock(design, macros, net):
-    """Walk back from a flop's clock net through buffers, inverters and at
-    most one regional gate: the end, the gate passed, the cells passed, and
-    what stopped the walk when it ends short of a port."""
-    cells = []
+    """Walk back from a flop's clock net as trace_back does, through at most
+    one regional gate: the end, the gate passed, the cells passed, and what
+    stopped the walk when it ends short of a port."""
+    end, cells, stop = trace_back(design, macros, net, passable)
     gate = None
-    for _ in range(200):
-        drivers = design.drivers(macros, net)
-        if len(drivers) != 1:
-            return None, gate, cells, "%d drivers on %s" % (len(drivers), net)
-        instance, pin = drivers[0]
-        if instance == "PIN":
-            return drivers[0], gate, cells, None
-        master = design.components[instance][0]
-        if REGION_GATE.match(instance.replace("\\", "")) and gate is None:
-            gate = instance
-            input_pin = "CLK"
-        elif passable(master):
-            inputs = macros[master].inputs()
-            input_pin = inputs[0] if len(inputs) == 1 else None
-        else:
-            return None, gate, cells, "%s (%s)" % (instance, master)
-        cells.append(instance)
-        net = design.net_of(instance, input_pin) if input_pin else None
+    if end is not None and end[0] != "PIN" and spares.GATE_PATTERN.match(end[0].replace("\\", "")):
+        gate = end[0]
+        cells = cells + [gate]
+        net = design.net_of(gate, "CLK")
         if net is None:
-            return None, gate, cells, "%s input open" % instance
-    return None, gate, cells, "a loop at %s" % net
+            return None, gate, cells, "%s input open" % gate
+        end, more, stop = trace_back(design, macros, net, passable)
+        cells = cells + more
+    if end is not None and end[0] != "PIN":
+        return None, gate, cells, "%s (%s)" % (end[0], design.components[end[0]][0])
+    return end, gate, cells, stop
 
 
 def check_flops(plan, design, macros):
