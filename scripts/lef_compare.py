@@ -128,17 +128,15 @@ def main():
         elif base[2][pin] != new[2][pin]:
             faults.append(f"pin {pin} differs")
 
+    print(f"FIGURE lef_pins {len(new[2])}")
     if base[3] is None:
-        print(f"FIGURE lef_pins {len(new[2])}")
         print("lef_compare: the base is a pin list, so obstructions are not compared")
         removed = added = Counter()
     else:
         removed = base[3] - new[3]
         added = new[3] - base[3]
-    layers = sorted({layer for layer, _ in list(removed) + list(added)}, key=str)
-    if base[3] is not None:
-        print(f"FIGURE lef_pins {len(new[2])}")
         print(f"FIGURE obstruction_shapes_changed {sum(removed.values()) + sum(added.values())}")
+    layers = sorted({layer for layer, _ in list(removed) + list(added)}, key=str)
     for layer in layers:
         print(f"lef_compare: obstructions on {layer}: {sum(n for (l, _), n in removed.items() if l == layer)} "
               f"shapes gone, {sum(n for (l, _), n in added.items() if l == layer)} new")
