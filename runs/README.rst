@@ -458,6 +458,26 @@ standard-cell area without fill and taps.
      - 0
      - 11,708 (11,596 without spares)
      - 70,664 cells, 912 spare cells, 2,495 hold buffers, 4,351 taps, 20 macros
+   * - r17 rebuild
+     - 9c910f2
+     - release 1.1's make final on release 1.3's machine, to compare power with r18 by the same estimate; final DEF equal to r17's by SHA-256; not signed off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as r17
+     - as r17; full-load power 18.357 mW by the flow's own extraction (r18: 19.217)
+   * - e3 rebuild
+     - e2e676b
+     - release 1.2's make final and make release-eco on release 1.3's machine, to show that release 1.2 rebuilds from its commit; not signed off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 1.1's DEF with r17's SHA-256; ECO: 5 cells added, 2 removed, none moved or resized, as e3
 
 2. Records
 ==========
