@@ -12,7 +12,11 @@ drawn with ones rare and a quarter with ones common, so that wide gates
 switch. A register changes where its next state (its data behind its clock
 gates' enables) differs. Where only its data differs, a SAT proof of the
 next state decides, since the data may differ only while the gates are
-shut. A changed register's new cone is copied into the layout up to the
+shut. With --prove-all, every other register is proved too, since a change
+that only a rare state reaches (the decode of one register address, say)
+leaves the signatures equal; a proof that ends undecided fails the run.
+Spare cells of the layout (--spares) are left out of the comparison. A
+changed register's new cone is copied into the layout up to the
 first nets that the layout already carries: a layout net with the same
 signature is taken only once a SAT proof shows the two equal, with the
 nets below already taken as proven cut points. Nothing else decides a
@@ -33,7 +37,8 @@ The edit list has one line a step, tab-separated:
   move     CELL PIN NET        a pin of a layout cell moves to another net
   clock    NAME REGISTER       a new flop takes the clock net of a layout register
   scan     NAME                a new flop joins the scan chain beside it
-Exits 1 when a difference cannot be patched or a file cannot be read.
+--changed writes the changed registers, one a line, for a patch that is
+mapped onto spare cells instead of copied. Exits 1 when a difference cannot be patched or a file cannot be read.
 """
 
 import argparse
@@ -584,6 +589,22 @@ class Prover:
                                 {"e": enable, "d": data, "q": current})
         return following, enable
 
+    def decide(self, first, second):
+        """True where proven equal, False where a state tells them apart,
+        None where a cone is too large or the budget runs out."""
+        if first is None or second is None:
+            return None
+        if first == second:
+            return True
+        for assumptions in ([first, -second], [-first, second]):
+            self.solver.conf_budget(CONFLICT_BUDGET)
+            differ = self.solver.solve_limited(assumptions=assumptions)
+            if differ is None:
+                return None
+            if differ:
+                return False
+        return True
+
     def equal(self, first, second):
         """True where proven equal; False where different or undecided."""
         if first is None or second is None:
@@ -750,6 +771,9 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--out", required=True, help="edit list to write")
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
+    parser.add_argument("--spares", help="pattern of the layout's spare cells, left out of the comparison")
+    parser.add_argument("--prove-all", action="store_true", help="prove every register, not only those that differ")
+    parser.add_argument("--changed", help="list of the changed registers to write")
     args = parser.parse_args()
 
     if Solver is None:
@@ -773,7 +797,9 @@ def main():
         # Registers, macro inputs and outputs
         old_registers = layout.registers()
         new_registers = new.registers()
-        gone = sorted(set(old_registers) - set(new_registers))
+        spare = re.compile(args.spares) if args.spares else None
+        gone = sorted(name for name in set(old_registers) - set(new_registers)
+                      if not (spare and spare.match(old_registers[name])))
         if gone:
             raise Patch(f"registers {gone[:5]} of the layout are gone; the patch removes none")
         added = sorted(set(new_registers) - set(old_registers))
@@ -787,7 +813,17 @@ def main():
         for register in sorted(set(new_registers) & set(old_registers)):
             old_next, old_data, old_enable = layout.next_state(old_registers[register])
             new_next, new_data, new_enable = new.next_state(new_registers[register])
+            if old_next == new_next and old_data == new_data and not args.prove_all:
+                continue
             if old_next == new_next and old_data == new_data:
+                old_literal, _ = prover.next_literal(layout, old_registers[register])
+                new_literal, _ = prover.next_literal(new, new_registers[register])
+                verdict = prover.decide(old_literal, new_literal)
+                if verdict is None:
+                    raise Patch(f"the proof of register {register} is undecided")
+                if verdict:
+                    continue
+                changed.append(register)
                 continue
             if old_next == new_next:
                 old_literal, old_gate = prover.next_literal(layout, old_registers[register])
@@ -859,6 +895,11 @@ def main():
         print(f"eco_cones: FAIL {error}")
         return 1
 
+    if args.changed:
+        with open(args.changed, "w") as out:
+            for register in changed:
+                out.write(register + "\n")
+
     with open(args.out, "w") as out:
         out.write(f"# Edit list written by scripts/eco_cones.py from {args.layout} and {args.new}\n")
         for line in patcher.lines + moves + clocks:
@@ -868,6 +909,8 @@ def main():
     for register in added:
         print(f"added register {register}, clocked as {[line[2] for line in clocks if line[0] == 'clock'][added.index(register)]}")
     print(f"FIGURE registers_proved_unchanged {len(proved_same)}")
+    if args.prove_all:
+        print(f"FIGURE registers_proved {len(set(new_registers) & set(old_registers))}")
     print(f"FIGURE registers_changed {len(changed)}")
     for register in changed:
         print(f"changed register {register}")
