@@ -179,7 +179,8 @@ The global registers are listed below.
 Offset   Name                   Type  Reset       Contents
 =======  =====================  ====  ==========  ==========================================
 0x0000   ID                     RO    0x50544531  block identifier
-0x0004   PARAMS                 RO    --          3:0 DPLL_CHANNELS, 15:8 holdover depth D
+0x0004   PARAMS                 RO    --          3:0 DPLL_CHANNELS, 15:8 holdover depth D,
+                                                  23:16 REVISION (release 1.4)
 0x0008   REGION_ENABLE          RW    0x3F        5:0 enables of R1 to R6 (bit 0 is R1)
 0x000C   STATUS                 RO    0           0 EST_VALID, 1 EST_CONVERGED,
                                                   13:8 channel c in holdover (bit 8 + c),
@@ -230,6 +231,29 @@ In releases 1.0 and 1.1 bit 24 reads 0 and ignores writes in both
 registers, and ID and PARAMS are the same in every release. Software can
 tell release 1.2 or later by writing 1 to IRQ_ENABLE bit 24 and reading it
 back.
+
+PARAMS bits 23:16 hold REVISION from release 1.4 on, the major release in
+bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14. The
+field is read-only, and a write to PARAMS is ignored and answered OKAY, as
+in every release. REVISION reads the same in every cycle out of reset,
+including the first read after any of the four resets ends. A read during
+a core_rst_n pulse is refused as section 2.3 gives. Bits 15:8 hold the
+holdover depth D modulo 256, so this block, with D = 256, reads 0 there.
+In releases 1.0 to 1.3 the ninth bit of D reached bit 16, so those
+releases read 0x01 in bits 23:16 and PARAMS reads 0x00010002. Bits 3:0
+and 15:8 read the same in every release. Software tells the releases apart
+as the table below gives.
+
+=======================  ======================================  ============
+PARAMS bits 23:16        IRQ_ENABLE bit 24, written 1, reads     Release
+=======================  ======================================  ============
+0x14                     1                                       1.4
+0x01                     1                                       1.2 or 1.3
+0x01                     0                                       1.0 or 1.1
+=======================  ======================================  ============
+
+A later release sets REVISION to its own number. Software must not read
+a release from bit 16 alone.
 Bits that a release leaves unused are ignored on write but may be defined
 by a later release, so software must write them as 0.
 
