@@ -2,9 +2,12 @@
 # ==========================================================================
 # spare_check.py  Hold a DEF to the spare-cell plan
 # ==========================================================================
-"""Usage: spare_check.py SITES_TSV DEF [--placed PLACED_DEF] [--floorplan FLOORPLAN_DEF] --lef LEF...
+"""Usage: spare_check.py SITES_TSV DEF [--placed PLACED_DEF] [--floorplan FLOORPLAN_DEF] [--used EDITS] --lef LEF...
 
-Exits 0 when every item passes, 1 when one fails or an input cannot be read.
+With --used, the edit list of a metal-only ECO names the spare cells that
+it wires in: each of their listed pins must be on its listed net, their
+other inputs stay tied, and every other spare cell stays as placed and
+tied with its outputs unloaded. Exits 0 when every item passes, 1 when one fails or an input cannot be read.
 """
 
 import argparse
@@ -230,7 +233,44 @@ def check_keepouts(plan, design, floorplan, macros):
     return report(not faults, "keep-outs", text)
 
 
-def check_ties(plan, design, macros):
+def read_used(path, design):
+    """Spare instance -> {pin: net} from the move lines of an edit list."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if not fields[0] or fields[0].startswith("#") or fields[0] == "net":
+                continue
+            if fields[0] != "move" or len(fields) != 4:
+                raise DefError("%s:%d: not a metal-only edit: %s" % (path, number, line.strip()))
+            _, instance, pin, net = fields
+            if SPARE_NAME.match(instance):
+                net = net if net in design.nets else re.sub(r"(?<!\\)([\[\]])", r"\\\1", net)
+                used.setdefault(instance, {})[pin] = net
+    if not used:
+        raise DefError("%s names no spare cell" % path)
+    return used
+
+
+def check_used(design, used):
+    faults = []
+    pins = 0
+    for instance, connections in sorted(used.items()):
+        if instance not in design.components:
+            faults.append("%s is not in the DEF" % instance)
+            continue
+        for pin, net in sorted(connections.items()):
+            pins += 1
+            found = design.net_of(instance, pin)
+            if found != net:
+                faults.append("%s/%s on %s, listed on %s" % (instance, pin, found or "no net", net))
+    if faults:
+        return report(False, "used as listed", "%s: %s" % (faults_count(faults), listing(faults)))
+    return report(True, "used as listed", "%d spare cells wired in, %d pins on their listed nets" % (len(used), pins))
+
+
+def check_ties(plan, design, macros, used=None):
+    used = used or {}
     faults = []
     inputs = 0
     outputs = 0
@@ -242,10 +282,13 @@ def check_ties(plan, design, macros):
             if instance not in design.components or cell == "tielo":
                 continue
             macro = macros[design.components[instance][0]]
+            listed = used.get(instance, {})
 
             # Tied inputs
             if cell != "tiehi":
                 for pin in ["D"] if cell in spares.FLOPS else macro.inputs():
+                    if pin in listed:
+                        continue
                     expected.add((instance, pin))
                     net = design.net_of(instance, pin)
                     if net != tie_net:
@@ -254,6 +297,8 @@ def check_ties(plan, design, macros):
             # Open outputs
             if cell not in spares.FLOPS:
                 for pin in macro.outputs():
+                    if pin in listed:
+                        continue
                     outputs += 1
                     net = design.net_of(instance, pin)
                     loads = design.loads(macros, net) if net else []
@@ -273,6 +318,8 @@ def check_ties(plan, design, macros):
             faults.append("%s also loads %s" % (tie_net, ", ".join("%s/%s" % c for c in others)))
     text = "%d tie nets, %d spare inputs on their group's spare_GG_low driven by its TIELOx1 alone, " \
            "%d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
+    if used:
+        text += ", %d cells wired in by the edit list left out" % len(used)
     if faults:
         text = "%s: %s" % (faults_count(faults), listing(faults))
     return report(not faults, "ties", text)
@@ -504,6 +551,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-area", type=float)
+    parser.add_argument("--used", help="edit list of a metal-only ECO")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -520,6 +568,7 @@ def main():
         for master in spares.masters():
             if master not in macros:
                 raise DefError("no LEF for %s" % master)
+        used = read_used(args.used, design) if args.used else None
     except (OSError, DefError) as error:
         print("FAIL read: %s" % error)
         return 1
@@ -534,7 +583,9 @@ def main():
         worst, passed = check_reach(plan, complete, design, macros)
         results.append(passed)
         results.append(check_keepouts(plan, design, floorplan, macros))
-        results.append(check_ties(plan, design, macros))
+        results.append(check_ties(plan, design, macros, used))
+        if used:
+            results.append(check_used(design, used))
         results.append(check_flops(plan, design, macros))
         results.append(check_area(design, macros, args.max_area))
         if placed:
