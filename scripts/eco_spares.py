@@ -5,16 +5,21 @@
 """Maps a change of a read-only register field onto the layout's spare
 cells, for a metal-only ECO, and writes the edit list.
 
-The field's registers (--field) load a constant under one condition P
-(the decode of a register read) and their old next state otherwise. Each
-register b of the field gets, between its old data net D and its data pin:
+The field's registers (--field, the changed ones by default) load a
+constant under one condition P (the decode of a register read) and their
+old next state otherwise. Each register gets two cells of one group
+between its old data net D and its data pin, in one of two forms:
 
-  old value 0 under P:  AOI21 (A1 = P, A2 = tie t, B = D), then INVx1
-  old value 1 under P:  INVx1 on D, then AOI21 (A1 = P, A2 = tie not t, B = not D)
+  AOI21 form, P on A1:      old value 0 under P: AOI21 (P, t, D), then INV
+                            old value 1 under P: INV on D, then AOI21 (P, not t, not D)
+  OAI21 form, not P on A1:  old value 0 under P: INV on D, then OAI21 (not P, not t, not D)
+                            old value 1 under P: OAI21 (not P, t, D), then INV
 
 so that the register loads t under P and D otherwise, and a later release
-changes t by moving A2 between its group's tie-low and tie-high nets alone.
-P is the AND of two layout nets (a NOR2 of their complements), or one net.
+changes t by moving A2 between its group's tie-low and tie-high nets
+alone. P, or its complement, is one layout net or the NOR2 (NAND2) of two,
+through a spare INV where a net has the other polarity. The form whose A2
+pins all stay on tie-low comes first, then the fewest cells.
 
 Every step is proved with the SAT solver of eco_cones.py, against the
 synthesized netlist of the changed RTL:
@@ -350,19 +355,30 @@ def main():
             if not on_allowed(data):
                 raise Mapping("the data net %s of %s is routed on %s, beyond the allowed layers" %
                               (data, register, sorted(routed[data] - allowed)))
+        # Each form of the registers' cells ties A2 of some of them high.
+        # A TIEHI of release 1.3 has no connection at all, so the netlist
+        # of 1.3 lacks it and wiring it in reads as an added cell: the form
+        # whose A2 pins all stay on the tie-low nets comes first.
+        def tie_value(form, register):
+            old_value, new_value = values[register]
+            if form == "nor":
+                return new_value if old_value == 0 else 1 - new_value
+            return 1 - new_value if old_value == 0 else new_value
+
         options = []
-        for net, polarity in singles:
-            if on_allowed(net):
-                options.append((0, spares.distance(spares.driver_place(net), centre), [(net, polarity)]))
-        for first, second in pairs:
-            if on_allowed(first[0]) and on_allowed(second[0]):
-                cells = 1 if first[1] == second[1] else 2
-                distance = sum(spares.distance(spares.driver_place(net), centre) for net, _ in (first, second))
-                options.append((cells, distance, [first, second]))
+        for inputs in [[single] for single in singles] + [list(pair) for pair in pairs]:
+            if not all(on_allowed(net_name) for net_name, _ in inputs):
+                continue
+            distance = sum(spares.distance(spares.driver_place(net_name), centre) for net_name, _ in inputs)
+            for form, wanted in (("nor", 1 if len(inputs) == 1 else -1), ("nand", -1 if len(inputs) == 1 else 1)):
+                inverters = sum(1 for _, polarity in inputs if polarity != wanted)
+                cells = inverters + (len(inputs) == 2)
+                high = sum(tie_value(form, register) for register in field)
+                options.append((high, cells, distance, form, inputs))
         if not options:
             raise Mapping("no net or pair of nets that carries P is routed on the allowed layers alone")
-        _, _, chosen = min(options, key=lambda option: (option[0], option[1]))
-        points = [spares.driver_place(net) for net, _ in chosen] + [centre]
+        _, _, _, form, chosen = min(options, key=lambda option: option[:3])
+        points = [spares.driver_place(net_name) for net_name, _ in chosen] + [centre]
 
         def nearest(prefix):
             candidates = spares.of(prefix)
@@ -370,33 +386,34 @@ def main():
                 raise Mapping("no unused %s" % prefix)
             return min(candidates, key=lambda item: sum(spares.distance(item[1][3], point) for point in points))[0]
 
+        # P for the AOI21 form, its complement for the OAI21 form, from
+        # inputs of the gate's polarity: negative for a NOR2, positive for
+        # a NAND2, through a spare INV where a net has the other one
         select = args.prefix + "_select"
+        wanted = -1 if form == "nor" else 1
         if len(chosen) == 1:
-            select, polarity = chosen[0]
-            form = "nor" if polarity == 1 else "nand"
-        else:
-            inputs = list(chosen)
-            if inputs[0][1] != inputs[1][1]:
-                positive = 0 if inputs[0][1] == 1 else 1
+            wanted = -wanted
+        inputs = []
+        for index, (net_name, polarity) in enumerate(chosen):
+            if polarity != wanted:
                 inverter = nearest("INVx1")
-                use(inverter, "complement of %s" % inputs[positive][0], centre)
-                complement = net(args.prefix + "_select_in")
-                move(inverter, "A", inputs[positive][0])
+                use(inverter, "complement of %s" % net_name, centre)
+                complement = net("%s_select_in%s" % (args.prefix, "" if len(chosen) == 1 else index))
+                move(inverter, "A", net_name)
                 move(inverter, "Y", complement)
-                inputs[positive] = (complement, -1)
-            if inputs[0][1] == -1:
-                gate = nearest("NOR2")
-                form = "nor"
-                role = "P = NOR2 of %s and %s" % (inputs[0][0], inputs[1][0])
-            else:
-                gate = nearest("NAND2")
-                form = "nand"
-                role = "not P = NAND2 of %s and %s" % (inputs[0][0], inputs[1][0])
-            use(gate, role, centre)
+                net_name = complement
+            inputs.append(net_name)
+        if len(inputs) == 1:
+            select = inputs[0]
+        else:
+            master = "NOR2" if form == "nor" else "NAND2"
+            gate = nearest(master)
+            use(gate, "%s = %s of %s and %s" % ("P" if form == "nor" else "not P", master, inputs[0], inputs[1]),
+                centre)
             net(select)
             move(gate, "Y", select)
-            move(gate, "A", inputs[0][0])
-            move(gate, "B", inputs[1][0])
+            move(gate, "A", inputs[0])
+            move(gate, "B", inputs[1])
         gate_master = "AOI21" if form == "nor" else "OAI21"
         print("eco_spares: P from %s; the field takes %s and INV" %
               (" and ".join("%s%s" % ("" if polarity == 1 else "not ", net_name) for net_name, polarity in chosen),
