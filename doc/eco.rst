@@ -1,10 +1,21 @@
 .. ==========================================================================
-.. eco.rst  Release 1.2 functional ECO
+.. eco.rst  ECO flows of the pte level
 .. ==========================================================================
 
 ====================================
-Milkwort-PTE release 1.2 ECO
+Milkwort-PTE ECO flows
 ====================================
+
+A late change reaches a signed-off layout in one of two ways. The
+all-layer ECO adds, removes and places cells and routes on every layer,
+as release 1.2 did on release 1.1 (sections 1 to 3). The metal-only ECO
+wires in spare cells that the base layers already hold and reroutes only
+the nets whose pins change, on the fewest metal layers, as release 1.4
+does on release 1.3 (sections 4 to 7). In both, the frozen release's
+sources and scripts stay as they are, the RTL, model and case changes are
+a patch in ``eco/`` that make applies to a copy, the ECO is a scripted
+stage on the frozen release's final database, and the ECO has a sign-off
+configuration of its own.
 
 Release 1.2 adds one interrupt, IRQ_STATUS bit 24, which every dropped
 record sets (interface, section 3.1). The change is made as a functional
@@ -17,10 +28,8 @@ From release 1.3 the change is part of the sources, and the patch, the
 make targets and the sign-off configuration of 1.2 are gone from the
 project. Release 1.2 rebuilds from commit e2e676b, where they stand
 (README, section 5). ``scripts/eco_cones.py``, ``scripts/eco_design.py``
-and ``flow/release_eco.tcl`` stay as the project's functional-ECO flow: a
-later all-layer fix takes them with targets of its own, and a metal-only
-fix starts from the spare cells of release 1.3 (physical design, section
-9). This document describes the flow as release 1.2 ran it.
+and ``flow/release_eco.tcl`` stay as the project's all-layer ECO flow.
+Sections 1 to 3 describe the flow as release 1.2 ran it.
 
 1. Change
 =========
@@ -152,3 +161,210 @@ Cells removed                      only dead cells (frozen placement)
 Cells added                        at most 60 (sign-off goal)
 Release 1.1 targets                every figure of the README's targets table
 =================================  ==============================================
+
+4. Metal-only ECO: change
+=========================
+
+Release 1.4 adds the read-only field REVISION to PARAMS bits 23:16, which
+reads 0x14 (interface, section 3.1). It is made as a chip team makes a
+change after the base masks are cut: on the final database of release
+1.3 (run r18, layout commit 990f7f3), every cell stays as and where it
+is, and spare cells of the 1.3 placement (physical design, section 9) are
+wired in by the metal layers alone.
+
+4.1 RTL
+-------
+
+PARAMS is a constant of the register file. The patch sets REVISION to
+0x14 and keeps bits 15:0. The ninth bit of the holdover depth D = 256,
+which reached bit 16 in releases 1.0 to 1.3, no longer does, so three
+bits of the register read change: bit 16 falls to 0, and bits 18 and 20
+rise to 1. The register file answers a read in its DECODE state by
+loading the read value into response_data, so the registers that change
+are response_data[16], [18] and [20], and only in the state in which
+they load PARAMS. That condition, P, is the AND of 18 register values:
+the state is DECODE, the access is a read, and the word address is 1
+(address bits 15:2). Under P, bit 16 loaded 1 and now loads 0, and bits
+18 and 20 loaded 0 and now load 1. Off P each register loads what it
+loaded in release 1.3.
+
+The patch ``eco/release_1.4.patch`` holds this line with the model, its
+tests and the case generator. make applies it to a copy of the RTL, model
+and tests in ``build/release_1.4/src``, generates the cases there, and
+synthesizes the copy with the 1.3 script and settings, as release 1.2 did.
+
+4.2 Changed registers
+---------------------
+
+``scripts/eco_cones.py`` compares release 1.3's final netlist with the
+synthesized netlist of the patched RTL. The 4,096-state signatures of
+the 1.2 flow do not reach P, whose 18 register values occur together in
+one random state of 262,144, and left every register equal. With
+``--prove-all`` each of the 15,950 registers that both netlists hold is
+proved with the SAT solver, and an undecided proof fails the run. The
+spare flops, which the patched netlist lacks, are left out
+(``--spares``). Exactly response_data[16], [18] and [20] differ. The cone
+list that the script also writes, 47 new cells, is what an all-layer ECO
+would add, and is not used.
+
+5. Metal-only ECO: mapping onto spare cells
+===========================================
+
+5.1 Logic
+---------
+
+No layout net carries P. ``scripts/eco_spares.py`` proves P to be a cube
+of the 18 register values and searches the read path for nets that each
+imply part of it. Four pairs of layout nets have P as their AND. Only one
+pair lies wholly on M1 to M4, and a net that the ECO touches loses its old
+wires and is routed again, so a net with wires above M4 would change those
+masks too. The pair is _066704_ (state DECODE, a read and address bits
+15:8 zero) and _049135_, whose complement holds address bits 7:2. The
+complement of P takes two spare cells:
+
+* an INVx1 gives the complement of _049135_ on eco14_select_in0;
+* a NAND2x1 of that and _066704_ gives the complement of P on
+  eco14_select.
+
+Each changed register takes an OAI21x1 and an INVx1 of one group, and
+loads t under P and its old data D otherwise:
+
+=========================  ================================================  ======================
+Register, value under P    Cells                                             A2 of the OAI21
+=========================  ================================================  ======================
+0, now 1 (bits 18, 20)     INV on D, then OAI21 (A1 = not P, A2 = not t,     group's tie-low
+                           B = not D) to the D pin                           (not t = 0)
+1, now 0 (bit 16)          OAI21 (A1 = not P, A2 = t, B = D), then INV to    group's tie-low (t = 0)
+                           the D pin
+=========================  ================================================  ======================
+
+A2 stays on the group's tie-low net, where the spare plan put it. The
+other form, an AOI21 on P, would tie A2 high for all three registers. It
+was routed first, and sign-off's frozen check then counted the two TIEHIx1
+cells that it wires in as added cells: release 1.3's netlist holds each
+TIEHI with no connection at all (``runs/e5.rst``). ``eco_spares.py`` takes
+the form whose A2 pins all stay low when one exists, then the fewest
+cells. It proves, against the synthesized netlist of the patched RTL, that
+every changed register of the edited layout has the new next state.
+
+5.2 Bits wired
+--------------
+
+Only the three bits that change are wired. The alternative wires all
+eight REVISION bits through a gate each now, each with its value on a
+tie, so that a later release changes its code by moving A2 pins between
+a group's tie-low and tie-high nets alone. That takes 18 spare cells,
+and the nearest groups with eight such gates and eight INV cells lie 17
+to 31 um from the registers. Routed on M2 to M4 with every other wire
+held, it left 14 shorts against held wires where the data nets of the far
+groups run beside their return nets (``runs/e4.rst``), so it needs M5 and
+V4 as well. The three-bit ECO routes clean on M1 to M4. A later release
+changes a wired bit by a tie move, in M1 to M3 of its group. Each other
+bit that it changes takes a gate and an INV from a nearby group and one
+more branch of eco14_select, on the same layers as this ECO.
+
+5.3 Spare cells
+---------------
+
+``eco_spares.py`` takes the unused spare cells of the rules of
+``scripts/spare_nearest.py``. The OAI21 and INV of a register come from
+one group, nearest pairs first over all registers. The gates of the
+complement of P are the nearest to their inputs' drivers and the
+registers. The cells used are listed below with their Manhattan distance
+from the register they serve, or for the gates of P from the registers'
+centre.
+
+=================  ===========  ========  ===================================
+Spare cell         Master       Distance  Role
+=================  ===========  ========  ===================================
+spare_18_inv0      INVx1        7.38 um   complement of _049135_
+spare_18_nand1     NAND2x1      10.16 um  complement of P on eco14_select
+spare_18_oai0      OAI21x1      6.34 um   response_data[16], to the INV
+spare_18_inv1      INVx1        7.40 um   response_data[16], to the D pin
+spare_23_oai0      OAI21x1      20.66 um  response_data[18], to the D pin
+spare_23_inv0      INVx1        21.55 um  response_data[18], on D
+spare_23_oai1      OAI21x1      21.84 um  response_data[20], to the D pin
+spare_23_inv1      INVx1        22.46 um  response_data[20], on D
+=================  ===========  ========  ===================================
+
+Group 18 lies beside response_data[16]. Its two OAI21 cells could serve
+two bits, but its two INV cells go to P and bit 16, so bits 18 and 20
+take group 23, the next group with two OAI21 and two INV cells, 20 um
+away.
+
+5.4 Nets
+--------
+
+The edit list moves 23 pins and creates 8 nets, and names no instance to
+create, remove, move or resize. 15 nets change and are routed again:
+
+* of release 1.3: _066704_ and _049135_, which gain a spare input; the
+  data nets of the three registers (_067215_, _067547_, _067587_), which
+  now end at a spare input; and the tie nets spare_18_low and
+  spare_23_low, which lose the pins that leave them;
+* new: eco14_select_in0, eco14_select, and the two nets of each register
+  between its cells and its D pin.
+
+6. Metal-only ECO: layout
+=========================
+
+The ECO starts only from a database whose final DEF has the SHA-256 of
+run r18's (``eco/release_1.3_def.sha256``), the database on which the
+edit list was made and reviewed. ``flow/spare_route.tcl`` then works in a
+scratch session on that DEF:
+
+1. The edit list is applied. A line other than a pin move or a new net
+   stops the session, and so does a change of the instance count.
+2. Each changed net loses its wires.
+3. Every other net is held: it is made special, with each of its wire and
+   via shapes as a special shape at the same place. The router moves
+   neighbours and clock trunks of ordinary nets, fixed wires included,
+   but never special wiring.
+4. Global and detailed routing run on the changed nets alone, on M2 to M4,
+   with pins reached through V1 as in the flow. A routing violation left
+   at the end, or an antenna violation on a changed net, stops the ECO.
+
+``scripts/eco_splice.py`` then copies release 1.3's final DEF line for
+line and takes each changed net's entry, pins and wiring, from the scratch
+DEF, so that every other net's wires and vias are exactly those of run
+r18. It stops when the two DEFs differ outside their nets (a cell or pin
+moved). The spliced DEF takes the place of the fill stage's database in
+a flow variant of its own, whose final report and GDS merge are the
+flow's. No repair runs: a setup or hold miss on the new paths would be
+mended with a spare buffer or by the route, or listed.
+
+``make eco-timing`` extracts the ECO's layout and times the worst setup
+and hold path through each used spare cell's output and each rerouted net,
+in both modes at SS and FF, one corner a session.
+
+7. Metal-only ECO: sign-off
+===========================
+
+The configuration ``signoff/pte_eco.toml`` has the limits of release 1.3,
+reads the patched sources and compares the final DEF with release 1.3's.
+Its frozen keeps are ports, pins, pin order, outline, placement, base
+layers and the clock tree, with no exception. Its layers key holds every
+layer from V4 to V9, M5 to M9 included, to release 1.3's wires, vias and
+fill, so that only M1 to M4 and V1 to V3 may change. The ECO's own
+targets are listed below, beside every target of release 1.3.
+
+=================================  ==============================================
+Target                             Bound
+=================================  ==============================================
+Cells added, removed, moved,       0 each (sign-off goals)
+resized
+Nets rerouted                      at most 15, the plan's count (sign-off goal)
+Layers changed                     M1 to M4 and V1 to V3 alone (frozen layers,
+                                   ``scripts/eco_layers.py``)
+Spare cells                        those of the edit list wired as listed,
+                                   every other one as placed and tied
+                                   (``make own-spares``)
+Release 1.3 targets                every figure of the README's targets table
+=================================  ==============================================
+
+``scripts/spare_check.py --used`` reads the edit list: each listed pin of
+a used spare cell must be on its listed net, the used cells' other inputs
+stay on their group's tie-low net, and every other spare cell stays as
+placed, tied, with its outputs unloaded. A used cell that the list omits
+fails the tie item, and a listed cell left tied fails the item "used as
+listed".

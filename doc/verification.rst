@@ -347,6 +347,65 @@ signoff/pte.toml --only coverage``) gave 98.8% of lines (1304 of 1320) and
 98.2% of branches (537 of 547), as in release 1.2. The mutant check was not
 run.
 
+1.9 Release 1.4
+---------------
+
+Release 1.4 puts REVISION, 0x14, in PARAMS bits 23:16 (interface, section
+3.1), so PARAMS reads 0x00140002 where releases 1.0 to 1.3 read
+0x00010002. The patch ``eco/release_1.4.patch`` changes the model's PARAMS
+value, the model tests and the case generator, and leaves the bench and
+its list of runs as they are. A model test reads PARAMS, the field, the
+value for four and six channels (0x00148004 and 0x00145506), three writes
+(0, 0xFFFFFFFF and 0x00010002) that are refused with SLVERR and leave it
+unchanged, and the value after a core reset.
+
+The cases read PARAMS in the first access after each of the four resets,
+taken on the first ready after the release: after the mid-traffic
+core_rst_n, the 30-cycle axi_rst_n, both ts_rst_n pulses and the syn_rst_n
+pulse. reset_core adds four placed pulses (a PARAMS read taken on the
+second axi_clk edge after the fall, PARAMS writes taken on the first and
+second edge, all SLVERR with data 0, and a PARAMS read held over the
+pulse), each followed by a read after the release, then three plain
+writes of PARAMS, each followed by a read, and two placed pulses with
+traffic (a read on the first edge and a read held over a pulse placed at
+267 and 800 ps). reset_axi adds a PARAMS write cut as its ready rises and
+a pulse alone, each followed by a read. With the patch, the reset_core run
+has 14 placed core_rst_n pulses with traffic and reset_axi 10 axi_rst_n
+pulses, and the reset-order check counts 29 entries in reset_core and 36
+in all. The new accesses come after each run's earlier stimulus, so no
+earlier record or access moves.
+
+The runs below were made on copies of the sources in a build folder, each
+with the sign-off bench (``--only bench``), and with the model tests.
+
+==================================  ============================================
+Sources                             Result
+==================================  ============================================
+1.3 RTL, 1.3 cases                  bench passes, 18 of 18 items
+1.4 RTL, 1.4 cases                  bench passes, 18 of 18 items
+1.3 RTL, 1.4 cases                  bench fails, 12 of 18: the six runs that
+                                    read PARAMS (holdover, axi and the four
+                                    reset runs), each on its first PARAMS read
+                                    ("read of 0004 gave 00010002, expected
+                                    00140002"). With ``+keep_going`` every
+                                    PARAMS check fails and nothing else
+1.4 RTL with REVISION 0x94 or 0x16  bench fails, 12 of 18, the same six runs
+1.4 model tests on the 1.3 model    2 of 20 fail
+==================================  ============================================
+
+Coverage and mutants of the patched copy (``--only bench,coverage,mutants``)
+gave 98.8% of lines (1304 of 1320) and 98.2% of branches (537 of 547), as
+release 1.3, and the default draw caught 27 of 30 mutants, 18 of 20 in
+control logic. The survivors are 2, 11, 13, 91 and 103, none in the
+PARAMS read, and the draw placed no mutant in it. The release 1.3 sources
+give the same 27 of 30 on this machine: mutant 11, set aside in release
+1.3's run, now reached its time limit in the set-aside analysis and
+stands as a survivor.
+
+The bench cannot place an access within a ts_rst_n or syn_rst_n pulse, so
+PARAMS is read only after those, and the access it offers within a
+core_rst_n pulse while traffic runs is fixed to ID.
+
 2. Coverage and mutants
 =======================
 
