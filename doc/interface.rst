@@ -234,8 +234,8 @@ back.
 
 PARAMS bits 23:16 hold REVISION from release 1.4 on, the major release in
 bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14. The
-field is read-only, and a write to PARAMS is ignored and answered OKAY, as
-in every release. REVISION reads the same in every cycle out of reset,
+field is read-only: a write to PARAMS is refused with SLVERR and changes
+nothing, as in every release (section 2.3). REVISION reads the same in every cycle out of reset,
 including the first read after any of the four resets ends. A read during
 a core_rst_n pulse is refused as section 2.3 gives. Bits 15:8 hold the
 holdover depth D modulo 256, so this block, with D = 256, reads 0 there.
