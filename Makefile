@@ -21,6 +21,10 @@ include flow/hold_margins.mk
 
 .PHONY: synth floorplan place cts route eco final picture clock-report equivalence early FORCE
 
+# A recipe that fails leaves no target behind, so that the next make runs
+# it again.
+.DELETE_ON_ERROR:
+
 # A stage is redone when the content of its inputs changes. Each stamp holds
 # a digest of the stage's own inputs and is rewritten only when it differs.
 STAMP = python3 scripts/stamp.py
@@ -194,12 +198,7 @@ RELEASE_DEF     = $(RELEASE_BUILD)/final/pte.def
 RELEASE_NETLIST = $(RELEASE_BUILD)/final/pte.v
 RELEASE_GDS     = $(RELEASE_BUILD)/final/pte.gds
 
-# Metal layers that the changed nets may use, and the router's span of
-# them: pins are reached from M2 through V1, as in the flow.
-ECO_LAYERS       = M1 M2 M3 M4
-ECO_BOTTOM_LAYER = M2
-ECO_TOP_LAYER    = M4
-ECO_MASKS        = M1 V1 M2 V2 M3 V3 M4
+include flow/spare_eco.mk
 
 eco-source: $(RELEASE_JSON)
 eco-changed: $(RELEASE_CHANGED)
@@ -241,17 +240,17 @@ eco-equivalence: $(ECO_NETLIST)
 	$(call run_equivalence,$(ECO_NETLIST))
 
 # The changed registers, each proved against release 1.3's final netlist.
-# The ECO was planned and reviewed on release 1.3's final DEF of run r18,
-# whose SHA-256 eco/release_1.3_def.sha256 holds, so a rebuilt database
-# that differs stops it. The cone list beside it is what an all-layer ECO
+# The ECO was planned and reviewed on release 1.3's final DEF, netlist and
+# constraints of run r18, whose SHA-256 eco/release_1.3.sha256 holds, so a
+# rebuilt database that differs stops it. The cone list beside it is what an all-layer ECO
 # would add, and is not used.
 $(RELEASE_LAYOUT)/changed.stamp: FORCE
 	mkdir -p $(RELEASE_LAYOUT)
 	$(STAMP) $@ scripts/eco_cones.py scripts/idle_power.py
 
-$(RELEASE_CHANGED): $(RELEASE_SYNTH) $(FINAL_GDS) $(RELEASE_LAYOUT)/changed.stamp eco/release_1.3_def.sha256
-	echo "$$(cat eco/release_1.3_def.sha256)  $(FINAL_DEF)" | sha256sum --check --quiet \
-	    || { echo "the rebuilt release 1.3 DEF differs from run r18's"; exit 1; }
+$(RELEASE_CHANGED): $(RELEASE_SYNTH) $(FINAL_GDS) $(RELEASE_LAYOUT)/changed.stamp eco/release_1.3.sha256
+	cd $(DESIGN_DIR) && sha256sum --check --quiet $(abspath eco/release_1.3.sha256) \
+	    || { echo "the rebuilt release 1.3 views differ from run r18's"; exit 1; }
 	python3 scripts/eco_cones.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --new $(RELEASE_SYNTH) \
 	    --liberty $(ASAP7_LIBS) --spares '^spare_[0-9]+_' --prove-all --changed $@.new \
 	    --out $(RELEASE_LAYOUT)/cones.tsv > $(RELEASE_LAYOUT)/cones.log || { cat $(RELEASE_LAYOUT)/cones.log; exit 1; }
@@ -262,11 +261,11 @@ $(RELEASE_CHANGED): $(RELEASE_SYNTH) $(FINAL_GDS) $(RELEASE_LAYOUT)/changed.stam
 # between nets alone
 $(RELEASE_LAYOUT)/edits.stamp: FORCE
 	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ scripts/eco_spares.py scripts/eco_cones.py scripts/spare_nearest.py scripts/def_reader.py
+	$(STAMP) $@ scripts/eco_spares.py scripts/eco_cones.py scripts/spare_nearest.py scripts/def_reader.py flow/spare_eco.mk
 
 $(RELEASE_EDITS): $(RELEASE_CHANGED) $(RELEASE_LAYOUT)/edits.stamp
 	python3 scripts/eco_spares.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --new $(RELEASE_SYNTH) \
-	    --liberty $(ASAP7_LIBS) --changed $(RELEASE_CHANGED) --lef $(PLATFORM_LEFS) --prefix eco14 \
+	    --liberty $(ASAP7_LIBS) --changed $(RELEASE_CHANGED) --lef $(PLATFORM_LEFS) --prefix $(ECO_PREFIX) \
 	    --layers $(ECO_LAYERS) --out $@.new --report $(RELEASE_LAYOUT)/spares.tsv \
 	    > $(RELEASE_LAYOUT)/spares.log || { cat $(RELEASE_LAYOUT)/spares.log; exit 1; }
 	grep -v '^eco_spares: P is' $(RELEASE_LAYOUT)/spares.log
@@ -277,7 +276,8 @@ $(RELEASE_EDITS): $(RELEASE_CHANGED) $(RELEASE_LAYOUT)/edits.stamp
 # changed net stops the ECO.
 $(RELEASE_LAYOUT)/layout.stamp: FORCE
 	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ flow/spare_route.tcl flow/kit.tcl scripts/eco_splice.py flow/def_to_db.tcl
+	$(STAMP) $@ flow/spare_route.tcl flow/kit.tcl scripts/eco_splice.py flow/def_to_db.tcl scripts/eco_layers.py \
+	    flow/spare_eco.mk
 
 $(RELEASE_ROUTED): $(RELEASE_EDITS) $(RELEASE_LAYOUT)/layout.stamp
 	ECO_START_DEF=$(FINAL_DEF) ECO_EDITS=$(RELEASE_EDITS) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
@@ -294,21 +294,22 @@ $(RELEASE_RESULTS)/6_1_fill.odb: $(RELEASE_ROUTED)
 	mkdir -p $(RELEASE_RESULTS)
 	rm -f $(RELEASE_RESULTS)/6_*
 	python3 scripts/eco_splice.py $(FINAL_DEF) $(RELEASE_ROUTED) $(RELEASE_LAYOUT)/nets.txt $(RELEASE_LAYOUT)/pte.def
+	cp $(ORFS_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/6_1_fill.sdc
 	STAGE_DEF=$(RELEASE_LAYOUT)/pte.def STAGE_DB=$@ $(LAYOUT_TOOL) flow/def_to_db.tcl > $(RELEASE_LAYOUT)/db.log 2>&1 \
 	    || { tail -20 $(RELEASE_LAYOUT)/db.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/6_1_fill.sdc
 
 # The ECO's database takes the place of the fill stage's in a flow variant
-# of its own, whose final report and GDS merge are the flow's.
+# of its own, whose final report and GDS merge are the flow's. The GDS is
+# written last, once the final DEF has passed the layer check.
 $(RELEASE_GDS): $(RELEASE_RESULTS)/6_1_fill.odb
 	$(ORFS_MAKE) FLOW_VARIANT=release_1.4 do-6_report do-gds
 	mkdir -p $(dir $@)
 	STAGE_DB=$(RELEASE_RESULTS)/6_final.odb STAGE_DEF=$(RELEASE_DEF) $(LAYOUT_TOOL) flow/write_def.tcl
 	cp $(RELEASE_RESULTS)/6_final.v $(RELEASE_NETLIST)
-	cp $(RELEASE_RESULTS)/6_final.gds $@
 	python3 scripts/eco_layers.py $(FINAL_DEF) $(RELEASE_DEF) --nets $(RELEASE_LAYOUT)/nets.txt \
 	    --layers $(ECO_MASKS) > $(RELEASE_LAYOUT)/layers.txt || { cat $(RELEASE_LAYOUT)/layers.txt; exit 1; }
 	grep -E '^(eco_layers|layers changed)' $(RELEASE_LAYOUT)/layers.txt
+	cp $(RELEASE_RESULTS)/6_final.gds $@
 
 $(RELEASE_DEF) $(RELEASE_NETLIST): $(RELEASE_GDS)
 

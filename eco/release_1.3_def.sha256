@@ -1,1 +1,0 @@
-8341317e0466afa5affa0351cc85ccc1db4cca37908b427bce3e4efbdc8c6ded
