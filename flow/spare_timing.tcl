@@ -72,11 +72,19 @@ if {![llength $points]} { error "spare_timing: nothing to time" }
 set format "%-6s %-6s %-4s %-34s %8s %8s  %s"
 set out [open $::env(TIMING_OUT) w]
 puts $out [format $format Mode Corner Kind Through Setup Hold "Setup endpoint"]
+set misses 0
 foreach {kind name object} $points {
     lassign [worst max $object] setup endpoint
     lassign [worst min $object] hold -
     set line [format $format $mode $corner $kind $name $setup $hold $endpoint]
     puts $out $line
     puts "spare_timing: $line"
+    foreach slack [list $setup $hold] {
+        if {$slack ne "-" && $slack < 0} { incr misses }
+    }
 }
 close $out
+
+# The extraction has one process corner, as sign-off's, so SS and FF read
+# the same parasitics.
+if {$misses} { error "spare_timing: $misses negative slacks in $mode at $corner" }

@@ -12,9 +12,10 @@ drawn with ones rare and a quarter with ones common, so that wide gates
 switch. A register changes where its next state (its data behind its clock
 gates' enables) differs. Where only its data differs, a SAT proof of the
 next state decides, since the data may differ only while the gates are
-shut. With --prove-all, every other register is proved too, since a change
-that only a rare state reaches (the decode of one register address, say)
-leaves the signatures equal; a proof that ends undecided fails the run.
+shut. With --prove-all, every other register, macro input and output is proved
+too, since a change that only a rare state reaches (the decode of one
+register address, say) leaves the signatures equal; a proof that ends
+undecided fails the run.
 Spare cells of the layout (--spares) are left out of the comparison. A
 changed register's new cone is copied into the layout up to the
 first nets that the layout already carries: a layout net with the same
@@ -835,12 +836,24 @@ def main():
                 raise Patch(f"register {register} changes its clock gates' enable")
             changed.append(register)
 
+        # Macro inputs and outputs stay as they are, proved with --prove-all
+        def unchanged(old_net, new_net, what):
+            if layout.value(old_net) != new.value(new_net):
+                return False
+            if not args.prove_all:
+                return True
+            verdict = prover.decide(prover.literal(layout, old_net), prover.literal(new, new_net))
+            if verdict is None:
+                raise Patch(f"the proof of {what} is undecided")
+            return verdict
+
         old_pins = layout.macro_inputs()
         for key, net in new.macro_inputs().items():
-            if key not in old_pins or layout.value(old_pins[key]) != new.value(net):
-                raise Patch(f"macro input {key[0]}/{key[1]}[{key[2]}] changes; the patch changes none")
+            what = f"macro input {key[0]}/{key[1]}[{key[2]}]"
+            if key not in old_pins or not unchanged(old_pins[key], net, what):
+                raise Patch(f"{what} changes; the patch changes none")
         for port, kind in new.ports.items():
-            if kind == "output" and not port.startswith("scan_out") and layout.value(port) != new.value(port):
+            if kind == "output" and not port.startswith("scan_out") and not unchanged(port, port, f"output {port}"):
                 raise Patch(f"output {port} changes; the patch changes only registers")
         if not changed and not added:
             raise Patch("no register differs")

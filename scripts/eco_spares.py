@@ -16,8 +16,8 @@ between its old data net D and its data pin, in one of two forms:
                             old value 1 under P: OAI21 (not P, t, D), then INV
 
 so that the register loads t under P and D otherwise, and a later release
-changes t by moving A2 between its group's tie-low and tie-high nets
-alone. P, or its complement, is one layout net or the NOR2 (NAND2) of two,
+changes t by moving A2 between its group's tie-low net and a constant 1,
+the output of an unused NAND2 of the group, whose inputs stay tied low. P, or its complement, is one layout net or the NOR2 (NAND2) of two,
 through a spare INV where a net has the other polarity. The form whose A2
 pins all stay on tie-low comes first, then the fewest cells.
 
@@ -355,10 +355,9 @@ def main():
             if not on_allowed(data):
                 raise Mapping("the data net %s of %s is routed on %s, beyond the allowed layers" %
                               (data, register, sorted(routed[data] - allowed)))
-        # Each form of the registers' cells ties A2 of some of them high.
-        # A TIEHI of release 1.3 has no connection at all, so the netlist
-        # of 1.3 lacks it and wiring it in reads as an added cell: the form
-        # whose A2 pins all stay on the tie-low nets comes first.
+        # Each form of the registers' cells ties A2 of some of them high,
+        # and a constant 1 takes a spare NAND2 of the group: the form whose
+        # A2 pins all stay on the tie-low nets comes first.
         def tie_value(form, register):
             old_value, new_value = values[register]
             if form == "nor":
@@ -457,10 +456,18 @@ def main():
             else:
                 tie_value = 1 - new_value if old_value == 0 else new_value
                 gate_first = old_value == 1
+            # A constant 1 comes from an unused NAND2 of the group, whose
+            # inputs stay tied low. Release 1.3's netlist holds each TIEHI
+            # with no connection at all, so wiring one in reads as an
+            # added cell.
             if tie_value:
                 if group not in tie_high:
+                    constants = spares.of("NAND2", group)
+                    if not constants:
+                        raise Mapping("group %d has no unused NAND2 for a constant 1" % group)
+                    use(constants[0][0], "constant 1 for group %d" % group, flops[register])
                     tie_high[group] = net("spare_%02d_high" % group)
-                    move("spare_%02d_tiehi" % group, "H", tie_high[group])
+                    move(constants[0][0], "Y", tie_high[group])
                 move(aoi, "A2", tie_high[group])
             move(aoi, "A1", select)
             if gate_first:

@@ -234,7 +234,8 @@ def check_keepouts(plan, design, floorplan, macros):
 
 
 def read_used(path, design):
-    """Spare instance -> {pin: net} from the move lines of an edit list."""
+    """Instance -> {pin: net} from the move lines of an edit list, spare
+    cells and the pins of other cells that the edit moves."""
     used = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -244,10 +245,11 @@ def read_used(path, design):
             if fields[0] != "move" or len(fields) != 4:
                 raise DefError("%s:%d: not a metal-only edit: %s" % (path, number, line.strip()))
             _, instance, pin, net = fields
-            if SPARE_NAME.match(instance):
-                net = net if net in design.nets else re.sub(r"(?<!\\)([\[\]])", r"\\\1", net)
-                used.setdefault(instance, {})[pin] = net
-    if not used:
+            net = net if net in design.nets else re.sub(r"(?<!\\)([\[\]])", r"\\\1", net)
+            if not SPARE_NAME.match(instance) and instance not in design.components:
+                instance = re.sub(r"(?<!\\)([\[\]])", r"\\\1", instance)
+            used.setdefault(instance, {})[pin] = net
+    if not any(SPARE_NAME.match(instance) for instance in used):
         raise DefError("%s names no spare cell" % path)
     return used
 
@@ -266,7 +268,9 @@ def check_used(design, used):
                 faults.append("%s/%s on %s, listed on %s" % (instance, pin, found or "no net", net))
     if faults:
         return report(False, "used as listed", "%s: %s" % (faults_count(faults), listing(faults)))
-    return report(True, "used as listed", "%d spare cells wired in, %d pins on their listed nets" % (len(used), pins))
+    spares_used = sum(1 for instance in used if SPARE_NAME.match(instance))
+    return report(True, "used as listed", "%d spare cells wired in, %d other cells' pins moved, %d pins on "
+                  "their listed nets" % (spares_used, len(used) - spares_used, pins))
 
 
 def check_ties(plan, design, macros, used=None):
@@ -319,7 +323,7 @@ def check_ties(plan, design, macros, used=None):
     text = "%d tie nets, %d spare inputs on their group's spare_GG_low driven by its TIELOx1 alone, " \
            "%d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
     if used:
-        text += ", %d cells wired in by the edit list left out" % len(used)
+        text += ", %d cells wired in by the edit list left out" % sum(1 for name in used if SPARE_NAME.match(name))
     if faults:
         text = "%s: %s" % (faults_count(faults), listing(faults))
     return report(not faults, "ties", text)
