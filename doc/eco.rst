@@ -240,28 +240,39 @@ Register, value under P    Cells                                             A2 
 
 A2 stays on the group's tie-low net, where the spare plan put it. The
 other form, an AOI21 on P, would tie A2 high for all three registers. It
-was routed first, and sign-off's frozen check then counted the two TIEHIx1
-cells that it wires in as added cells: release 1.3's netlist holds each
-TIEHI with no connection at all (``runs/e5.rst``). ``eco_spares.py`` takes
-the form whose A2 pins all stay low when one exists, then the fewest
-cells. It proves, against the synthesized netlist of the patched RTL, that
-every changed register of the edited layout has the new next state.
+was routed first with each group's TIEHIx1 as the 1, and sign-off's frozen
+check then counted the two TIEHIx1 cells as added cells, because release
+1.3's netlist holds each TIEHI with no connection at all (run e5). A
+constant 1 now comes from an unused NAND2x1 of the group, whose inputs stay
+tied low and which the 1.3 netlist holds. ``eco_spares.py`` takes the form
+whose A2 pins all stay low when one exists, then the fewest cells. It
+proves, against the synthesized netlist of the patched RTL, that every
+changed register of the edited layout has the new next state.
 
 5.2 Bits wired
 --------------
 
 Only the three bits that change are wired. The alternative wires all
 eight REVISION bits through a gate each now, each with its value on a
-tie, so that a later release changes its code by moving A2 pins between
-a group's tie-low and tie-high nets alone. That takes 18 spare cells,
-and the nearest groups with eight such gates and eight INV cells lie 17
-to 31 um from the registers. Routed on M2 to M4 with every other wire
-held, it left 14 shorts against held wires where the data nets of the far
-groups run beside their return nets (``runs/e4.rst``), so it needs M5 and
-V4 as well. The three-bit ECO routes clean on M1 to M4. A later release
-changes a wired bit by a tie move, in M1 to M3 of its group. Each other
-bit that it changes takes a gate and an INV from a nearby group and one
-more branch of eco14_select, on the same layers as this ECO.
+tie, so that a later release changes its code by moving A2 pins alone.
+With one gate master for all bits and INVx1 as the only inverter, that
+took 18 spare cells from groups 10, 18, 22, 23 and 29, 5.5 to 31.5 um from
+the registers. Routed on M2 to M4 with every other wire held, it left 14
+violations after seven rounds (run e4): 6 between a long data net and its
+own return net, and 8 shorts against held wires. It was not tried with M5,
+with other gate mixes (groups 18 and 23 together hold eight two-level
+gates), or with NAND2 and NOR2 cells as inverters. The three-bit ECO
+routes clean on M1 to M4.
+
+A later release changes a wired bit by moving its A2 pin within its group,
+on M1 to M3. Every A2 now sits on tie-low, so each such move goes to a 1,
+which takes an unused NAND2 of the group (group 18 keeps one, group 23
+two).
+Each other bit that it changes takes a two-level gate and an inverter and
+one more branch of eco14_select. Groups 18 and 23 have no INVx1 left, so
+with the present mapper the inverter comes from group 17, 22 or 12, 26 to
+34 um from the registers, unless the mapper learns to use a NAND2 or NOR2
+with joined inputs.
 
 5.3 Spare cells
 ---------------
@@ -308,9 +319,11 @@ create, remove, move or resize. 15 nets change and are routed again:
 6. Metal-only ECO: layout
 =========================
 
-The ECO starts only from a database whose final DEF has the SHA-256 of
-run r18's (``eco/release_1.3_def.sha256``), the database on which the
-edit list was made and reviewed. ``flow/spare_route.tcl`` then works in a
+The ECO starts only from a database whose final DEF, final netlist and
+final constraints have the SHA-256 of run r18's (``eco/release_1.3.sha256``),
+the database on which the edit list was made and reviewed. Any change of
+release 1.3's sources therefore stops the ECO rather than carrying it to
+another layout. ``flow/spare_route.tcl`` then works in a
 scratch session on that DEF:
 
 1. The edit list is applied. A line other than a pin move or a new net

@@ -228,21 +228,25 @@ Records still in the timestamp FIFO when ts_rst_n or core_rst_n is
 asserted are lost, and are neither counted nor flagged.
 
 In releases 1.0 and 1.1 bit 24 reads 0 and ignores writes in both
-registers, and ID and PARAMS are the same in every release. Software can
+registers. ID is the same in every release, and PARAMS in releases 1.0 to
+1.3. Software can
 tell release 1.2 or later by writing 1 to IRQ_ENABLE bit 24 and reading it
 back.
 
 PARAMS bits 23:16 hold REVISION from release 1.4 on, the major release in
 bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14. The
 field is read-only: a write to PARAMS is refused with SLVERR and changes
-nothing, as in every release (section 2.3). REVISION reads the same in every cycle out of reset,
-including the first read after any of the four resets ends. A read during
+nothing, as in every release (section 2.3). REVISION reads the same in
+every cycle out of reset, including the first read after any of the four
+resets ends. A read during
 a core_rst_n pulse is refused as section 2.3 gives. Bits 15:8 hold the
 holdover depth D modulo 256, so this block, with D = 256, reads 0 there.
 In releases 1.0 to 1.3 the ninth bit of D reached bit 16, so those
 releases read 0x01 in bits 23:16 and PARAMS reads 0x00010002. Bits 3:0
-and 15:8 read the same in every release. Software tells the releases apart
-as the table below gives.
+and 15:8 read the same in every release. Software that took D from bits
+16:8 of an earlier release reads 0 there from release 1.4 on, and must
+take a 0 in bits 15:8 as D = 256. Software tells the releases apart as the
+table below gives.
 
 =======================  ======================================  ============
 PARAMS bits 23:16        IRQ_ENABLE bit 24, written 1, reads     Release
@@ -254,6 +258,7 @@ PARAMS bits 23:16        IRQ_ENABLE bit 24, written 1, reads     Release
 
 A later release sets REVISION to its own number. Software must not read
 a release from bit 16 alone.
+
 Bits that a release leaves unused are ignored on write but may be defined
 by a later release, so software must write them as 0.
 

@@ -38,8 +38,8 @@ stopped.
 Figure                             e4 (8 bits)     e5 (3 bits)
 =================================  ==============  ==============
 Spare cells used                   18              8
-Nets changed (new)                 36 (21)         17 (10)
-Farthest spare from its register   31.5 um         22.5 um
+Nets changed (new)                 36 (21)         15 (8)
+Farthest spare from its register   31.5 um         22.46 um
 Violations after routing           14              0
 =================================  ==============  ==============
 
@@ -47,17 +47,23 @@ Violations after routing           14              0
 ========
 
 11 of the 14 violations are shorts, two are end-of-line keep-outs and
-one a cut short, all where the data net of a register runs to a far
-group (groups 10, 22 and 29, 28 to 31 um away) and its return net runs
-back beside it on the same M3 column and M4 row. The router reports that
-held wires take the other tracks there. Group 18 beside the registers has
-two AOI21 and two INV cells, and group 23 the same, so bits five to eight
-had to go farther.
+one a cut short. Six lie between two changed nets, a register's data net
+and its own return net (_067545_ against eco14_response_data_17_d, and
+_067542_ against eco14_response_data_18_d), where the data net runs to a
+far group (groups 10, 22 and 29, 28 to 31 um away) and its return net
+runs back beside it on the same M3 column and M4 row. The other eight are
+shorts against held wires, where the router reports that held wires take
+the other tracks. The router stopped after seven rounds, although 64 were
+allowed, because the count fell too slowly. Group 18 beside the registers
+has two AOI21 and two INV cells, and group 23 the same, so bits five to
+eight had to go farther with a mapper that takes one gate master and
+INVx1 alone.
 
 4. Outcome
 ==========
 
 Release 1.4 wires only the three bits that change (run e5), which route
-clean on M1 to M4. The eight-bit ECO would need M5 and V4 as well, or
-spare groups nearer the read path. The choice and its cost for a later
-release are given in the ECO flows document, section 5.2.
+clean on M1 to M4. The eight-bit ECO was not tried with M5, with mixed
+gate masters or with NAND2 and NOR2 cells as inverters. The choice and its
+cost for a later release are given in the ECO flows document, section
+5.2.
