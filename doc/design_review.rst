@@ -436,3 +436,109 @@ below.
      - low
      - A group holds two of each of these gates.
      - Spare check of run r18, 16 cells a group.
+
+7. Release 1.4 review
+=====================
+
+The REVISION change, its patch and the metal-only ECO plan (the mapping
+onto spare masters, the spare cells and nets chosen, the holding of other
+wires, the layers allowed, the new paths' timing and the spare check's
+treatment of used cells) were read by a reviewer who had no part in them,
+with the trial and make builds of the ECO at hand. The plan changed while
+it was read, from the AOI21 form to the OAI21 form (ECO flows, section
+5.1), and the findings below were checked against the later form. Two of
+them are listed as open rather than fixed, and say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The interface said that a write to PARAMS is ignored and answered
+       OKAY, where section 2.3, the RTL and the model refuse it with SLVERR.
+     - low
+     - The interface gives SLVERR, as in every release.
+     - reset_core and the model test test_params_revision write PARAMS and
+       expect SLVERR.
+   * - 42
+     - The release GDS was copied before the layer check ran, and make
+       deletes no failed target, so after one failed check the next make
+       did nothing and sign-off read the rejected layout.
+     - medium
+     - The GDS is written after the layer check, and the Makefile deletes
+       the target of a failed recipe (.DELETE_ON_ERROR).
+     - Makefile. Not provoked by a failing run.
+   * - 43
+     - A later code change needs a constant 1 on A2, and the plan's 1 was
+       the group's TIEHI, which sign-off counts as an added cell. Groups 18
+       and 23 have no INVx1 left for a new bit.
+     - medium
+     - The mapper takes a 1 from an unused NAND2 of the group, whose inputs
+       stay tied low. The ECO flows document gives the cost of a later
+       change, new bits' inverters from groups 26 to 34 um away included.
+     - The first frozen check of run e5 (2 cells added with TIEHI), the
+       second (0 added). The NAND2 path is not used by release 1.4.
+   * - 44
+     - The eight-bit variant was judged to need M5, but its trial used one
+       gate master and INVx1 alone, and 6 of its 14 violations lie between
+       two changed nets, where the router stopped after seven rounds.
+     - low
+     - The document and run e4 say what was tried and what was not.
+     - Run e4. Open: the variant was not tried with M5 or other gates.
+   * - 45
+     - The interface still said that ID and PARAMS are the same in every
+       release, ran the next paragraph into the table's note, and did not
+       warn software that took D from bits 16:8.
+     - low
+     - Fixed in the interface, section 3.1.
+     - Interface text. Not covered by a test.
+   * - 46
+     - The ECO document cited a run record that did not exist yet, and run
+       e4 gave the AOI21 form's net count for the three-bit ECO.
+     - low
+     - Run e5 is recorded and e4 gives 15 nets, 8 new.
+     - Run records.
+   * - 47
+     - make eco-timing printed the new paths' slacks and passed whatever
+       they were.
+     - low
+     - spare_timing.tcl fails on a negative setup or hold slack. One
+       extraction serves both corners, as at sign-off.
+     - make eco-timing on run e5.
+   * - 48
+     - The spare check with the edit list passed a DEF in which
+       response_data[18]/D stayed on its old net, because it checked spare
+       cells alone.
+     - low
+     - Every moved pin of the edit list is held to its listed net.
+     - The reviewer's copy fails "used as listed"; e5's DEF passes.
+   * - 49
+     - The ECO's layer settings were not stamped, so changing them did not
+       route again, and the SHA-256 guard held the DEF but not the netlist
+       and constraints that the ECO reads. Any change of release 1.3's own
+       inputs rebuilds 1.3 before 1.4.
+     - low
+     - The settings sit in flow/spare_eco.mk, which the stamps hold, and
+       the guard holds the DEF, netlist and constraints. Open: a change to
+       a shared input rebuilds 1.3, and the guard then stops the ECO.
+     - Clean rebuild of run e5.
+   * - 50
+     - eco_cones.py --prove-all proved registers but compared macro inputs
+       and outputs by signature alone.
+     - low
+     - It proves them too.
+     - The changed-register step of run e5.
+   * - 51
+     - Nothing in the flow checks the non-default spacing of the held
+       clock nets against the new wires, since the router sees held wires
+       as shapes alone.
+     - low
+     - Open. The reviewer's own check found no changed net within the
+       clock nets' spacing in e5's DEF, and it flagged a copy with a wire
+       20 nm from a clock net.
+     - Sign-off drc in its windows. Not checked over the whole layout.
