@@ -16,7 +16,10 @@ Every figure in sections 2 to 8 comes from run r18, the layout of release
 it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's layout (run
 r17) with a functional ECO, and section 9 gives what it changed for the
 chip. Release 1.3 is a new layout of the same block with spare cells, and
-section 10 gives what it changes against release 1.2.
+section 10 gives what it changes against release 1.2. Release 1.4 (run
+e5) is release 1.3's layout with a metal-only ECO that adds a revision
+field to PARAMS, and section 11 gives what it changes against release
+1.3; the figures of sections 2 to 8 hold for it.
 
 .. image:: layout.png
    :width: 640
@@ -553,3 +556,69 @@ sit in the scan chains. ``scripts/spare_nearest.py`` lists, for a net, a
 pin or a location of the final DEF, the nearest unused spare cells of each
 master. A chip that flattens the block for its own ECOs must keep these
 cells and nets, and their dont_touch, as they are.
+
+11. Release 1.4
+===============
+
+Release 1.4 adds REVISION, 0x14, in PARAMS bits 23:16 (interface, section
+3.1) by a metal-only ECO on release 1.3's layout (run e5): eight spare
+cells of the 1.3 placement are wired in, 15 nets are routed again on M1 to
+M4, and every cell, every other wire and every layer from V4 up are those
+of release 1.3 (ECO flows, sections 4 to 7).
+
+11.1 What stays
+---------------
+
+Nothing changes at the pins. The ports, pin shapes and layers, pin order,
+outline, power grid, clock tree and reserved M7 tracks are release 1.3's,
+the abstract's 382 pins and its size equal release 1.2's and 1.3's
+(``make lef-compare``), and the clocks, port budgets, constraints and
+reset rules are unchanged. No cell was added, removed, moved or resized,
+so the scan chains, their order and their polarity are release 1.3's
+(section 6), and the test patterns of release 1.3 hold for every flop.
+Placement and the base layers are unchanged, and a chip that holds
+release 1.3's base masks takes release 1.4 by new masks for M1 to M4 and
+V1 to V3 alone.
+
+11.2 What an integrator of release 1.3 changes
+----------------------------------------------
+
+The views that change are the GDS (M1 to M4 and V1 to V3), the DEF, the
+netlist (eight spare cells connected), the SPEF and the timing models,
+and the abstract's obstructions on M1 to M4 near the register file. Take
+them together from release 1.4's hand-off folder. The chip's own
+identification of the block's release can now read PARAMS: software tells
+1.4, 1.2 or 1.3, and 1.0 or 1.1 apart as the interface gives, and software
+that read the holdover depth from bits 16:8 must take a 0 in bits 15:8 as
+D = 256.
+
+The figures that move are listed below against release 1.3.
+
+=================================  ==============  ==============
+Figure                             r18 (1.3)       e5 (1.4)
+=================================  ==============  ==============
+Worst setup slack (SS)             +41.0 ps        +41.0 ps
+Worst hold slack (FF)              +12.5 ps        +12.5 ps
+core_clk insertion, SS latest      277.2 ps        277.2 ps
+core_clk skew                      57.6 ps         57.6 ps
+axi_clk to core_clk skew           12.4 ps         12.4 ps
+Full-load power (own, TT)          19.025 mW       19.025 mW
+Idle power (own, TT)               3.094 mW        3.094 mW
+Power (sign-off)                   89.72 mW        89.72 mW
+Static IR drop, VDD and VSS        1.26%, 1.56%    1.26%, 1.56%
+=================================  ==============  ==============
+
+No figure of sections 3 to 8 moves beyond its last digit, so those
+sections, which give run r18's figures, hold for release 1.4. The new
+paths keep 67.6 ps of setup and 64.3 ps of hold at their worst (ECO
+flows, section 6).
+
+11.3 Spare cells used
+---------------------
+
+The eight spare cells that release 1.4 uses are listed in the ECO flows
+document, section 5.3: spare_18_inv0, spare_18_nand1, spare_18_oai0 and
+spare_18_inv1 of group 18, and spare_23_oai0, spare_23_inv0, spare_23_oai1
+and spare_23_inv1 of group 23. The other 904 are as release 1.3 placed
+and tied them, and ``scripts/spare_nearest.py`` on release 1.4's DEF no
+longer lists the used ones.

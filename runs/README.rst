@@ -478,6 +478,56 @@ standard-cell area without fill and taps.
      - --
      - --
      - release 1.1's DEF with r17's SHA-256; ECO: 5 cells added, 2 removed, none moved or resized, as e3
+   * - r18 rebuild
+     - 52de0ba
+     - release 1.3's make final into an empty build folder, the start of release 1.4; sign-off slack check only
+     - +41.0 (sign-off slack check)
+     - 0.00
+     - +12.5 (sign-off slack check)
+     - --
+     - 0
+     - as r18
+     - final DEF, netlist and constraints equal to r18's by SHA-256 (eco/release_1.3.sha256)
+   * - e4
+     - before 9460be6
+     - release 1.4 trial: all eight REVISION bits on spare cells, routed on M2 to M4 with every other net held; not signed off
+     - --
+     - --
+     - --
+     - --
+     - 14 (router)
+     - as r18
+     - 18 spare cells wired in, 36 nets changed; 14 violations left, set aside
+   * - e5
+     - 48a7556
+     - release 1.4: metal-only ECO on r18's rebuilt layout, whole sign-off run: SIGNOFF PASS, every own check but full-load power passed, hand-off views
+     - +41.0 (sign-off, worst of all corners)
+     - 0.00
+     - +12.5 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,708 (as r18)
+     - 8 spare cells wired in, 15 nets rerouted (8 new), M1 to M4 and V1 to V3 changed; no cell added, removed, moved or resized
+   * - e5 rebuild
+     - 6511e42
+     - clean clone: make final and make release-eco into an empty build folder, after the review's fixes; not signed off again
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - as e5
+     - ECO DEF and netlist equal to e5's byte for byte
+   * - power trial
+     - 990f7f3 with r17's flop cells
+     - release 1.3's flow with each flop given release 1.1's cell after the scan swap, for the power cause; not signed off
+     - +29.5 (flow's check)
+     - --
+     - +12.9 (flow's check, FF)
+     - --
+     - --
+     - --
+     - full-load power 18.689 mW by the flow's own extraction (r18: 19.217), 1,669 hold buffers
 
 2. Records
 ==========
@@ -523,18 +573,25 @@ The runs that decided something have a short record each.
   the check's runs on bad inputs.
 * ``r18.rst``: release 1.3, with the cause of its power miss and the hold
   margins' fourth data point.
+* ``e4.rst``: release 1.4 with all eight REVISION bits on spare cells,
+  which left 14 routing violations.
+* ``e5.rst``: release 1.4, the metal-only ECO on release 1.3's layout.
+* ``power-cause.rst``: release 1.3's full-load power against release 1.1's
+  by unit and class, and the trial with release 1.1's flop cells.
 
 3. Sign-off excerpts and figure record
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
-``signoff-r17.txt``, ``signoff-e3.txt`` and ``signoff-r18.txt`` hold the
-verdict lines of those runs, and ``signoff-r15-release.txt``,
-``signoff-r17-release.txt``, ``signoff-e3-release.txt`` and
-``signoff-r18-release.txt`` those of r15's, r17's, e3's and r18's runs
-with the release bars. ``signoff-r18-drc.txt`` holds the two further drc
-draws of r18. ``signoff.csv`` is written by the sign-off command (``make
-signoff SIGNOFF_ARGS=--record``) and holds the main figures of r18 under
-pte, against which the record check of ``signoff/pte.toml`` compares
-later runs, and those of e3 under pte_eco, whose configuration stands at
-release 1.2's commits.
+``signoff-r17.txt``, ``signoff-e3.txt``, ``signoff-r18.txt`` and
+``signoff-e5.txt`` hold the verdict lines of those runs, and
+``signoff-r15-release.txt``, ``signoff-r17-release.txt``,
+``signoff-e3-release.txt``, ``signoff-r18-release.txt`` and
+``signoff-e5-release.txt`` those of r15's, r17's, e3's, r18's and e5's runs
+with the release bars. ``signoff-r18-drc.txt`` and ``signoff-e5-drc.txt``
+hold the two further drc draws of r18 and of e5. ``signoff.csv`` is
+written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
+and holds the main figures of r18 under pte, against which the record
+check of ``signoff/pte.toml`` compares later runs, and those of e5 under
+pte_eco, release 1.4's configuration (e3's, of release 1.2, stand at
+release 1.2's commits).

@@ -22,16 +22,16 @@ pte_eco,bench_full_start_ns,1364
 pte_eco,bench_idle_end_ns,12856.8
 pte_eco,bench_idle_start_ns,9652.4
 pte_eco,bench_ts_accepted_pct,100
-pte_eco,cell_area_um2,11739.1
+pte_eco,cell_area_um2,11707.7
 pte_eco,core_area_um2,29601.3
 pte_eco,die_area_um2,31119.9
 pte_eco,excepted_endpoints,1140
 pte_eco,exceptions,28
-pte_eco,hold_slack_ns,0.012267
+pte_eco,hold_slack_ns,0.012502
 pte_eco,max_delays_ns,5
 pte_eco,period_ns,1.06665
-pte_eco,power_mw,89.0056
-pte_eco,setup_slack_ns,0.046265
-pte_eco,synth_cells,62633
-pte_eco,timed_endpoints,68180
-pte_eco,wire_length_um,513916
+pte_eco,power_mw,89.7213
+pte_eco,setup_slack_ns,0.040963
+pte_eco,synth_cells,61942
+pte_eco,timed_endpoints,68408
+pte_eco,wire_length_um,509452
