@@ -877,3 +877,9 @@ scan_en.
 ``scripts/spare_nearest.py`` lists, for a net, a pin or a location, the
 nearest unused spare cells of each master with their distances. A
 metal-only fix starts from it.
+
+With ``--used`` and the edit list of a metal-only ECO, the check holds
+the cells that the ECO wires in, and every other pin that it moves, to
+their listed nets, and the other spare cells to the plan as above. Release
+1.4 wires in eight spare cells of groups 18 and 23 (ECO flows, section
+5.3); the other 904 stay as placed and tied.
