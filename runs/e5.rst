@@ -89,6 +89,14 @@ and recorded 18 figures under pte_eco in ``runs/signoff.csv``.
 
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=15
 
+A second run of the same views with ``--release`` (its own output
+folder) gave SIGNOFF PASS, 30 passed, with the record's 20 figures
+(``runs/signoff-e5-release.txt``), and the drc item drawn with ``--seed
+2`` and ``--seed 3``, each in a run of its own, passed both times
+(``runs/signoff-e5-drc.txt``). ``make handoff`` wrote the views, and its
+check passed with the models' port slacks from 3.13 ps below to 2.38 ps
+above the netlist's; the abstract's pins and size equal release 1.3's.
+
 Every own check but the full-load power passed on the ECO's views.
 
 .. code-block:: text
