@@ -455,6 +455,11 @@ Mutant     Place                                  Reason
                                                   interface does not define
 103        filter window, min_valid at scan       by the last rescan cycle min_valid is
            start                                  already 1
+11         timestamp FIFO, fetch with             an unused read of the FIFO storage, which
+           read_flush stuck at 1                  the command's rule set aside at release 1.3;
+                                                  in the runs of release 1.4 and of 1.3's
+                                                  sources on the same machine its analysis
+                                                  reached the time limit, so it stands
 =========  =====================================  ==============================================
 
 Mutant 91 changes rresp, bresp and rdata only while rvalid and bvalid are
