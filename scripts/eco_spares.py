@@ -17,7 +17,8 @@ between its old data net D and its data pin, in one of two forms:
 
 so that the register loads t under P and D otherwise, and a later release
 changes t by moving A2 between its group's tie-low net and a constant 1,
-the output of an unused NAND2 of the group, whose inputs stay tied low. P, or its complement, is one layout net or the NOR2 (NAND2) of two,
+the output of an unused NAND2 of the group, whose inputs stay tied low.
+P, or its complement, is one layout net or the NOR2 (NAND2) of two,
 through a spare INV where a net has the other polarity. The form whose A2
 pins all stay on tie-low comes first, then the fewest cells.
 
@@ -32,8 +33,8 @@ synthesized netlist of the changed RTL:
   * the edited layout: every register of the field has the new netlist's
     next state.
 Spare cells are taken from the unused ones of the DEF (the rules of
-spare_nearest.py), the nearest to each register, AOI21 and INV from one
-group. Exits 1 when the change does not have this form, a proof is
+spare_nearest.py), the nearest to each register, the gate and the INV
+from one group. Exits 1 when the change does not have this form, a proof is
 undecided or fails, or spare cells run out.
 """
 
