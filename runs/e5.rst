@@ -153,7 +153,26 @@ _066704_           +90.2, +235.5     +552.7, +120.5    +3905.5, +235.5   +4368.1
 Each cell gives setup, then hold, in ps. _066704_ also loads the read
 data of response_data[26], which keeps +90.2 ps.
 
-4. Not checked
+4. Checks seen to fail
+======================
+
+The new checks were run on bad inputs, each of which failed (exit 1).
+
+==========================================  ================================================
+Input                                       Result
+==========================================  ================================================
+spare check with the edit list, on          ties: 2 faults (the listed pins still on
+release 1.3's final DEF                     spare_18_low and spare_23_low); used as
+                                            listed: 23 faults
+spare check on e5's DEF with spare_23_inv1  ties: 2 faults (spare_23_inv1/A on _067587_,
+left out of the list                        its output loaded)
+spare check on e5's DEF with                used as listed: 1 fault (the D pin on
+response_data[18]/D on its old net          _067547_, listed on eco14_response_data_18_d)
+eco_layers.py on e5's DEF with one          1 net outside the list changed: _000902_
+untouched net's wire moved
+==========================================  ================================================
+
+5. Not checked
 ==============
 
 * Nothing in the flow checks the non-default spacing of the held clock
