@@ -102,6 +102,20 @@ def parse_liberty(paths, wanted):
     return cells
 
 
+def read_library(folder, netlists, extra=()):
+    """The SS Liberty cells that the netlists instantiate, and extra masters."""
+    libraries = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_SS_nldm_*.lib*"))) \
+        + sorted(glob.glob(os.path.join(folder, "fake*.lib")))
+    libraries = [path for path in libraries if "250407" not in path]
+    if not libraries:
+        raise Unable(f"no Liberty files in {folder}")
+    masters = set(extra)
+    for path in netlists:
+        with open(path) as handle:
+            masters.update(re.findall(r"^\s*([A-Za-z]\w+)\s+\\?\S+\s*\(", handle.read(), re.M))
+    return parse_liberty(libraries, masters)
+
+
 def group_body(text, open_brace):
     depth = 0
     for index in range(open_brace, len(text)):
@@ -781,16 +795,7 @@ def main():
         print("eco_cones: FAIL the SAT solver (python-sat) is not installed")
         return 1
     try:
-        libraries = sorted(glob.glob(os.path.join(args.liberty, "asap7sc7p5t_*_SS_nldm_*.lib*"))) \
-            + sorted(glob.glob(os.path.join(args.liberty, "fake*.lib")))
-        libraries = [path for path in libraries if "250407" not in path]
-        if not libraries:
-            raise Unable(f"no Liberty files in {args.liberty}")
-        masters = set()
-        for path in (args.layout, args.new):
-            with open(path) as handle:
-                masters.update(re.findall(r"^\s*([A-Za-z]\w+)\s+\\?\S+\s*\(", handle.read(), re.M))
-        library = parse_liberty(libraries, masters)
+        library = read_library(args.liberty, (args.layout, args.new))
         layout = Design(args.layout, library)
         new = Design(args.new, library)
         locations = read_locations(args.layout_def)

@@ -39,16 +39,15 @@ undecided or fails, or spare cells run out.
 """
 
 import argparse
-import glob
-import os
 import re
 import sys
 from itertools import combinations
 
 import def_reader
 import eco_cones
+import eco_layers
 import spare_nearest
-from eco_cones import Design, Prover, Unable, parse_liberty
+from eco_cones import Design, Prover, Unable, read_library
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 BUDGET = 20000
@@ -62,22 +61,9 @@ class Mapping(Exception):
 # Netlists
 # --------------------------------------------------------------------------
 def read_designs(args):
-    libraries = sorted(glob.glob(os.path.join(args.liberty, "asap7sc7p5t_*_SS_nldm_*.lib*"))) \
-        + sorted(glob.glob(os.path.join(args.liberty, "fake*.lib")))
-    libraries = [path for path in libraries if "250407" not in path]
-    if not libraries:
-        raise Unable(f"no Liberty files in {args.liberty}")
-    masters = set()
-    for path in (args.layout, args.new):
-        with open(path) as handle:
-            masters.update(re.findall(r"^\s*([A-Za-z]\w+)\s+\\?\S+\s*\(", handle.read(), re.M))
-    library = parse_liberty(libraries, masters | set(spare_masters()))
-    return Design(args.layout, library), Design(args.new, library), library
-
-
-def spare_masters():
     import spare_cells
-    return spare_cells.masters()
+    library = read_library(args.liberty, (args.layout, args.new), spare_cells.masters())
+    return Design(args.layout, library), Design(args.new, library), library
 
 
 def field_registers(patterns, registers):
@@ -224,26 +210,11 @@ def find_nets(layout, solver, guard, condition, literals, field_instances):
 # --------------------------------------------------------------------------
 def routing_layers(path):
     """Metal layers of each net's regular wiring in a DEF."""
-    layers = {}
-    current = None
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            text = line.strip()
-            if text.startswith("- "):
-                current = layers.setdefault(text.split()[1], set())
-            if current is not None:
-                current.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
-    if not layers:
-        raise Mapping("no NETS section in %s" % path)
-    return layers
+    try:
+        nets, _ = eco_layers.read(path)
+    except ValueError as error:
+        raise Mapping(str(error))
+    return {name: set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", " ".join(entry))) for name, entry in nets.items()}
 
 
 class Spares:
