@@ -7,7 +7,8 @@
 With --used, the edit list of a metal-only ECO names the spare cells that
 it wires in: each of their listed pins must be on its listed net, their
 other inputs stay tied, and every other spare cell stays as placed and
-tied with its outputs unloaded. Exits 0 when every item passes, 1 when one fails or an input cannot be read.
+tied with its outputs unloaded. Exits 0 when every item passes, 1 when one
+fails or an input cannot be read.
 """
 
 import argparse
@@ -17,6 +18,7 @@ import time
 
 import def_reader
 import spare_cells as spares
+import spare_nearest
 from def_reader import DefError
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
@@ -245,10 +247,8 @@ def read_used(path, design):
             if fields[0] != "move" or len(fields) != 4:
                 raise DefError("%s:%d: not a metal-only edit: %s" % (path, number, line.strip()))
             _, instance, pin, net = fields
-            net = net if net in design.nets else re.sub(r"(?<!\\)([\[\]])", r"\\\1", net)
-            if not SPARE_NAME.match(instance) and instance not in design.components:
-                instance = re.sub(r"(?<!\\)([\[\]])", r"\\\1", instance)
-            used.setdefault(instance, {})[pin] = net
+            instance = spare_nearest.def_name(instance, design.components)
+            used.setdefault(instance, {})[pin] = spare_nearest.def_name(net, design.nets)
     if not any(SPARE_NAME.match(instance) for instance in used):
         raise DefError("%s names no spare cell" % path)
     return used
