@@ -517,7 +517,7 @@ standard-cell area without fill and taps.
      - --
      - 0
      - as e5
-     - ECO DEF and netlist equal to e5's byte for byte, and again at 0eb2a2c
+     - ECO DEF and netlist equal to e5's byte for byte, and again at 0eb2a2c and f71f64c
    * - power trial
      - 990f7f3 with r17's flop cells
      - release 1.3's flow with each flop given release 1.1's cell after the scan swap, for the power cause; not signed off

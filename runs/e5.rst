@@ -20,9 +20,10 @@ SIGNOFF_ARGS=--record`` signed off release 1.4 with the own checks, and
 at commit 48a7556. A clean clone of commit 6511e42, after the review's
 fixes, rebuilt release 1.3 and the ECO into another empty build folder,
 and its ECO DEF and netlist equal e5's byte for byte. The same clone,
-brought to commit 0eb2a2c (a description changed in eco_spares.py), made
-the ECO again with the same DEF and netlist, so e5 is the layout of every
-later commit.
+brought to commit 0eb2a2c (a description changed in eco_spares.py) and
+then to f71f64c (the Liberty and DEF readers of eco_cones.py and
+eco_spares.py shared), made the ECO again each time with the same DEF and
+netlist, so e5 is the layout of every later commit.
 
 The ECO's own steps gave these lines.
 
