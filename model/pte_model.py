@@ -22,6 +22,9 @@ SYN_CYCLES = 6
 OKAY = 0
 SLVERR = 2
 
+# PARAMS bits 23:16, major and minor release
+REVISION = 0x15
+
 # IRQ_STATUS bits
 IRQ_VALID_FELL = 0
 IRQ_CONVERGED_ROSE = 1
@@ -727,7 +730,7 @@ class Pte:
         if address == 0x0000:
             return OKAY, 0x50544531
         if address == 0x0004:
-            return OKAY, self.channels_count | (self.holdover.depth << 8)
+            return OKAY, REVISION << 16 | wrap(self.holdover.depth << 8, 16) | self.channels_count
         if address in RW_REGISTERS:
             return OKAY, self.registers[address]
         fixed = {

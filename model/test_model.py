@@ -220,7 +220,7 @@ def test_holdover_pointer_wraps_at_depth():
 def test_register_map_responses():
     top = model.Pte()
     assert top.read(0, 0x0000) == (model.OKAY, 0x50544531)
-    assert top.read(0, 0x0004) == (model.OKAY, 0x10002)
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
     assert top.write(0, 0x0000, 1) == model.SLVERR
     assert top.read(0, 0x002C) == (model.SLVERR, 0)
     assert top.read(0, 0x1000 + 16 * 24) == (model.SLVERR, 0)
@@ -232,6 +232,23 @@ def test_register_map_responses():
     assert top.read(0, 0x021C) == (model.OKAY, 0)
     assert top.write(0, 0x0200, 0x11) == model.OKAY
     assert top.read(0, 0x021C) == (model.OKAY, None)
+
+
+def test_params_revision():
+    top = model.Pte()
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
+    assert top.read(0, 0x0004)[1] >> 16 & 0xFF == model.REVISION == 0x15
+
+    # D = 128 and 85 fit bits 15:8 whole
+    assert model.Pte(4).read(0, 0x0004) == (model.OKAY, 0x00158004)
+    assert model.Pte(6).read(0, 0x0004) == (model.OKAY, 0x00155506)
+
+    # writes are refused and change nothing, before and after a core reset
+    for data in (0, 0xFFFFFFFF, 0x00010002):
+        assert top.write(0, 0x0004, data) == model.SLVERR
+        assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
+    top.reset_core()
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
 
 
 # ------------------------------------------------------------------------

@@ -42,6 +42,8 @@ HOLDOVER_SETTLE = 400 * NS
 REGION_ALL = 0x3F
 REGION_IDLE = 0x38
 
+PARAMS = 0x0004
+
 SELECT_ESTIMATOR = 0x0
 SELECT_HOLDOVER = 0x2
 
@@ -1740,6 +1742,7 @@ def reset_core():
     case.control_mark = 0
     case.reschedule_records(cut, release + 3 * TS)
     case.time = release
+    case.read(PARAMS)
     case.read(0x0000)
     for address in (0x0008, channel_register(0, 0x04), channel_register(1, 0x08), channel_register(1, 0x00)):
         case.read(address)
@@ -1769,12 +1772,19 @@ def reset_core():
     # An access offered later in the pulse waits for the release.
     cuts = [(1, False, 0x0040, 0x1234), (1, True, channel_register(1, 0x04), 0x00C0FFEE),
             (2, False, 0x0060, 0x13), (2, True, 0x0084, 0xA5),
-            (1, False, 0x0000, None), (1, True, 0x0004, None),
+            (1, False, 0x0000, None), (1, True, PARAMS, None),
             (2, False, channel_register(0, 0x08), None), (2, True, 0x0044, None),
-            (3, False, 0x0048, 0x0077), (3, True, 0x0000, None)]
+            (3, False, 0x0048, 0x0077), (3, True, 0x0000, None),
+            (2, False, PARAMS, None), (1, False, PARAMS, 0xFFFFFFFF), (2, True, PARAMS, 0x00010002),
+            (3, False, PARAMS, None)]
     for number, (edge, late, address, data) in enumerate(cuts):
         case.reset_edge(edge, late, address, data, hold=12 + 3 * number)
         case.read(address, late=number % 2 == 1)
+
+    # writes of PARAMS are refused and change nothing
+    for data in (0x00000000, 0xFFFFFFFF, 0x00010002):
+        case.write(PARAMS, data)
+        case.read(PARAMS)
 
     # The same with records and line words running, the pin falling and
     # rising from 1 ps after a core_clk edge to 1 ps before the next
@@ -1787,7 +1797,8 @@ def reset_core():
               (2, False, 1, -1, 0x0044, None), (2, True, 1, 1, 0x0014, 0x00FF0000),
               (2, False, -1, -1, 0x0008, None), (2, True, -1, 1, 0x00A0, 0x0102),
               (1, False, 267, 800, channel_register(1, 0x0C), None), (2, True, 800, 267, 0x0048, 0x0055),
-              (3, False, -1, -1, 0x0040, None), (3, True, 1, 1, 0x0060, 0x0013)]
+              (3, False, -1, -1, 0x0040, None), (3, True, 1, 1, 0x0060, 0x0013),
+              (1, True, -1, 1, PARAMS, None), (3, True, 267, 800, PARAMS, None)]
     for number, (edge, late, fall, rise, address, data) in enumerate(points):
         case.reset_edge(edge, late, address, data, hold=10 + 2 * number, fall=fall, rise=rise)
         case.read(address, late=number % 2 == 0)
@@ -1817,6 +1828,7 @@ def reset_axi():
     case.ts_at(first + 200)
     case.emit("reset", argument=AXI_RESET, a=30, b=1, c=estimator_address(5, 1))
     case.time += 30 * CORE
+    case.read(PARAMS)
     case.read(0x0000)
     case.read(channel_register(0, 0x04))
     case.read(estimator_address(2, 0))
@@ -1842,7 +1854,8 @@ def reset_axi():
     points = [(1, False, 1, -1, 0x0054), (2, True, -1, 1, channel_register(0, 0x04)),
               (0, False, -1, -1, 0x0054), (0, True, 1, 1, channel_register(0, 0x04)),
               (1, True, 1, -1, channel_register(1, 0x00)), (2, False, -1, 1, 0x0000),
-              (0, False, 267, 800, 0x0054), (2, True, 800, 267, 0x0004)]
+              (0, False, 267, 800, 0x0054), (2, True, 800, 267, PARAMS),
+              (1, False, 1, 1, PARAMS), (0, True, -1, -1, PARAMS)]
     for number, (offer, late, fall, rise, address) in enumerate(points):
         hold = 6 + number
         case.emit("reset", argument=AXI_RESET | (int(late) << 8), a=pulse_timing(hold, fall, rise),
@@ -1877,6 +1890,8 @@ def reset_ts():
     release = case.time + hold * CORE + 700 * PS
     case.emit("reset", argument=TS_RESET, a=hold, b=0, c=0)
     case.reschedule_records(cut, release + 3 * TS)
+    case.time = release
+    case.read(PARAMS)
     case.ts_wait()
     case.drain()
     case.wait(200)
@@ -1897,6 +1912,8 @@ def reset_ts():
     hold = 10
     case.emit("reset", argument=TS_RESET, a=hold, b=0, c=0)
     case.reschedule_records(first + 20, case.time + hold * CORE + 5 * TS)
+    case.time += hold * CORE
+    case.read(PARAMS)
     case.ts_wait()
     case.end()
     return case
@@ -1936,6 +1953,7 @@ def reset_syn():
     maybe = replay(case, at_reset.copy(), pre)
     case.control_check(slack=len(maybe) + 6, choices=[emitted + maybe])
     case.time = release
+    case.read(PARAMS)
     case.read(0x0000)
     case.ts_wait()
     case.drain()
