@@ -234,7 +234,8 @@ tell release 1.2 or later by writing 1 to IRQ_ENABLE bit 24 and reading it
 back.
 
 PARAMS bits 23:16 hold REVISION from release 1.4 on, the major release in
-bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14. The
+bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14 and
+release 1.5 reads 0x15 (PARAMS 0x00150002). The
 field is read-only: a write to PARAMS is refused with SLVERR and changes
 nothing, as in every release (section 2.3). REVISION reads the same in
 every cycle out of reset, including the first read after any of the four
@@ -243,14 +244,17 @@ a core_rst_n pulse is refused as section 2.3 gives. Bits 15:8 hold the
 holdover depth D modulo 256, so this block, with D = 256, reads 0 there.
 In releases 1.0 to 1.3 the ninth bit of D reached bit 16, so those
 releases read 0x01 in bits 23:16 and PARAMS reads 0x00010002. Bits 3:0
-and 15:8 read the same in every release. Software that took D from bits
-16:8 of an earlier release reads 0 there from release 1.4 on, and must
-take a 0 in bits 15:8 as D = 256. Software tells the releases apart as the
-table below gives.
+and 15:8 read the same in every release. From release 1.4 on, bit 16 is the
+lowest bit of REVISION, so software that took D from bits 16:8 of an
+earlier release reads 0 there on release 1.4 and 256 on release 1.5 only
+because the minor release is odd. Such software must take D from bits 15:8
+alone, with 0 there meaning D = 256. Software tells the releases apart as
+the table below gives.
 
 =======================  ======================================  ============
 PARAMS bits 23:16        IRQ_ENABLE bit 24, written 1, reads     Release
 =======================  ======================================  ============
+0x15                     1                                       1.5
 0x14                     1                                       1.4
 0x01                     1                                       1.2 or 1.3
 0x01                     0                                       1.0 or 1.1

@@ -406,6 +406,61 @@ The bench cannot place an access within a ts_rst_n or syn_rst_n pulse, so
 PARAMS is read only after those, and the access it offers within a
 core_rst_n pulse while traffic runs is fixed to ID.
 
+1.10 Release 1.5
+----------------
+
+Release 1.5 is a new layout, and its sources take in the PARAMS change of
+release 1.4 with REVISION set to 0x15, so PARAMS reads 0x00150002. The
+model, its tests and the case generator carry the changes of section 1.9
+with the new value, and the model test expects 0x00158004 and 0x00155506
+for four and six channels. The cases were generated again from the model.
+They hold the accesses of section 1.9 in the same order, and every PARAMS
+read now expects 0x00150002.
+
+Six runs read PARAMS: holdover, axi and the four reset runs, which read it
+in the first access after each reset and in the placed pulses of section
+1.9. To show that these reads tell release 1.5 from 1.4, the bench was
+also run on a throw-away copy of the sources outside the repository in
+which only REVISION in ``rtl/pte_regs.sv`` was set back to 0x14. That
+file is then the same as release 1.3's with the release 1.4 patch applied.
+The copy was run from its own root with the sign-off bench (``--only
+bench``) and the release 1.5 cases, and its bench build was run again with
+``+keep_going`` for the runs that failed. The model tests were run in the
+same way on a copy of the model with REVISION 0x14. The results are listed
+below.
+
+==================================  ============================================
+Sources                             Result
+==================================  ============================================
+release 1.5                         model tests pass, 20 of 20. Lock, design
+                                    and bench pass, 18 of 18 bench items,
+                                    every run BENCH PASS
+1.4 RTL copy, 1.5 cases             bench fails, 12 of 18 items: the six runs
+                                    that read PARAMS (holdover, axi,
+                                    reset_core, reset_axi, reset_ts and
+                                    reset_syn) each fail on their first PARAMS
+                                    read ("read of 0004 gave 00140002,
+                                    expected 00150002 under mask ffffffff"),
+                                    and the other six pass
+the same, ``+keep_going``           23 checks fail, every one a PARAMS value:
+                                    13 in reset_core (11 reads and 2 reads
+                                    held over a pulse), 4 in reset_axi, 2 each
+                                    in axi and reset_ts, and 1 each in
+                                    holdover and reset_syn
+1.5 model tests, REVISION 0x14      2 of 20 fail (test_register_map_responses
+                                    and test_params_revision)
+==================================  ============================================
+
+The release 1.5 row was made with the commands below. Coverage and
+mutants were not run for release 1.5.
+
+.. code-block:: text
+
+   python3 -m pytest -q model
+   python3 tests/gen_cases.py
+   signoff run signoff/pte.toml --only lock,design,bench
+   signoff lock
+
 2. Coverage and mutants
 =======================
 
