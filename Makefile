@@ -112,7 +112,8 @@ eco: $(ECO_DEF)
 final: $(FINAL_GDS)
 
 $(DESIGN_DIR)/cts/inputs.stamp: FORCE
-	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/hold_margins.mk tools/layout_options.tcl
+	$(STAMP) $@ flow/cts.tcl flow/cts_repair.tcl flow/clock_sinks.tcl flow/flop_vt.tcl flow/scan_order.tcl flow/scan_chains.tcl \
+	    flow/hold_margins.mk tools/layout_options.tcl
 
 $(DESIGN_DIR)/final/inputs.stamp: FORCE
 	$(STAMP) $@ flow/final_report.tcl
@@ -386,6 +387,20 @@ clock-tree:
 	    || { tail -5 $(TREE_DIR)/clock_tree.log; exit 1; }
 	python3 scripts/clock_tree.py $(or $(RUN),tree)=$(TREE_DIR)/sinks.tsv > $(TREE_DIR)/report.txt
 	cat $(TREE_DIR)/report.txt
+
+# Full-load power by class on the tree stage's netlist, with its wires
+# estimated from placement as the tree stage estimates them
+.PHONY: tree-power
+
+TREE_POWER_DIR = $(DESIGN_DIR)/tree_power
+
+tree-power:
+	rm -rf $(TREE_POWER_DIR) && mkdir -p $(TREE_POWER_DIR)
+	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc STAGE_OUT=$(abspath $(TREE_POWER_DIR)) \
+	    $(LAYOUT_TOOL) flow/tree_parasitics.tcl > $(TREE_POWER_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(TREE_POWER_DIR)/parasitics.log; exit 1; }
+	python3 scripts/idle_power.py --netlist $(TREE_POWER_DIR)/pte.v --spef $(TREE_POWER_DIR)/pte.spef \
+	    --out $(TREE_POWER_DIR)/power --threads $(POWER_THREADS)
 
 # --------------------------------------------------------------------------
 # Generated documents

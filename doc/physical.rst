@@ -883,3 +883,170 @@ the cells that the ECO wires in, and every other pin that it moves, to
 their listed nets, and the other spare cells to the plan as above. Release
 1.4 wires in eight spare cells of groups 18 and 23 (ECO flows, section
 5.3); the other 904 stay as placed and tied.
+
+10. Full-load power
+===================
+
+Release 1.3 (run r18), and release 1.4 on its layout, read 19.025 mW of
+full-load standard-cell power at TT with the sign-off parasitics, against
+the project's own 18.4 mW. The power cause record (runs, power-cause)
+placed the 0.860 mW by which r18 exceeds release 1.1's layout r17 as
+below, by the flow's estimate. Release 1.5 is a new layout at the same
+outline, floorplan, pins, pin order, grid, trunk and reserved tracks, and
+takes up each part on purpose.
+
+===========================================  =======  ==========================
+Part                                         mW       Plan
+===========================================  =======  ==========================
+Flops all LVT (94% RVT or SLVT in r17)       0.240    section 10.1
+Spare flops clocked on every edge            0.137    section 10.2
+Clock buffers above the leaf gates           0.300    section 10.3
+Leaf gates driving their flops directly      0.171    section 10.3
+Other flops, data buffers and logic          0.011    none
+===========================================  =======  ==========================
+
+The flow's estimate reads 0.18 to 0.19 mW above sign-off's TT figure on
+both layouts, so the release needs about 18.59 mW or less by the flow's
+estimate. The first two parts together make about 18.36 mW at sign-off if
+the tree were r18's, which leaves less than one tree draw's spread; the
+tree is therefore planned as well.
+
+10.1 Flop threshold voltage
+---------------------------
+
+Synthesis maps every flop to LVT. ``flow/flop_vt.tcl``, sourced by the
+tree stage's repair script once the tree is built and the constraints are
+read again, gives every flop RVT and then returns to LVT each flop whose
+worst setup slack at SS, at its D or its Q or QN, lies below 10 ps on the
+tree stage's own estimate (propagated clocks, placement parasitics). Only
+then does the stage's setup and hold repair run, so repair starts from the
+slower flops and may make a flop faster again where a path still misses.
+The spare flops keep the spare cells' LVT. The step writes the flops it
+kept faster, with their slack, to the stage's report folder
+(``flop_vt.txt``).
+
+The margin is the room left for the steps after the tree: on r18's tree
+stage database the worst endpoint read +21.2 ps after repair and +41.0 ps
+at sign-off, so an estimate of 10 ps is not optimistic for a flop's
+paths. Tried on r18's tree stage database, the step set 15,693 of the
+15,938 flops to RVT and kept 245 LVT (158 in the estimator, 67 in the
+DPLL bank, 19 in the holdover unit, 1 in the register file), and the worst
+setup slack fell from +21.2 to +10.1 ps, which repair then works on. The
+counts of the release run are given in the README.
+
+The costs are below.
+
+* Timing. An RVT flop's clock-to-output at SS is slower, so every path
+  from an RVT flop loses that delay, and repair may upsize logic where the
+  margin is used up.
+* Hold. Slower clock-to-output eases hold everywhere. Release 1.1's flop
+  cells on release 1.3's flow took 1,669 hold buffers against 2,495 (power
+  cause record, section 4).
+* Skew. The clock pin loads 0.477 fF in RVT and 0.492 fF in LVT
+  (SDFHx1, TT), so the tree does not change for it.
+* SLVT share. Unchanged by the step, which sets no SLVT flop, and held to
+  25% by the own check.
+
+10.2 Spare flops
+----------------
+
+Each spare-cell group gains a clock gate, ``spare_GG_clkgate`` (ICGx1,
+LVT), in its lower row beside the two flops. Its CLK takes the net that
+the flops took in release 1.3, the regional net of the nearest core_clk
+register above the leaf gates, or the ungated branch. Its ENA is on the
+group's tie net and its SE on test_mode, and its GCLK drives the group's
+two flops alone (net ``spare_GG_clock``). In functional mode test_mode is
+0, so the flops are not clocked. In scan shift and capture test_mode is 1,
+so the flops shift in their chains as before, and every chain keeps its
+length and its output polarity.
+
+The costs are below.
+
+* Power. 57 gate clock pins take the place of 114 flop clock pins on the
+  regional nets. By Liberty the ICGx1 loads its clock net with about as
+  much as one flop, so about half the spare flops' 0.137 mW comes back in
+  the estimate until the release run gives the figure.
+* Area. 0.262 um2 a group, 14.9 um2 in all: the spare area rises from
+  111.4 um2 to about 126.4 um2, within 1.5% of the other standard cells.
+  The lower row grows to 4.16 um and the upper one to 4.05 um (one NAND2
+  moves up, one INV down), so a group is 0.43 um wider.
+* Timing. The spare flops carry no functional path. In shift they sit one
+  gate lower than the registers beside them in a chain, which the tree
+  builder balances as it balances a leaf gate, and hold repair covers the
+  rest.
+* Use in a fix. A later metal-only fix that needs a clocked spare flop
+  moves that flop's CLK from ``spare_GG_clock`` to the gate's own CLK net,
+  which reaches the group, or moves the gate's ENA from the tie net to a
+  1 taken from an unused NAND2 of the group, which clocks both flops (ECO
+  flows, section 5).
+
+The spare check holds each spare flop's clock to its group's gate, the
+gate's clock to the core_clk pin through at most one regional gate and no
+leaf gate, its SE to test_mode and its ENA to the tie net (section 9.4).
+
+10.3 Clock tree
+---------------
+
+The power cause record splits the clock network by place in the tree
+(mW, full load, flow estimate, r18 with r17's flop flavours).
+
+=================================  ====================  ====================
+Place                              r17                   r18
+=================================  ====================  ====================
+Buffers above the leaf gates       465 cells, 5.410      576 cells, 6.041
+Leaf gates (712)                   0.349                 0.520
+Buffers below a leaf gate          852 cells, 0.405      97 cells, 0.074
+Regional gates (6)                 0.016                 0.016
+=================================  ====================  ====================
+
+Below the gates, r18's structure is the cheaper one: gates that drive
+their flops directly draw 0.594 mW with their few buffers, against
+0.754 mW in r17, because a leaf gate's mean enable is 0.064 and the
+buffers below it are rarely clocked. The whole loss lies above the gates,
+in the part of the tree that runs whenever its region runs and drives the
+6,486 registers without a leaf gate: 111 more buffers and 0.631 mW more.
+The tree builder reports why (LPN-0154 in r18's tree stage log): its
+leaves there were bounded by 32 pins, the clustering of 32 sinks within
+25 um that release 1.3 set (section 6.2), where r17's were bounded by the
+slew aim alone, up to 64 pins.
+
+The plan for the structure below the regional gates is therefore:
+
+* Leaf gates stay where placement puts them, among their flops, and drive
+  them directly where the slew aim allows, with no buffer below.
+* The registers without a leaf gate, and the leaf gates themselves, hang
+  on leaves bounded by the slew aim of 70 ps at SS alone, up to the
+  builder's 64 pins, so that fewer buffers run on every edge.
+* The SRAM clock buffers, branch padding and SRAM lead stay as in sections
+  6.3 and 6.4.
+
+Release 1.3 chose the 32-pin clusters because, with 114 spare flops on the
+regional nets, the builder's own clustering left 4,553 hold buffers
+(spare-cell trial record). The spare flops now hang behind 57 gates, and
+RVT flops ease hold, so that reason is gone, but it is not known that the
+builder's leaves then come out as in r17. The trials therefore change one
+thing at a time from release 1.3's flow: first the flop flavour and the
+spare gates with release 1.3's tree settings, then the leaf bound. Each is
+judged at the tree stage by ``make clock-tree`` (insertion, skew, SRAM
+clock pins and spare flops included) and by ``make tree-power``, the
+full-load power by class on the tree stage's netlist with its placement
+parasitics, and routed only when both hold.
+
+10.4 Targets and risks
+----------------------
+
+The release holds full-load power to 18.4 mW, idle to 18% of full load,
+hold buffers to 3,000, the standard-cell area to 11,800 um2 without the
+spare cells and the cell-area goal of 11,911.4 um2 with them, the spare
+cells to 0.5 to 1.5% and a reach of 20 um, and every other target of the
+specification. The risks are below.
+
+* Idle share. Idle power, 3.1 mW, is mostly the ungated tree and the
+  ungated flops, which fall less than full load does. At 18.4 mW of full
+  load and an unchanged idle figure the share is 16.8%.
+* Setup at SS after OCV. A flop set to RVT on the tree stage's estimate
+  may miss after routing. Global routing's repair and the post-route ECO
+  repair setup, and sign-off judges it.
+* Window SRAM skew. A tree with fewer leaves above the gates changes the
+  levels beside the window SRAMs, and the SRAM lead (section 6.3) is
+  searched again on the new tree.

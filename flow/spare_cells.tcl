@@ -74,48 +74,59 @@ foreach line $lines {
     dict lappend groups $group $inst
 }
 
-# Ties, clocks and scan enable. Gate outputs stay open.
+# Ties, clocks and scan enable. Gate outputs stay open. The group's clock
+# gate takes the nearest register's clock and passes it only while
+# test_mode is high, so that the flops shift with their chains and stay
+# still in functional mode.
+set test_net [[$block findBTerm test_mode] getNet]
+if {$test_net eq "NULL"} { error "spare_cells: test_mode has no net" }
 set clock_count {}
 dict for {group insts} $groups {
     set low  [$block findInst [format spare_%02d_tielo $group]]
     set high [$block findInst [format spare_%02d_tiehi $group]]
+    set gate [$block findInst [format spare_%02d_clkgate $group]]
     if {$low eq "NULL" || $high eq "NULL"} { error "spare_cells: group $group lacks a tie cell" }
+    if {$gate eq "NULL"} { error "spare_cells: group $group lacks its clock gate" }
     set tie_net [odb::dbNet_create $block [format spare_%02d_low $group]]
     [$low findITerm L] connect $tie_net
+    set gated_net [odb::dbNet_create $block [format spare_%02d_clock $group]]
+    $gated_net setSigType CLOCK
+    set source_net [nearest_clock {*}[$gate getLocation]]
+    [$gate findITerm CLK] connect $source_net
+    [$gate findITerm ENA] connect $tie_net
+    [$gate findITerm SE] connect $test_net
+    [$gate findITerm GCLK] connect $gated_net
     foreach inst $insts {
-        if {$inst eq $low || $inst eq $high} continue
+        if {$inst eq $low || $inst eq $high || $inst eq $gate} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             switch [[$iterm getMTerm] getName] {
-                CLK     { $iterm connect [nearest_clock {*}[$inst getLocation]] }
+                CLK     { $iterm connect $gated_net }
                 SE      { $iterm connect $enable_net }
                 SI      {}
                 default { $iterm connect $tie_net }
             }
         }
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm CLK] getNet]
-            set source core_clk
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set source [[$iterm getInst] getName] }
-            }
-            dict incr clock_count $source
-        }
     }
+    set source core_clk
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} { set source [[$iterm getInst] getName] }
+    }
+    dict incr clock_count $source
 }
 
 # Repair, the tree builder and hold repair leave the gates, ties and tie
-# nets alone. The flops stay free, because the tree builder stops on a
-# dont_touch sink.
+# nets alone. The flops and clock gates stay free, because the tree
+# builder stops on a dont_touch sink.
 set untouched {}
 dict for {group insts} $groups {
     foreach inst $insts {
-        if {![string match SDF* [[$inst getMaster] getName]]} { lappend untouched [$inst getName] }
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { lappend untouched [$inst getName] }
     }
 }
 set_dont_touch [get_cells $untouched]
 set_dont_touch [get_nets spare_*_low]
 puts "spare_cells: [dict size $groups] groups, [llength $lines] cells"
 dict for {net count} $clock_count {
-    puts [format "spare_cells:   %3d flops on %s" $count $net]
+    puts [format "spare_cells:   %3d clock gates on %s" $count $net]
 }

@@ -18,6 +18,7 @@ RESIZED = ("spare_40_buf", "BUFx4_ASAP7_75t_L")
 LOADED_OUTPUT = ("spare_10_nand0", "Y")
 TIED_INPUT = ("spare_11_xor", "B")
 GATED_FLOP = "spare_12_flop0"
+SPARE_GATE = "spare_12_clkgate"
 LEAF_GATE_OUTPUT = "( clockgate$_11 GCLK )"
 HUB_DRIVER = "( core_clk_trunk_hub Y )"
 REACH_GROUP = 45
@@ -142,6 +143,17 @@ def main():
     copy.disconnect(GATED_FLOP, "CLK")
     copy.connect_after(LEAF_GATE_OUTPUT, GATED_FLOP, "CLK")
     write("f_leaf_gate_clock", copy, "%s/CLK moved to the net of the leaf gate clockgate$_11/GCLK" % GATED_FLOP)
+
+    copy = Copy(original)
+    copy.disconnect(GATED_FLOP, "CLK")
+    copy.connect_after("( %s CLK )" % SPARE_GATE, GATED_FLOP, "CLK")
+    write("l_regional_clock", copy, "%s/CLK moved ahead of its clock gate, onto the net of %s/CLK" % (
+        GATED_FLOP, SPARE_GATE))
+
+    copy = Copy(original)
+    copy.disconnect(SPARE_GATE, "SE")
+    copy.connect_after("( %s L )" % SPARE_GATE.replace("clkgate", "tielo"), SPARE_GATE, "SE")
+    write("m_gate_test_tied", copy, "%s/SE moved from test_mode to its group's tie net" % SPARE_GATE)
 
     # The hub net exists once the tree is built.
     if any(HUB_DRIVER in line for line in original):

@@ -6,12 +6,18 @@ import re
 
 # Group contents, two rows. Names are spare_GG_NAME.
 VT = "_ASAP7_75t_L"
-LOWER_ROW = [("flop0", "SDFHx1"), ("flop1", "SDFHx1"), ("tielo", "TIELOx1"), ("inv0", "INVx1"), ("inv1", "INVx1"),
-             ("nand0", "NAND2x1")]
-UPPER_ROW = [("buf", "BUFx2"), ("nand1", "NAND2x1"), ("nor0", "NOR2x1"), ("nor1", "NOR2x1"), ("aoi0", "AOI21x1"),
-             ("aoi1", "AOI21x1"), ("oai0", "OAI21x1"), ("oai1", "OAI21x1"), ("xor", "XOR2x2"), ("tiehi", "TIEHIx1")]
+LOWER_ROW = [("flop0", "SDFHx1"), ("flop1", "SDFHx1"), ("clkgate", "ICGx1"), ("tielo", "TIELOx1"), ("inv0", "INVx1"),
+             ("inv1", "INVx1")]
+UPPER_ROW = [("buf", "BUFx2"), ("nand0", "NAND2x1"), ("nand1", "NAND2x1"), ("nor0", "NOR2x1"), ("nor1", "NOR2x1"),
+             ("aoi0", "AOI21x1"), ("aoi1", "AOI21x1"), ("oai0", "OAI21x1"), ("oai1", "OAI21x1"), ("xor", "XOR2x2"),
+             ("tiehi", "TIEHIx1")]
 FLOPS = ("flop0", "flop1")
 TIES = ("tielo", "tiehi")
+
+# The flops' clock gate runs only in test: ENA on the tie net, SE on
+# test_mode, GCLK on spare_GG_clock.
+CLOCK_GATE = "clkgate"
+TEST_PORT = "test_mode"
 
 # Every standard cell lies within REACH um (Manhattan, centre to the centre
 # of the group's outline) of a complete group.

@@ -290,7 +290,8 @@ def check_ties(plan, design, macros, used=None):
 
             # Tied inputs
             if cell != "tiehi":
-                for pin in ["D"] if cell in spares.FLOPS else macro.inputs():
+                tied = ["D"] if cell in spares.FLOPS else ["ENA"] if cell == spares.CLOCK_GATE else macro.inputs()
+                for pin in tied:
                     if pin in listed:
                         continue
                     expected.add((instance, pin))
@@ -299,7 +300,7 @@ def check_ties(plan, design, macros, used=None):
                         faults.append("%s/%s on %s" % (instance, pin, net or "no net"))
 
             # Open outputs
-            if cell not in spares.FLOPS:
+            if cell not in spares.FLOPS and cell != spares.CLOCK_GATE:
                 for pin in macro.outputs():
                     if pin in listed:
                         continue
@@ -320,8 +321,8 @@ def check_ties(plan, design, macros, used=None):
         others = [c for c in design.loads(macros, tie_net) if c not in expected]
         if others:
             faults.append("%s also loads %s" % (tie_net, ", ".join("%s/%s" % c for c in others)))
-    text = "%d tie nets, %d spare inputs on their group's spare_GG_low driven by its TIELOx1 alone, " \
-           "%d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
+    text = "%d tie nets, %d spare inputs (clock gates' ENA included) on their group's spare_GG_low driven by " \
+           "its TIELOx1 alone, %d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
     if used:
         text += ", %d cells wired in by the edit list left out" % sum(1 for name in used if SPARE_NAME.match(name))
     if faults:
@@ -407,7 +408,7 @@ def check_flops(plan, design, macros):
     tree_built = UNGATED_BRANCH in design.components
     tree_nets = sum(1 for net in design.nets if net.startswith("clknet_"))
     faults = []
-    depths = {"CLK": [], "SE": []}
+    depths = {"CLK": [], "SE": [], "TE": []}
     clocks = {}
     flops = 0
     if not tree_built and tree_nets:
@@ -419,11 +420,24 @@ def check_flops(plan, design, macros):
                 continue
             flops += 1
 
-            # Clock and scan enable, each of the port's polarity. The clock
-            # is the region's, through its regional gate, or the ungated
-            # branch's, and passes no leaf clock gate.
-            for pin, port in (("CLK", TREE_ROOT_PORT), ("SE", ENABLE_PORT)):
-                net = design.net_of(flop, pin)
+            # Clock through the group's own clock gate, which passes the
+            # clock only in test. The gate's clock is the region's,
+            # through its regional gate, or the ungated branch's, and
+            # passes no leaf clock gate. Its SE is test_mode, and the
+            # flop's SE scan_en, each of the port's polarity.
+            clock_gate = "spare_%02d_%s" % (group, spares.CLOCK_GATE)
+            net = design.net_of(flop, "CLK")
+            end, cells, stop = trace_back(design, macros, net, passable) if net else (None, [], "no net")
+            checks = [(flop, "SE", ENABLE_PORT, "SE")]
+            if end != (clock_gate, "GCLK"):
+                faults.append("%s/CLK on %s from %s, not its group's clock gate" % (
+                    flop, net or "no net", stop or named(design, end)))
+            elif cells:
+                faults.append("%s/CLK passes %s below its clock gate" % (flop, ", ".join(cells)))
+            elif cell == spares.FLOPS[0]:
+                checks += [(clock_gate, "SE", spares.TEST_PORT, "TE"), (clock_gate, "CLK", TREE_ROOT_PORT, "CLK")]
+            for instance, pin, port, key in checks:
+                net = design.net_of(instance, pin)
                 gate = None
                 if net is None:
                     end, cells, stop = None, [], "no net"
@@ -431,15 +445,16 @@ def check_flops(plan, design, macros):
                     end, gate, cells, stop = trace_clock(design, macros, net)
                 else:
                     end, cells, stop = trace_back(design, macros, net, passable)
-                inverters = sum(1 for instance in cells if def_reader.is_inverter(design.components[instance][0]))
+                inverters = sum(1 for passed in cells if def_reader.is_inverter(design.components[passed][0]))
                 if end != ("PIN", port):
-                    faults.append("%s/%s reaches %s, not the %s port" % (flop, pin, stop or named(design, end), port))
+                    faults.append("%s/%s reaches %s, not the %s port" % (instance, pin, stop or named(design, end),
+                                                                         port))
                 elif inverters % 2:
-                    faults.append("%s/%s inverted, %d inverters from %s" % (flop, pin, inverters, port))
+                    faults.append("%s/%s inverted, %d inverters from %s" % (instance, pin, inverters, port))
                 elif pin == "CLK" and tree_built and gate is None and UNGATED_BRANCH not in cells:
-                    faults.append("%s/CLK misses %s" % (flop, UNGATED_BRANCH))
+                    faults.append("%s/CLK misses %s" % (instance, UNGATED_BRANCH))
                 else:
-                    depths[pin].append(len(cells))
+                    depths[key].append(len(cells))
                     if pin == "CLK":
                         region = gate.replace("\\", "").split(".")[0].split("/")[0] if gate else "ungated"
                         clocks[region] = clocks.get(region, 0) + 1
@@ -464,13 +479,12 @@ def check_flops(plan, design, macros):
         return "%d" % min(values) if min(values) == max(values) else "%d to %d" % (min(values), max(values))
 
     by_clock = ", ".join("%d %s" % (count, region) for region, count in sorted(clocks.items()))
-    if tree_built:
-        clock = "CLK on core_clk (%s), %s cells from the port" % (by_clock, span(depths["CLK"]))
-    else:
-        clock = "CLK on core_clk (%s), %s cells from the port (no tree in this DEF)" % (by_clock,
-                                                                                     span(depths["CLK"]))
-    text = "%d flops, %s, SE on scan_en through %s buffers and inverters, SI and QN in a chain" % (
-        flops, clock, span(depths["SE"]))
+    clock = "each on its group's clock gate, the gates' CLK on core_clk (%s), %s cells from the port" % (
+        by_clock, span(depths["CLK"]))
+    if not tree_built:
+        clock += " (no tree in this DEF)"
+    text = "%d flops, %s, the gates' SE on test_mode through %s buffers and inverters, the flops' SE on scan_en " \
+           "through %s, SI and QN in a chain" % (flops, clock, span(depths["TE"]), span(depths["SE"]))
     return report(True, "flops", text)
 
 
