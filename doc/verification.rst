@@ -510,11 +510,9 @@ Mutant     Place                                  Reason
                                                   interface does not define
 103        filter window, min_valid at scan       by the last rescan cycle min_valid is
            start                                  already 1
-11         timestamp FIFO, fetch with             an unused read of the FIFO storage, which
-           read_flush stuck at 1                  the command's rule set aside at release 1.3;
-                                                  in the runs of release 1.4 and of 1.3's
-                                                  sources on the same machine its analysis
-                                                  reached the time limit, so it stands
+11         timestamp FIFO, fetch with             also loads the FIFO's data register on a
+           read_flush stuck at 1                  flush, which clears read_valid, so the word
+                                                  reaches no port (section 2.2)
 =========  =====================================  ==============================================
 
 Mutant 91 changes rresp, bresp and rdata only while rvalid and bvalid are
@@ -645,6 +643,82 @@ measurement or writes zeros, without using what it read, and indirect
 reads capture the write-back registers, not the SRAM. No output can
 change.
 
+2.2 Mutant 11
+-------------
+
+Mutant 11 removes the flush term from the load enable of the timestamp
+FIFO's data register (``rtl/pte_async_fifo.sv``, line 121, ``!read_flush``
+stuck at 1 in ``fetch``). The command set it aside at release 1.3 by its
+rule for RAM pins and unused reads. In the runs of release 1.4 and in the
+run below its analysis reached the time limit, so it stands as a survivor.
+No input sequence can show it at a port, for the reasons below.
+
+The read pointer, read_valid, the storage and the write side do not use
+``fetch``, so read_data (rec_data at the ingest) is the only register that
+the mutant changes directly. The timestamp link ties read_ready to 1, so
+``fetch`` is high on every edge on which ``load`` is high, and read_valid
+rises together with a word that both designs fetch from the same entry. An
+edge on which only the mutant fetches has read_flush high, and read_flush
+clears read_valid on that edge. rec_data can therefore differ only while
+rec_valid is low, until the next load writes the same word in both.
+
+The ingest uses the record kind only in exchange, rx_pulse and drop_pulse,
+each ANDed with rec_valid. The port and the timestamps pass through
+port_1, forward, backward, round_trip, turnaround and asymmetry to
+sample_port and sample_data, registers without an enable, two R1 edges
+later. sample_valid is exchange one edge later, cleared by reset and
+flush, so it is high only if rec_valid was high two edges before. sample_port
+and sample_data therefore differ only while sample_valid is low. Each
+filter window takes its port's sample_valid into write and sample_data into
+incoming on the same R2 edge, so incoming differs only while write is low.
+incoming is the SRAM's write data, which is stored only when write is high,
+and it reaches min_sample only through write_wins, which is 0 while write
+is low. Nothing else reads rec_data or the registers derived from it. Each
+step holds on every edge of its own clock, so gating R1 and R2 apart
+changes nothing. The windows, the estimator, the registers and every port
+are the same in the mutant and the design. The only difference outside
+the ingest is the window SRAM's write data while no write is made, the
+case that the command's rule sets aside.
+
+For the same reason the whole of ``fetch`` in the timestamp FIFO serves
+only to save power. A mutant of any of its other terms cannot be caught
+by a test either.
+
+The runs below were made on the RTL of commit dbb2ea9 with the cases that
+read REVISION 0x15. The side-by-side copy holds the design and a copy with
+the mutant under the unchanged bench in Verilator, in a build folder. It
+drives the ports from the design and compares all 106 output bits of both
+1 ps after every change. The FIFO proof compares the FIFO (8-bit words,
+eight entries) with its mutated copy from a start of zeros. Both clocks and
+every input are free, and read_ready is tied to 1 as in the link. The proof
+requires write_ready and read_valid to agree, and read_data whenever
+read_valid is high.
+
+==================================  ============================================
+Run                                 Result
+==================================  ============================================
+mutants, default draw               27 of 30 caught, 18 of 20 in control logic.
+                                    Mutant 11 passes all twelve runs, and 14
+                                    and 20 are set aside
+design and bench                    18 of 18 items pass
+side-by-side copy, twelve runs      no output bit differs. In the idle run one
+                                    flush meets a word in the FIFO, and
+                                    rec_data differs on 6 R1 edges and incoming
+                                    of each window on 6 R2 edges, none with
+                                    rec_valid or write high
+side-by-side copy, ``fetch`` at 0   outputs differ 966 times in the workload run
+                                    and 618 times in the idle run
+side-by-side copy, ``fetch`` at 1   no output bit differs in the workload and
+                                    idle runs
+FIFO proof                          proved (PDR)
+FIFO proof, ``fetch`` at 0          fails at step 10
+==================================  ============================================
+
+The copy with ``fetch`` at 0 and the failed proof show that both checks
+catch a data register that is loaded wrongly. Only the idle run flushes the
+FIFO while it holds a word. The draw at REVISION 0x15 gives the same
+counts and survivors as release 1.4.
+
 3. Open points
 ==============
 
@@ -676,6 +750,11 @@ The points below are known and not covered.
   the last idle-entry trial to one edge later fails the read of bit 24, but
   a shift to one edge earlier passes on the RTL of release 1.3. Only a run
   on release 1.2's counters, which then passes as well, would show it.
+* Mutant 11 of the default draw survives with the reason of section 2.2,
+  and so would any mutant of the timestamp FIFO's ``fetch``. Whether the
+  command sets it aside depends on the machine, since its analysis stops
+  at a CPU time limit. The control FIFO of the sync link also ties
+  read_ready to 1 and may hold the same redundancy, which was not checked.
 * Seed 2's mutant 102 and seed 3's mutants 8 and 21 survive the review
   draws with the reasons of section 2.1. That of mutant 8 does not hold
   when R4 is turned off during a syn_rst_n pulse.
