@@ -176,179 +176,11 @@ $(FINAL_GDS): $(ECO_DEF) $(DESIGN_DIR)/final/inputs.stamp
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
 # --------------------------------------------------------------------------
-# Release 1.4: metal-only ECO on release 1.3's final database
-# --------------------------------------------------------------------------
-# The sources stay those of release 1.3, so the targets above still build
-# it. The patch changes a copy of the RTL, the model and the cases. The
-# ECO rewires spare cells of 1.3's final layout and routes only the nets
-# whose pins change, on M1 to M4, while every other wire stays as it is.
-.PHONY: eco-source eco-synth eco-changed eco-edits release-eco eco-equivalence eco-function eco-timing
-
-RELEASE_PATCH   = eco/release_1.4.patch
-RELEASE_BUILD   = $(BUILD)/release_1.4
-RELEASE_SRC     = $(RELEASE_BUILD)/src
-RELEASE_FOLDERS = rtl model tests
-RELEASE_JSON    = $(RELEASE_SRC)/design.json
-RELEASE_SYNTH   = $(RELEASE_BUILD)/synth/$(RTL_TOP).v
-RELEASE_LAYOUT  = $(RELEASE_BUILD)/layout
-RELEASE_CHANGED = $(RELEASE_LAYOUT)/changed.txt
-RELEASE_EDITS   = $(RELEASE_LAYOUT)/edits.tsv
-RELEASE_ROUTED  = $(RELEASE_LAYOUT)/routed.def
-RELEASE_RESULTS = $(ORFS_WORK)/results/asap7/pte/release_1.4
-RELEASE_DEF     = $(RELEASE_BUILD)/final/pte.def
-RELEASE_NETLIST = $(RELEASE_BUILD)/final/pte.v
-RELEASE_GDS     = $(RELEASE_BUILD)/final/pte.gds
-
-include flow/spare_eco.mk
-
-eco-source: $(RELEASE_JSON)
-eco-changed: $(RELEASE_CHANGED)
-eco-edits: $(RELEASE_EDITS)
-release-eco: $(RELEASE_GDS)
-
-$(RELEASE_BUILD)/source.stamp: FORCE
-	mkdir -p $(RELEASE_BUILD)
-	$(STAMP) $@ $(RELEASE_PATCH) design.json scripts/eco_design.py \
-	    $(shell find $(RELEASE_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
-
-$(RELEASE_JSON): $(RELEASE_BUILD)/source.stamp
-	rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
-	cp -r $(RELEASE_FOLDERS) design.json $(RELEASE_SRC)/
-	patch -p1 -s -d $(RELEASE_SRC) --no-backup-if-mismatch < $(RELEASE_PATCH)
-	cd $(RELEASE_SRC) && python3 tests/gen_cases.py > gen_cases.log
-	python3 scripts/eco_design.py $(RELEASE_SRC) $(RELEASE_FOLDERS)
-
-# Synthesis of the patched RTL, with release 1.3's script and settings
-RELEASE_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_JSON))
-
-eco-synth: $(RELEASE_SYNTH)
-
-$(RELEASE_BUILD)/synth/inputs.stamp: $(RELEASE_JSON) FORCE
-	$(STAMP) $@ $(RELEASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-
-$(RELEASE_SYNTH) eco-equivalence: private DESIGN_DIR = $(RELEASE_BUILD)
-$(RELEASE_SYNTH) eco-equivalence: private RTL_FILES = $(RELEASE_RTL)
-
-$(RELEASE_SYNTH): $(RELEASE_BUILD)/synth/inputs.stamp
-	$(run_synthesis)
-
-# The synthesized netlist of the patched RTL against that RTL. Sign-off's
-# equiv check proves the ECO's netlist against this synthesized netlist.
-# ECO_NETLIST=$(RELEASE_NETLIST) tries the ECO's netlist instead.
-ECO_NETLIST ?= $(RELEASE_SYNTH)
-
-eco-equivalence: $(ECO_NETLIST)
-	$(call run_equivalence,$(ECO_NETLIST))
-
-# The changed registers, each proved against release 1.3's final netlist.
-# The ECO was planned and reviewed on release 1.3's final DEF, netlist and
-# constraints of run r18, whose SHA-256 eco/release_1.3.sha256 holds, so a
-# rebuilt database that differs stops it. The cone list beside it is what an all-layer ECO
-# would add, and is not used.
-$(RELEASE_LAYOUT)/changed.stamp: FORCE
-	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ scripts/eco_cones.py scripts/idle_power.py
-
-$(RELEASE_CHANGED): $(RELEASE_SYNTH) $(FINAL_GDS) $(RELEASE_LAYOUT)/changed.stamp eco/release_1.3.sha256
-	cd $(DESIGN_DIR) && sha256sum --check --quiet $(abspath eco/release_1.3.sha256) \
-	    || { echo "the rebuilt release 1.3 views differ from run r18's"; exit 1; }
-	python3 scripts/eco_cones.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --new $(RELEASE_SYNTH) \
-	    --liberty $(ASAP7_LIBS) --spares '^spare_[0-9]+_' --prove-all --changed $@.new \
-	    --out $(RELEASE_LAYOUT)/cones.tsv > $(RELEASE_LAYOUT)/cones.log || { cat $(RELEASE_LAYOUT)/cones.log; exit 1; }
-	grep -E '^(FIGURE|changed register)' $(RELEASE_LAYOUT)/cones.log
-	mv $@.new $@
-
-# The edit list: the change mapped onto unused spare cells, moving pins
-# between nets alone
-$(RELEASE_LAYOUT)/edits.stamp: FORCE
-	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ scripts/eco_spares.py scripts/eco_cones.py scripts/spare_nearest.py scripts/def_reader.py flow/spare_eco.mk
-
-$(RELEASE_EDITS): $(RELEASE_CHANGED) $(RELEASE_LAYOUT)/edits.stamp
-	python3 scripts/eco_spares.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --new $(RELEASE_SYNTH) \
-	    --liberty $(ASAP7_LIBS) --changed $(RELEASE_CHANGED) --lef $(PLATFORM_LEFS) --prefix $(ECO_PREFIX) \
-	    --layers $(ECO_LAYERS) --out $@.new --report $(RELEASE_LAYOUT)/spares.tsv \
-	    > $(RELEASE_LAYOUT)/spares.log || { cat $(RELEASE_LAYOUT)/spares.log; exit 1; }
-	grep -v '^eco_spares: P is' $(RELEASE_LAYOUT)/spares.log
-	mv $@.new $@
-
-# Routing of the changed nets with every other net held, then their wiring
-# spliced into 1.3's final DEF. A routing violation or an antenna on a
-# changed net stops the ECO.
-$(RELEASE_LAYOUT)/layout.stamp: FORCE
-	mkdir -p $(RELEASE_LAYOUT)
-	$(STAMP) $@ flow/spare_route.tcl flow/kit.tcl scripts/eco_splice.py flow/def_to_db.tcl scripts/eco_layers.py \
-	    flow/spare_eco.mk
-
-$(RELEASE_ROUTED): $(RELEASE_EDITS) $(RELEASE_LAYOUT)/layout.stamp
-	ECO_START_DEF=$(FINAL_DEF) ECO_EDITS=$(RELEASE_EDITS) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
-	    ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_DRC_REPORT=$(RELEASE_LAYOUT)/drc.rpt ECO_ROUTED_DEF=$@.new \
-	    ECO_NETS=$(RELEASE_LAYOUT)/nets.txt \
-	    $(LAYOUT_TOOL) flow/spare_route.tcl > $(RELEASE_LAYOUT)/route.log 2>&1 \
-	    || { tail -30 $(RELEASE_LAYOUT)/route.log; exit 1; }
-	grep -E '^spare_route: [0-9]+ nets|DRT-0199' $(RELEASE_LAYOUT)/route.log | tail -3
-	test ! -s $(RELEASE_LAYOUT)/drc.rpt || { echo "routing violations left: $(RELEASE_LAYOUT)/drc.rpt"; exit 1; }
-	! grep -E '^spare_route: antenna \S+ [1-9]' $(RELEASE_LAYOUT)/route.log
-	mv $@.new $@
-
-$(RELEASE_RESULTS)/6_1_fill.odb: $(RELEASE_ROUTED)
-	mkdir -p $(RELEASE_RESULTS)
-	rm -f $(RELEASE_RESULTS)/6_*
-	python3 scripts/eco_splice.py $(FINAL_DEF) $(RELEASE_ROUTED) $(RELEASE_LAYOUT)/nets.txt $(RELEASE_LAYOUT)/pte.def
-	cp $(ORFS_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/6_1_fill.sdc
-	STAGE_DEF=$(RELEASE_LAYOUT)/pte.def STAGE_DB=$@ $(LAYOUT_TOOL) flow/def_to_db.tcl > $(RELEASE_LAYOUT)/db.log 2>&1 \
-	    || { tail -20 $(RELEASE_LAYOUT)/db.log; exit 1; }
-
-# The ECO's database takes the place of the fill stage's in a flow variant
-# of its own, whose final report and GDS merge are the flow's. The GDS is
-# written last, once the final DEF has passed the layer check.
-$(RELEASE_GDS): $(RELEASE_RESULTS)/6_1_fill.odb
-	$(ORFS_MAKE) FLOW_VARIANT=release_1.4 do-6_report do-gds
-	mkdir -p $(dir $@)
-	STAGE_DB=$(RELEASE_RESULTS)/6_final.odb STAGE_DEF=$(RELEASE_DEF) $(LAYOUT_TOOL) flow/write_def.tcl
-	cp $(RELEASE_RESULTS)/6_final.v $(RELEASE_NETLIST)
-	python3 scripts/eco_layers.py $(FINAL_DEF) $(RELEASE_DEF) --nets $(RELEASE_LAYOUT)/nets.txt \
-	    --layers $(ECO_MASKS) > $(RELEASE_LAYOUT)/layers.txt || { cat $(RELEASE_LAYOUT)/layers.txt; exit 1; }
-	grep -E '^(eco_layers|layers changed)' $(RELEASE_LAYOUT)/layers.txt
-	cp $(RELEASE_RESULTS)/6_final.gds $@
-
-$(RELEASE_DEF) $(RELEASE_NETLIST): $(RELEASE_GDS)
-
-# Slack through each used spare cell and rerouted net, in both modes at SS
-# and FF, with the ECO's own extraction
-ECO_TIMING_DIR = $(RELEASE_LAYOUT)/timing
-
-eco-timing: $(RELEASE_GDS)
-	rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
-	cut -f1 $(RELEASE_LAYOUT)/spares.tsv | tail -n +2 > $(ECO_TIMING_DIR)/cells.txt
-	for mode in func shift; do for corner in SS FF; do \
-	    TIMING_DB=$(RELEASE_RESULTS)/6_final.odb TIMING_SPEF=$(ECO_TIMING_DIR)/eco.spef TIMING_CORNER=$$corner \
-	    TIMING_SDC=constraints/pte_$$mode.sdc TIMING_CELLS=$(ECO_TIMING_DIR)/cells.txt \
-	    TIMING_NETS=$(RELEASE_LAYOUT)/nets.txt TIMING_OUT=$(ECO_TIMING_DIR)/$${mode}_$$corner.tsv \
-	    $(LAYOUT_TOOL) flow/spare_timing.tcl > $(ECO_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	cat $(ECO_TIMING_DIR)/func_SS.tsv; tail -n +2 -q $(ECO_TIMING_DIR)/func_FF.tsv $(ECO_TIMING_DIR)/shift_SS.tsv $(ECO_TIMING_DIR)/shift_FF.tsv
-
-# --------------------------------------------------------------------------
 # Released views
 # --------------------------------------------------------------------------
 # Sign-off, the own checks, the hand-off and the reports below read the
-# views of one release: 1.4 by default, and with RELEASE=1.3 the layout of
-# release 1.3 alone.
-RELEASE ?= 1.4
-
-ifeq ($(RELEASE),1.4)
-SIGNOFF_CONFIG = signoff/pte_eco.toml
-SIGNOFF_OUT    = $(BUILD)/signoff/pte_eco
-VIEW_DB        = $(RELEASE_RESULTS)/6_final.odb
-VIEW_DEF       = $(RELEASE_DEF)
-VIEW_NETLIST   = $(RELEASE_NETLIST)
-VIEW_GDS       = $(RELEASE_GDS)
-VIEW_JSON      = $(RELEASE_JSON)
-VIEW_RTL       = $(RELEASE_SRC)
-VIEW_DIR       = $(RELEASE_BUILD)
-else ifeq ($(RELEASE),1.3)
+# final views of the layout. Earlier releases rebuild from their commits
+# (README).
 SIGNOFF_CONFIG = signoff/pte.toml
 SIGNOFF_OUT    = $(BUILD)/signoff/pte
 VIEW_DB        = $(ORFS_RESULTS)/6_final.odb
@@ -358,9 +190,6 @@ VIEW_GDS       = $(FINAL_GDS)
 VIEW_JSON      = design.json
 VIEW_RTL       = .
 VIEW_DIR       = $(DESIGN_DIR)
-else
-$(error RELEASE is 1.3 or 1.4)
-endif
 
 clock-report: $(CTS_DEF)
 	STAGE_DB=$(ORFS_RESULTS)/4_cts.odb STAGE_SDC=$(ORFS_RESULTS)/4_cts.sdc \
@@ -389,7 +218,9 @@ clock-tree:
 	cat $(TREE_DIR)/report.txt
 
 # Full-load power by class on the tree stage's netlist, with its wires
-# estimated from placement as the tree stage estimates them
+# estimated from placement as the tree stage estimates them. The estimate
+# leaves some short nets without a wire (about 1,000 drivers on r18's
+# tree stage, such as repair's buffers), and the count is printed.
 .PHONY: tree-power
 
 TREE_POWER_DIR = $(DESIGN_DIR)/tree_power
@@ -400,7 +231,7 @@ tree-power:
 	    $(LAYOUT_TOOL) flow/tree_parasitics.tcl > $(TREE_POWER_DIR)/parasitics.log 2>&1 \
 	    || { tail -20 $(TREE_POWER_DIR)/parasitics.log; exit 1; }
 	python3 scripts/idle_power.py --netlist $(TREE_POWER_DIR)/pte.v --spef $(TREE_POWER_DIR)/pte.spef \
-	    --out $(TREE_POWER_DIR)/power --threads $(POWER_THREADS)
+	    --partial-parasitics --out $(TREE_POWER_DIR)/power --threads $(POWER_THREADS)
 
 # --------------------------------------------------------------------------
 # Generated documents
@@ -437,11 +268,10 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 equivalence: $(EQ_NETLIST)
 	$(call run_equivalence,$(EQ_NETLIST))
 
-
 # --------------------------------------------------------------------------
 # Model, unit benches and the continuous-integration set
 # --------------------------------------------------------------------------
-.PHONY: cases test signoff-function eco-function check-place ci
+.PHONY: cases test signoff-function check-place ci
 
 cases:
 	python3 tests/gen_cases.py
@@ -470,11 +300,7 @@ check-place: $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/pte.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
-# Release 1.4's function checks run on the patched copy of the sources.
-eco-function: $(RELEASE_JSON)
-	signoff run signoff/pte_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
-
-ci: test signoff-function eco-function place check-place equivalence eco-equivalence early
+ci: test signoff-function place check-place equivalence early
 
 # --------------------------------------------------------------------------
 # Scan shift
@@ -539,9 +365,9 @@ handoff:
 	$(MAKE) handoff-check
 
 # The abstract against release 1.2's: the same pins and size, while the
-# obstructions follow the wires. Release 1.3's abstract has release 1.2's
-# pins and size, so the list serves 1.4 too. LEF_BASE is an earlier
-# release's hand-off abstract, or the pin list made from release 1.2's.
+# obstructions follow the wires. Releases 1.3 and 1.4 have release 1.2's
+# pins and size, so the list serves later releases too. LEF_BASE is an
+# earlier release's hand-off abstract, or the pin list made from 1.2's.
 .PHONY: lef-compare
 
 LEF_BASE ?= flow/abstract_pins_1.2.txt
@@ -604,12 +430,9 @@ own-hold:
 	python3 scripts/hold_count.py $(VIEW_NETLIST) --max 3000
 
 # The spare cells as planned, unchanged since placement, and the cell area
-# without them within the release's 11,800 um2. In release 1.4 the cells
-# that the ECO wires in are held to its edit list.
-OWN_SPARES_USED = $(if $(filter 1.4,$(RELEASE)),--used $(RELEASE_EDITS))
-
+# without them within the release's 11,800 um2
 own-spares:
-	$(SPARE_CHECK) $(VIEW_DEF) --placed $(PLACE_DEF) --max-area 11800 $(OWN_SPARES_USED) $(SPARE_CHECK_OPTIONS)
+	$(SPARE_CHECK) $(VIEW_DEF) --placed $(PLACE_DEF) --max-area 11800 $(SPARE_CHECK_OPTIONS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

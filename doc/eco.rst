@@ -31,6 +31,15 @@ project. Release 1.2 rebuilds from commit e2e676b, where they stand
 and ``flow/release_eco.tcl`` stay as the project's all-layer ECO flow.
 Sections 1 to 3 describe the flow as release 1.2 ran it.
 
+From release 1.5 release 1.4's change is part of the sources as well,
+with REVISION 0x15, and its patch, make targets and sign-off configuration
+are gone. Release 1.4 rebuilds from commit 6a0ee20 (README, section 5).
+``scripts/eco_spares.py``, ``scripts/eco_splice.py``,
+``scripts/eco_layers.py``, ``flow/spare_route.tcl``,
+``flow/spare_timing.tcl`` and ``flow/def_to_db.tcl`` stay as the project's
+metal-only flow. Sections 4 to 7 describe it as release 1.4 ran it, and
+section 5.5 gives what a fix on release 1.5's spare flops must change.
+
 1. Change
 =========
 
@@ -315,6 +324,33 @@ create, remove, move or resize. 15 nets change and are routed again:
   spare_23_low, which lose the pins that leave them;
 * new: eco14_select_in0, eco14_select, and the two nets of each register
   between its cells and its D pin.
+
+5.5 Spare flops from release 1.5
+--------------------------------
+
+From release 1.5 the two spare flops of a group are clocked through the
+group's own clock gate, ``spare_GG_clkgate`` (ICGx1), whose ENA is on the
+group's tie net and whose SE is on test_mode, so that they shift in their
+chains in test and are not clocked in functional mode (physical design,
+section 10.2). A fix that needs a flop clocked in functional mode makes
+one of two pin moves, both on M1 to M3 within the group.
+
+* One flop. Its CLK moves from ``spare_GG_clock`` to the net on the
+  gate's own CLK pin, the regional net that reaches the group. The other
+  flop stays behind the gate. The flop's clock then arrives one gate
+  earlier than in test, about as early as the registers around it, and
+  its arrival must be timed against the skew of the sign-off run.
+* Both flops. The gate's ENA moves from the tie net to a constant 1 taken
+  from an unused NAND2 of the group with both inputs on the tie net, as
+  release 1.4 took its 1 (section 5.2). Both flops then run whenever
+  their region runs, at about 1.2 uW each in full load, and the clock
+  arrival stays as signed off.
+
+A TIEHI must not serve as the 1, because sign-off counts a TIEHI that
+gains a connection as an added cell. The spare check's ``--used`` option
+lets listed gate and tie pins leave their planned nets, but it still holds
+every spare flop's CLK to its group's gate and every gate's ENA to the tie
+net, so a fix of this kind extends the check first.
 
 6. Metal-only ECO: layout
 =========================
