@@ -6,7 +6,8 @@
 # worst setup slack at SS, at its data input or its output, then lies
 # below the margin goes back to its own flavour. Repair works from there,
 # so a flop that still misses may be made faster by repair alone. The
-# spare flops keep the spare cells' flavour.
+# spare flops keep the spare cells' flavour, and the synchronizers keep
+# theirs, because a slower flop resolves metastability more slowly.
 set flop_vt_margin 10.0
 set flop_vt_report [file join $::env(REPORTS_DIR) flop_vt.txt]
 
@@ -31,11 +32,16 @@ proc flop_vt_slack {inst} {
 # Flops and their RVT twins
 set flop_vt_swapped {}
 set flop_vt_kept {}
+set flop_vt_synchronizers {}
 foreach inst [get_cells -hierarchical *] {
     set master [get_property $inst ref_name]
     if {![regexp {^(SDF|DFF)\w*_ASAP7_75t_(L|SL)$} $master]} continue
     set name [get_full_name $inst]
     if {[string match spare_* $name]} continue
+    if {[regexp {_sync[./](capture|data_out)|[./](settle|release)_(first|second)} $name]} {
+        dict incr flop_vt_synchronizers [flop_vt_unit $name]
+        continue
+    }
     set twin [regsub {_(L|SL)$} $master _R]
     if {[get_lib_cells */$twin] eq ""} { error "flop_vt: no RVT twin of $master" }
     dict set flop_vt_swapped $name [list $master $twin]
@@ -68,6 +74,10 @@ foreach unit [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]] {
     set rvt  [expr {[dict exists $counts "$unit rvt"] ? [dict get $counts "$unit rvt"] : 0}]
     set kept [expr {[dict exists $counts "$unit kept"] ? [dict get $counts "$unit kept"] : 0}]
     puts $handle [format "%-24s %8d %8d" $unit $rvt $kept]
+}
+puts $handle ""
+dict for {unit count} $flop_vt_synchronizers {
+    puts $handle [format "synchronizer flops of %s left as synthesized: %d" $unit $count]
 }
 puts $handle ""
 dict for {name slack} $flop_vt_kept {

@@ -414,13 +414,13 @@ def read_instance_report(path, cells):
     return powers
 
 
-def read_sta_log(path, clocks, spef, cells, loads):
+def read_sta_log(path, clocks, spef, cells, loads, partial=False):
     with open(need_file(path, "OpenSTA log")) as handle:
         text = handle.read()
     if "POWER_DONE" not in text:
         fail(f"OpenSTA did not finish, see {path}")
     if spef:
-        check_parasitics(text, path, cells, loads)
+        check_parasitics(text, path, cells, loads, partial)
     periods = dict((name, float(value)) for name, value in re.findall(r"^CLOCK (\S+) (\S+)$", text, re.M))
     for clock in clocks:
         if clock["port"] not in periods:
@@ -444,7 +444,7 @@ def read_sta_log(path, clocks, spef, cells, loads):
 
 # Every net with a load must take its wire load from the SPEF. Drivers
 # without a load, such as unread inputs and unused outputs, have no wire.
-def check_parasitics(text, path, cells, loads):
+def check_parasitics(text, path, cells, loads, partial=False):
     match = re.search(r"^PARASITICS_BEGIN$(.*?)^PARASITICS_END$", text, re.M | re.S)
     if not match:
         fail(f"no parasitic annotation report in {path}")
@@ -463,7 +463,9 @@ def check_parasitics(text, path, cells, loads):
         nets = cells[name][1].get(pin, []) if name in cells else [driver]
         if any(loads.get(net) for net in nets):
             loaded.append(driver)
-    if loaded:
+    if loaded and partial:
+        print(f"idle_power: {len(loaded)} loaded drivers have no parasitics and no wire load, such as {loaded[0]}")
+    elif loaded:
         fail(f"{len(loaded)} loaded drivers have no parasitics, such as {loaded[0]}, see {path}")
 
 
@@ -684,7 +686,8 @@ def measure(args):
     units = defaultdict(lambda: {"count": 0, "full": 0.0, "idle": 0.0})
     for window in WINDOWS:
         folder = os.path.join(out, window)
-        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"], args.spef, cells, loads)
+        share = read_sta_log(os.path.join(folder, "sta.log"), design["clocks"], args.spef, cells, loads,
+                             args.partial_parasitics)
         groups = read_power_report(os.path.join(folder, "power.rpt"))
         cell_groups = [groups[row] for row in ("Sequential", "Combinational", "Clock", "Pad")]
         standard = milliwatts([sum(column) for column in zip(*cell_groups)])
@@ -708,6 +711,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--run", help="plusargs of the bench run (default: the workload run)")
     parser.add_argument("--spef", help="parasitics of the netlist, read before the activity")
+    parser.add_argument("--partial-parasitics", action="store_true",
+                        help="count loaded drivers without parasitics in place of failing, for estimates")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1, help="seed of the flops' start state")
     parser.add_argument("--limit", type=float, default=18.0, help="idle power limit in percent of full load")

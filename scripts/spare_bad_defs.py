@@ -155,6 +155,18 @@ def main():
     copy.connect_after("( %s L )" % SPARE_GATE.replace("clkgate", "tielo"), SPARE_GATE, "SE")
     write("m_gate_test_tied", copy, "%s/SE moved from test_mode to its group's tie net" % SPARE_GATE)
 
+    copy = Copy(original)
+    copy.disconnect(SPARE_GATE, "SE")
+    copy.connect_after("( %s SE )" % GATED_FLOP, SPARE_GATE, "SE")
+    write("n_gate_scan_enable", copy, "%s/SE moved from test_mode to the net of %s/SE (scan_en)" % (
+        SPARE_GATE, GATED_FLOP))
+
+    copy = Copy(original)
+    net, load = logic_load(copy)
+    copy.disconnect(load, "A")
+    copy.connect_after("( %s GCLK )" % SPARE_GATE, load, "A")
+    write("o_gate_extra_load", copy, "%s/A moved from net %s onto the net of %s/GCLK" % (load, net, SPARE_GATE))
+
     # The hub net exists once the tree is built.
     if any(HUB_DRIVER in line for line in original):
         copy = Copy(original)

@@ -434,8 +434,15 @@ def check_flops(plan, design, macros):
                     flop, net or "no net", stop or named(design, end)))
             elif cells:
                 faults.append("%s/CLK passes %s below its clock gate" % (flop, ", ".join(cells)))
-            elif cell == spares.FLOPS[0]:
+            if cell == spares.FLOPS[0] and clock_gate in design.components:
                 checks += [(clock_gate, "SE", spares.TEST_PORT, "TE"), (clock_gate, "CLK", TREE_ROOT_PORT, "CLK")]
+
+                # The gate clocks its group's flops and nothing else
+                net = design.net_of(clock_gate, "GCLK")
+                flops_of_group = set(("spare_%02d_%s" % (group, name), "CLK") for name in spares.FLOPS)
+                others = [load for load in (design.loads(macros, net) if net else []) if load not in flops_of_group]
+                if others:
+                    faults.append("%s/GCLK also drives %s" % (clock_gate, ", ".join("%s/%s" % o for o in others)))
             for instance, pin, port, key in checks:
                 net = design.net_of(instance, pin)
                 gate = None
