@@ -330,9 +330,9 @@ create, remove, move or resize. 15 nets change and are routed again:
 
 From release 1.5 the two spare flops of a group are clocked through the
 group's own clock gate, ``spare_GG_clkgate`` (ICGx1), whose ENA is on the
-group's tie net and whose SE is on test_mode, so that they shift in their
-chains in test and are not clocked in functional mode (physical design,
-section 10.2). A fix that needs a flop clocked in functional mode makes
+core's synchronous reset and whose SE is on test_mode, so that they shift
+in their chains in test and are not clocked once the core runs (physical
+design, section 10.2). A fix that needs a flop clocked in functional mode makes
 one of two pin moves, both on M1 to M3 within the group.
 
 * One flop. Its CLK moves from ``spare_GG_clock`` to the net on the
@@ -340,7 +340,7 @@ one of two pin moves, both on M1 to M3 within the group.
   flop stays behind the gate. The flop's clock then arrives one gate
   earlier than in test, about as early as the registers around it, and
   its arrival must be timed against the skew of the sign-off run.
-* Both flops. The gate's ENA moves from the tie net to a constant 1 taken
+* Both flops. The gate's ENA moves from the reset to a constant 1 taken
   from an unused NAND2 of the group with both inputs on the tie net, as
   release 1.4 took its 1 (section 5.2). Both flops then run whenever
   their region runs, at about 1.2 uW each in full load, and the clock
@@ -349,8 +349,8 @@ one of two pin moves, both on M1 to M3 within the group.
 A TIEHI must not serve as the 1, because sign-off counts a TIEHI that
 gains a connection as an added cell. The spare check's ``--used`` option
 lets listed gate and tie pins leave their planned nets, but it still holds
-every spare flop's CLK to its group's gate and every gate's ENA to the tie
-net, so a fix of this kind extends the check first.
+every spare flop's CLK to its group's gate and every gate's ENA to the core
+reset, so a fix of this kind extends the check first.
 
 6. Metal-only ECO: layout
 =========================

@@ -709,17 +709,21 @@ released.
 9.1 Group
 ---------
 
-A group holds the cells below, in two adjacent rows, 3.19 um wide.
+A group holds the cells below, in two adjacent rows, 4.16 um wide.
 Release 1.2's change, mapped onto these masters, took one each of NAND2,
 NOR2, AOI21, OAI21 and INV and one flop, and a group holds such a change
-twice over. Every cell is of the LVT flavour, like the flops and the tree.
+twice over. Every cell is of the LVT flavour. From release 1.5 the group
+holds the flops' clock gate as well (section 10.2).
 
 ==========  ==========  =====  ============  =========================================
 Cell        Master      Count  Area (um2)    Connections
 ==========  ==========  =====  ============  =========================================
-flop0/1     SDFHx1      2      0.729         D tied low, CLK on the nearest core_clk
-                                             register's regional net, SE on scan_en,
+flop0/1     SDFHx1      2      0.729         D tied low, CLK on the group's gated
+                                             clock spare_GG_clock, SE on scan_en,
                                              SI and QN in a scan chain
+clkgate     ICGx1       1      0.262         CLK on the nearest core_clk register's
+                                             regional net, ENA on the core reset,
+                                             SE on test_mode, GCLK to the flops
 inv0/1      INVx1       2      0.087         inputs tied low, output open
 buf         BUFx2       1      0.073         as above
 nand0/1     NAND2x1     2      0.175         as above
@@ -729,14 +733,15 @@ oai0/1      OAI21x1     2      0.233         as above
 xor         XOR2x2      1      0.160         as above
 tielo       TIELOx1     1      0.044         drives every tied input of the group
 tiehi       TIEHIx1     1      0.044         output open, a constant 1 for a fix
-Group                   16     1.954
+Group                   17     2.216
 ==========  ==========  =====  ============  =========================================
 
-The lower row holds the flops, the low tie, the inverters and one NAND2,
-the upper row the rest. The kit has no two-input multiplexer, so the group
-has an XOR gate; a multiplexer is one AOI21 and one INV, or two NAND2 and
-one INV. Cells are named ``spare_GG_CELL`` and the tie net
-``spare_GG_low``, with GG the group's number.
+The lower row holds the flops, the clock gate, the low tie and the
+inverters, the upper row the rest. The kit has no two-input multiplexer,
+so the group has an XOR gate; a multiplexer is one AOI21 and one INV, or
+two NAND2 and one INV. Cells are named ``spare_GG_CELL``, the tie net
+``spare_GG_low`` and the gated clock ``spare_GG_clock``, with GG the
+group's number.
 
 9.2 Count and sites
 -------------------
@@ -907,9 +912,12 @@ Other flops, data buffers and logic          0.011    none
 
 The flow's estimate reads 0.18 to 0.19 mW above sign-off's TT figure on
 both layouts, so the release needs about 18.59 mW or less by the flow's
-estimate. The first two parts together make about 18.36 mW at sign-off if
-the tree were r18's, which leaves less than one tree draw's spread; the
-tree is therefore planned as well.
+estimate. On r18's tree the first two parts would give at most 19.025 -
+0.240 - 0.137 = 18.648 mW at sign-off, and less only by the hold buffers
+that RVT flops save (about 0.10 mW in the trial with release 1.1's flop
+cells). The trial's 18.689 mW by the flow's estimate came with a tree
+0.205 mW cheaper than r18's. The release therefore needs about 0.2 to
+0.3 mW from the tree as well, and the tree is planned.
 
 10.1 Flop threshold voltage
 ---------------------------
@@ -928,11 +936,17 @@ kept faster, with their slack, to the stage's report folder
 The margin is the room left for the steps after the tree: on r18's tree
 stage database the worst endpoint read +21.2 ps after repair and +41.0 ps
 at sign-off, so an estimate of 10 ps is not optimistic for a flop's
-paths. Tried on r18's tree stage database, the step set 15,693 of the
-15,938 flops to RVT and kept 245 LVT (158 in the estimator, 67 in the
-DPLL bank, 19 in the holdover unit, 1 in the register file), and the worst
-setup slack fell from +21.2 to +10.1 ps, which repair then works on. The
-counts of the release run are given in the README.
+paths. That comparison is of the worst endpoint only: on r18, endpoints
+within 100 ps at the tree stage read up to 43.8 ps worse at the end
+(``integral_error_q[22]`` of the DPLL bank, 84.6 against 40.9 ps), so a
+flop near the margin relies on global routing's and the post-route ECO's
+setup repair. In the first trial of this release the step set 15,237 of
+the 15,938 flops to RVT and kept 701 LVT, before repair; the counts of the
+release run by unit are given in the README. Synchronizer flops (the
+first and second stage of each two-flop synchronizer and of each reset
+synchronizer) keep their synthesized flavour, because a slower flop
+resolves metastability more slowly and the crossings' MTBF was judged
+with the synthesized cells.
 
 The costs are below.
 
@@ -953,36 +967,55 @@ The costs are below.
 Each spare-cell group gains a clock gate, ``spare_GG_clkgate`` (ICGx1,
 LVT), in its lower row beside the two flops. Its CLK takes the net that
 the flops took in release 1.3, the regional net of the nearest core_clk
-register above the leaf gates, or the ungated branch. Its ENA is on the
-group's tie net and its SE on test_mode, and its GCLK drives the group's
-two flops alone (net ``spare_GG_clock``). In functional mode test_mode is
-0, so the flops are not clocked. In scan shift and capture test_mode is 1,
-so the flops shift in their chains as before, and every chain keeps its
-length and its output polarity.
+register above the leaf gates, or the ungated branch. Its SE is on
+test_mode and its ENA on the core's synchronous reset (the QN of the last
+hold stage of ``u_reset_core``, high while the core is held in reset), and
+its GCLK drives the group's two flops alone (net ``spare_GG_clock``). Once
+the core runs, test_mode and the reset are 0, so the flops are not
+clocked. In scan shift and capture test_mode is 1, so the flops shift in
+their chains as before, and every chain keeps its length and its output
+polarity. While the core is in reset the flops are clocked and load their
+tied D, so they leave reset at 0.
+
+The enable is the reset, not the group's tie net, because the timer takes
+a clock gate whose inputs are both constant for shut. With ENA on the tie
+net the first layout of this release failed sign-off's early check in both
+modes (67 scan inputs after a spare flop unconstrained in func and in
+shift), and a timing session on that placement with ENA on the reset net
+found those scan inputs timed in both modes. The reset is not held by the
+constraints, so the gate is timed as open in functional mode, and the
+spare flops keep the timing that release 1.3 signed off for them.
 
 The costs are below.
 
-* Power. 57 gate clock pins take the place of 114 flop clock pins on the
-  regional nets. By Liberty the ICGx1 loads its clock net with about as
-  much as one flop, so about half the spare flops' 0.137 mW comes back in
-  the estimate until the release run gives the figure.
-* Area. 0.262 um2 a group, 14.9 um2 in all: the spare area rises from
-  111.4 um2 to about 126.4 um2, within 1.5% of the other standard cells.
-  The lower row grows to 4.16 um and the upper one to 4.05 um (one NAND2
-  moves up, one INV down), so a group is 0.43 um wider.
+* Power. One gate clock pin per group takes the place of two flop clock
+  pins on the regional nets. The ICGx1's clock pin loads 2.27 fF, about
+  4.6 times a flop's 0.49 fF (TT), so the gain comes from the flops' own
+  internal power, not from the load on the tree, and by Liberty it is
+  about 1 uW a group, about 0.06 mW in all, well under the 0.137 mW that
+  the flops drew. The release run gives the figure.
+* Area. 0.262 um2 a group. The lower row grows to 4.16 um and the upper
+  one to 4.05 um (one NAND2 moves up, one INV down), so a group is 0.43 um
+  wider, and the planner then finds 58 groups in place of 57: 986 cells,
+  128.5 um2, 1.15% of the other standard cells, worst reach 18.87 um. The
+  cell-area goal of 11,911.4 um2 then leaves 11,782.9 um2 for the other
+  cells, 17.1 um2 less than the own check's 11,800 um2.
 * Timing. The spare flops carry no functional path. In shift they sit one
   gate lower than the registers beside them in a chain, which the tree
   builder balances as it balances a leaf gate, and hold repair covers the
   rest.
 * Use in a fix. A later metal-only fix that needs a clocked spare flop
   moves that flop's CLK from ``spare_GG_clock`` to the gate's own CLK net,
-  which reaches the group, or moves the gate's ENA from the tie net to a
-  1 taken from an unused NAND2 of the group, which clocks both flops (ECO
-  flows, section 5).
+  which reaches the group, or moves the gate's ENA from the reset to a 1
+  taken from an unused NAND2 of the group, which clocks both flops (ECO
+  flows, section 5.5).
+* Reset net. The core's synchronous reset gains 58 loads, one a group,
+  which repair buffers with the rest of that net.
 
 The spare check holds each spare flop's clock to its group's gate, the
 gate's clock to the core_clk pin through at most one regional gate and no
-leaf gate, its SE to test_mode and its ENA to the tie net (section 9.4).
+leaf gate, its SE to test_mode, its ENA to the core reset's QN and its
+GCLK to its own two flops (section 9.4).
 
 10.3 Clock tree
 ---------------
@@ -1005,32 +1038,56 @@ their flops directly draw 0.594 mW with their few buffers, against
 buffers below it are rarely clocked. The whole loss lies above the gates,
 in the part of the tree that runs whenever its region runs and drives the
 6,486 registers without a leaf gate: 111 more buffers and 0.631 mW more.
-The tree builder reports why (LPN-0154 in r18's tree stage log): its
-leaves there were bounded by 32 pins, the clustering of 32 sinks within
-25 um that release 1.3 set (section 6.2), where r17's were bounded by the
-slew aim alone, up to 64 pins.
+The tree builder's log of r18's tree stage says why: its leaves there
+were bounded by 32 pins, the clustering of 32 sinks within 25 um that
+release 1.3 set (section 6.2), where the builder's own bound is the slew
+aim alone, up to 64 pins.
 
-The plan for the structure below the regional gates is therefore:
+A first plan lifted that bound, so that the leaves above the gates would
+hold up to the builder's 64 pins and fewer buffers would run on every
+edge. The trials tested it one change at a time, each judged at the tree
+stage by ``make clock-tree`` (insertion, skew and SRAM clock pins; the
+spare flops had no arrival there, because the trials still tied their
+gate's enable) and by ``make tree-power``, the full-load power by class on the
+tree stage's netlist with its placement parasitics, and then routed to
+read the flow's post-route estimate as well (runs, t18 and t19).
 
-* Leaf gates stay where placement puts them, among their flops, and drive
-  them directly where the slew aim allows, with no buffer below.
-* The registers without a leaf gate, and the leaf gates themselves, hang
-  on leaves bounded by the slew aim of 70 ps at SS alone, up to the
-  builder's 64 pins, so that fewer buffers run on every edge.
+==============================  ===========  ===========  ===========
+Figure                          r18          t18          t19
+==============================  ===========  ===========  ===========
+Leaf bound                      32 in 25 um  32 in 25 um  64 (builder)
+Flops, spare gates              LVT, none    plan         plan
+Tree cells                      604          1,281        1,584
+Buffers above the leaf gates    576          625          877
+Buffers below a leaf gate       97           837          891
+Skew, insertion (tree stage)    69.4, 306.4  68.9, 340.8  51.8, 334.3
+Power, tree stage (mW)          19.245       18.468       20.093
+Power, flow after routing (mW)  19.217       18.343       20.024
+Hold buffers                    2,495        1,816        1,528
+==============================  ===========  ===========  ===========
+
+The builder's own bound put 252 more buffers above the gates and cost
+1.7 mW, so the first plan was wrong about where its leaves would go, and
+the tree keeps release 1.3's bound of 32 pins within 25 um. With it, t18's
+builder put buffers below most leaf gates (837, against 97 in r18), and
+the part of the tree that runs on every edge drew 0.66 mW less than r18's
+at the tree stage. The structure below the regional gates is therefore:
+
+* Leaf gates stay where placement puts them, among their flops. Where a
+  gate's flops exceed 32 pins or a span of 25 um the builder puts buffers
+  below the gate, and otherwise the gate drives its flops directly.
+* The registers without a leaf gate, the leaf gates and the spare gates
+  hang on leaves of at most 32 pins within 25 um, aimed at a slew of
+  70 ps at SS.
 * The SRAM clock buffers, branch padding and SRAM lead stay as in sections
   6.3 and 6.4.
 
-Release 1.3 chose the 32-pin clusters because, with 114 spare flops on the
-regional nets, the builder's own clustering left 4,553 hold buffers
-(spare-cell trial record). The spare flops now hang behind 57 gates, and
-RVT flops ease hold, so that reason is gone, but it is not known that the
-builder's leaves then come out as in r17. The trials therefore change one
-thing at a time from release 1.3's flow: first the flop flavour and the
-spare gates with release 1.3's tree settings, then the leaf bound. Each is
-judged at the tree stage by ``make clock-tree`` (insertion, skew, SRAM
-clock pins and spare flops included) and by ``make tree-power``, the
-full-load power by class on the tree stage's netlist with its placement
-parasitics, and routed only when both hold.
+The same settings gave r18 a tree with few buffers below the gates, so
+this structure is the builder's result for this netlist, not a rule that
+it keeps. The release run's tree is read in the same way before routing,
+and its power by class is given in the README. The tree stage's estimate
+read 0.03 mW (r18) and 0.13 mW (t18) above the flow's post-route estimate
+of the same layout.
 
 10.4 Targets and risks
 ----------------------

@@ -75,11 +75,22 @@ foreach line $lines {
 }
 
 # Ties, clocks and scan enable. Gate outputs stay open. The group's clock
-# gate takes the nearest register's clock and passes it only while
-# test_mode is high, so that the flops shift with their chains and stay
-# still in functional mode.
+# gate takes the nearest register's clock and passes it while test_mode or
+# the core's synchronous reset is high, so that the flops shift with their
+# chains and stay still once the core runs. Its enable is the reset, not a
+# tie: with a constant on both inputs the timer takes the gate for shut in
+# either mode, and every scan input after a spare flop goes untimed.
 set test_net [[$block findBTerm test_mode] getNet]
 if {$test_net eq "NULL"} { error "spare_cells: test_mode has no net" }
+set reset_stage {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_reset_core[./]hold\\?\[([0-9]+)\\?\]} [$inst getName] -> stage]} {
+        if {$reset_stage eq {} || $stage > [lindex $reset_stage 0]} { set reset_stage [list $stage $inst] }
+    }
+}
+if {$reset_stage eq {}} { error "spare_cells: no u_reset_core hold stage" }
+set reset_net [[[lindex $reset_stage 1] findITerm QN] getNet]
+if {$reset_net eq "NULL"} { error "spare_cells: the core reset stage's QN has no net" }
 set clock_count {}
 dict for {group insts} $groups {
     set low  [$block findInst [format spare_%02d_tielo $group]]
@@ -93,7 +104,7 @@ dict for {group insts} $groups {
     $gated_net setSigType CLOCK
     set source_net [nearest_clock {*}[$gate getLocation]]
     [$gate findITerm CLK] connect $source_net
-    [$gate findITerm ENA] connect $tie_net
+    [$gate findITerm ENA] connect $reset_net
     [$gate findITerm SE] connect $test_net
     [$gate findITerm GCLK] connect $gated_net
     foreach inst $insts {

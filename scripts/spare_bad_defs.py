@@ -156,6 +156,11 @@ def main():
     write("m_gate_test_tied", copy, "%s/SE moved from test_mode to its group's tie net" % SPARE_GATE)
 
     copy = Copy(original)
+    copy.disconnect(SPARE_GATE, "ENA")
+    copy.connect_after("( %s L )" % SPARE_GATE.replace("clkgate", "tielo"), SPARE_GATE, "ENA")
+    write("p_gate_enable_tied", copy, "%s/ENA moved from the core reset to its group's tie net" % SPARE_GATE)
+
+    copy = Copy(original)
     copy.disconnect(SPARE_GATE, "SE")
     copy.connect_after("( %s SE )" % GATED_FLOP, SPARE_GATE, "SE")
     write("n_gate_scan_enable", copy, "%s/SE moved from test_mode to the net of %s/SE (scan_en)" % (

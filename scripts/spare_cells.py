@@ -14,10 +14,11 @@ UPPER_ROW = [("buf", "BUFx2"), ("nand0", "NAND2x1"), ("nand1", "NAND2x1"), ("nor
 FLOPS = ("flop0", "flop1")
 TIES = ("tielo", "tiehi")
 
-# The flops' clock gate runs only in test: ENA on the tie net, SE on
-# test_mode, GCLK on spare_GG_clock.
+# The flops' clock gate runs in test and in the core's reset: ENA on the
+# core's synchronous reset, SE on test_mode, GCLK on spare_GG_clock.
 CLOCK_GATE = "clkgate"
 TEST_PORT = "test_mode"
+CORE_RESET = re.compile(r"^\\?u_reset_core[./]hold\\?\[\d+\\?\]")
 
 # Every standard cell lies within REACH um (Manhattan, centre to the centre
 # of the group's outline) of a complete group.

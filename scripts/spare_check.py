@@ -290,7 +290,7 @@ def check_ties(plan, design, macros, used=None):
 
             # Tied inputs
             if cell != "tiehi":
-                tied = ["D"] if cell in spares.FLOPS else ["ENA"] if cell == spares.CLOCK_GATE else macro.inputs()
+                tied = ["D"] if cell in spares.FLOPS else [] if cell == spares.CLOCK_GATE else macro.inputs()
                 for pin in tied:
                     if pin in listed:
                         continue
@@ -321,8 +321,8 @@ def check_ties(plan, design, macros, used=None):
         others = [c for c in design.loads(macros, tie_net) if c not in expected]
         if others:
             faults.append("%s also loads %s" % (tie_net, ", ".join("%s/%s" % c for c in others)))
-    text = "%d tie nets, %d spare inputs (clock gates' ENA included) on their group's spare_GG_low driven by " \
-           "its TIELOx1 alone, %d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
+    text = "%d tie nets, %d spare inputs on their group's spare_GG_low driven by its TIELOx1 alone, " \
+           "%d gate and TIEHI outputs unloaded" % (len(plan), inputs, outputs)
     if used:
         text += ", %d cells wired in by the edit list left out" % sum(1 for name in used if SPARE_NAME.match(name))
     if faults:
@@ -408,7 +408,7 @@ def check_flops(plan, design, macros):
     tree_built = UNGATED_BRANCH in design.components
     tree_nets = sum(1 for net in design.nets if net.startswith("clknet_"))
     faults = []
-    depths = {"CLK": [], "SE": [], "TE": []}
+    depths = {"CLK": [], "SE": [], "TE": [], "EN": []}
     clocks = {}
     flops = 0
     if not tree_built and tree_nets:
@@ -436,6 +436,19 @@ def check_flops(plan, design, macros):
                 faults.append("%s/CLK passes %s below its clock gate" % (flop, ", ".join(cells)))
             if cell == spares.FLOPS[0] and clock_gate in design.components:
                 checks += [(clock_gate, "SE", spares.TEST_PORT, "TE"), (clock_gate, "CLK", TREE_ROOT_PORT, "CLK")]
+
+                # Its enable is the core's synchronous reset, the QN of a
+                # hold stage of u_reset_core, of that polarity
+                net = design.net_of(clock_gate, "ENA")
+                end, cells, stop = trace_back(design, macros, net, passable) if net else (None, [], "no net")
+                inverters = sum(1 for passed in cells if def_reader.is_inverter(design.components[passed][0]))
+                if end is None or end[0] == "PIN" or not spares.CORE_RESET.match(end[0]) or end[1] != "QN":
+                    faults.append("%s/ENA reaches %s, not the core reset's QN" % (
+                        clock_gate, stop or named(design, end)))
+                elif inverters % 2:
+                    faults.append("%s/ENA inverted, %d inverters from %s" % (clock_gate, inverters, end[0]))
+                else:
+                    depths["EN"].append(len(cells))
 
                 # The gate clocks its group's flops and nothing else
                 net = design.net_of(clock_gate, "GCLK")
@@ -490,8 +503,9 @@ def check_flops(plan, design, macros):
         by_clock, span(depths["CLK"]))
     if not tree_built:
         clock += " (no tree in this DEF)"
-    text = "%d flops, %s, the gates' SE on test_mode through %s buffers and inverters, the flops' SE on scan_en " \
-           "through %s, SI and QN in a chain" % (flops, clock, span(depths["TE"]), span(depths["SE"]))
+    text = "%d flops, %s, the gates' SE on test_mode through %s buffers and inverters and ENA on the core reset " \
+           "through %s, the flops' SE on scan_en through %s, SI and QN in a chain" % (
+               flops, clock, span(depths["TE"]), span(depths["EN"]), span(depths["SE"]))
     return report(True, "flops", text)
 
 
