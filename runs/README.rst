@@ -528,6 +528,26 @@ standard-cell area without fill and taps.
      - --
      - --
      - full-load power 18.689 mW by the flow's own extraction (r18: 19.217), 1,669 hold buffers
+   * - t18
+     - 9fe9a27
+     - release 1.5 trial: RVT flops by slack after the tree, spare flops behind gates with ENA tied, release 1.3's tree settings; GDS, not signed off; early check failed (constrained)
+     - +19.5 (flow's check)
+     - --
+     - +14.5 (flow's check, FF)
+     - --
+     - --
+     - --
+     - full-load power 18.468 mW at the tree stage, 18.343 mW after routing (flow's estimates); 1,816 hold buffers; 986 spare cells
+   * - t19
+     - 9fe9a27 with the leaf bound removed
+     - release 1.5 trial: t18 with the tree builder's own leaf bound; GDS, not signed off; set aside
+     - +21.6 (flow's check)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - full-load power 20.093 mW at the tree stage, 20.024 mW after routing; 1,528 hold buffers
 
 2. Records
 ==========
@@ -578,6 +598,9 @@ The runs that decided something have a short record each.
 * ``e5.rst``: release 1.4, the metal-only ECO on release 1.3's layout.
 * ``power-cause.rst``: release 1.3's full-load power against release 1.1's
   by unit and class, and the trial with release 1.1's flop cells.
+* ``t18.rst``: the first layout of release 1.5's power plan, and the
+  spare gates' enable that the early check refused.
+* ``t19.rst``: the tree builder's own leaf bound, set aside.
 
 3. Sign-off excerpts and figure record
 ======================================
