@@ -922,10 +922,11 @@ cells). The trial's 18.689 mW by the flow's estimate came with a tree
 10.1 Flop threshold voltage
 ---------------------------
 
-Synthesis maps every flop to LVT. ``flow/flop_vt.tcl``, sourced by the
-tree stage's repair script once the tree is built and the constraints are
-read again, gives every flop RVT and then returns to LVT each flop whose
-worst setup slack at SS, at its D or its Q or QN, lies below 10 ps on the
+Synthesis maps every flop to LVT but the 12 asynchronous-reset flops,
+which it maps to RVT. ``flow/flop_vt.tcl``, sourced by the tree stage's
+repair script once the tree is built and the constraints are read again,
+gives every other flop RVT and then returns to LVT each flop whose worst
+setup slack at SS, at its D or its Q or QN, lies below 10 ps on the
 tree stage's own estimate (propagated clocks, placement parasitics). Only
 then does the stage's setup and hold repair run, so repair starts from the
 slower flops and may make a flop faster again where a path still misses.
@@ -1098,12 +1099,16 @@ spare cells and the cell-area goal of 11,911.4 um2 with them, the spare
 cells to 0.5 to 1.5% and a reach of 20 um, and every other target of the
 specification. The risks are below.
 
-* Idle share. Idle power, 3.1 mW, is mostly the ungated tree and the
-  ungated flops, which fall less than full load does. At 18.4 mW of full
-  load and an unchanged idle figure the share is 16.8%.
+* Idle share. Idle power was 3.094 mW at release 1.4. If it stayed so,
+  the share would pass 18% only below 17.19 mW of full load. The idle
+  window was not split by class.
 * Setup at SS after OCV. A flop set to RVT on the tree stage's estimate
-  may miss after routing. Global routing's repair and the post-route ECO
-  repair setup, and sign-off judges it.
-* Window SRAM skew. A tree with fewer leaves above the gates changes the
-  levels beside the window SRAMs, and the SRAM lead (section 6.3) is
-  searched again on the new tree.
+  may miss after routing, since endpoints drift by up to 43.8 ps between
+  that estimate and the end (section 10.1). Global routing's repair and
+  the post-route ECO repair setup, and sign-off judges it. The margin of
+  10 ps is not derived per stage as the hold margins are.
+* Window SRAM skew. The SRAM lead (section 6.3) is searched again on the
+  new tree, and sign-off's skew and the own clock check judge it.
+* Shift hold into the spare flops. Their clock arrives one gate later
+  than in release 1.3, and the post-route ECO's shift-mode hold repair,
+  with its 6 ps margin, is the only repair that sees those hops.

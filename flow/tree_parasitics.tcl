@@ -1,8 +1,9 @@
 # ==========================================================================
 # tree_parasitics.tcl  Tree stage netlist and estimated parasitics
 # ==========================================================================
-# The wires are estimated as the tree stage estimates them, with clock
-# wires on M5, and written as SPEF for a power estimate before routing.
+# The wires are estimated with the tree stage's settings and written as
+# SPEF for a power estimate before routing. The router prices clock trunks
+# by the layers they will take, whatever set_wire_rc -clock says.
 source [file join [file dirname [info script]] kit.tcl]
 
 read_kit_liberty SS
