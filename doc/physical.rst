@@ -248,10 +248,13 @@ below.
 =========================  ==========  ===============================================
 Setting                    Value       Reason
 =========================  ==========  ===============================================
-Skew bound                 30 ps       The builder keeps 47 ps back for legalizing and
-                                       routing, so the bound does not steer the tree;
-                                       a bound of 60 ps, which it does follow, gave a
-                                       worse tree (``runs/t7.rst``)
+Skew bound                 65 ps       The builder keeps about 50 ps back for
+                                       legalizing and routing; under a bound below
+                                       that (30 ps up to release 1.4) it balanced to
+                                       the last picosecond and spent 323 more tree
+                                       cells and 1.2 mW on release 1.5's placement
+                                       (``runs/t21.rst``); 60 ps at release 1.0 gave
+                                       more skew (``runs/t7.rst``)
 Slew aim at the registers  70 ps, SS   sign-off allows 60 ps at TT; the builder's own
                                        aim of 37.5 ps took about twice the tree cells,
                                        and the tree held most of the cells' full-load

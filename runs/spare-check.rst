@@ -119,7 +119,41 @@ copy with the same items. Its runs add a spare flop's clock moved onto
 which failed as ``flops: spare_12_flop0/CLK misses core_clk_ungated_branch``.
 A missing sites file gave a ``FAIL read`` line and exit 1.
 
-3. Not checked
+3. Release 1.5's gated spare flops
+==================================
+
+From release 1.5 each group holds a clock gate for its flops (physical
+design, section 10.2), and the check holds the flops' clocks to their
+group's gate, the gate's clock to a regional net, its SE to test_mode,
+its ENA to the core's synchronous reset and its GCLK to its two flops.
+``scripts/spare_bad_defs.py`` was run on run r19's placed DEF (commit
+800168a), and the check on each copy with the real placed DEF as
+``--placed``. All fifteen copies exited 1, and the real DEF passed. The
+copies of the clocking faults failed as below; the others failed as in
+section 2.
+
+=========================================  ==========================================================
+Bad input                                  Failing items
+=========================================  ==========================================================
+\(f) spare_12_flop0/CLK on the GCLK net    flops (spare_12_flop0/CLK on _017211_ from clockgate$_11/GCLK
+    of the leaf gate clockgate$_11         (ICGx3_ASAP7_75t_L), not its group's clock gate)
+\(l) spare_12_flop0/CLK ahead of its gate  flops (spare_12_flop0/CLK on _017195_ from
+    on the regional net                    u_gate_estimator.u_icg/GCLK, not its group's clock gate)
+\(m) spare_12_clkgate/SE on the tie net    ties (spare_12_low also loads spare_12_clkgate/SE), flops
+                                           (SE reaches spare_12_tielo/L, not the test_mode port)
+\(n) spare_12_clkgate/SE on scan_en        flops (spare_12_clkgate/SE reaches port scan_en, not the
+                                           test_mode port)
+\(o) a logic input on spare_12_clock       flops (spare_12_clkgate/GCLK also drives _074583_/A)
+\(p) spare_12_clkgate/ENA on the tie net   ties (spare_12_low also loads spare_12_clkgate/ENA), flops
+                                           (ENA reaches spare_12_tielo/L, not the core reset's QN)
+=========================================  ==========================================================
+
+Copy (p) is the first layout's own wiring (run t18), which sign-off's
+early check refused. Copy (f) is a spare flop on a functional leaf net.
+The gate is checked through its group's first flop, so a group whose
+flop0 is missing leaves its gate to the completeness item alone.
+
+4. Not checked
 ==============
 
 On run r18's DEFs the lookup exited 1 on an unknown net, an unknown pin
