@@ -344,6 +344,15 @@ def report(old, new, kit):
             [("cells", lambda b, k: b.by_flavour[k][0] if k in b.by_flavour else 0, 0),
              ("area", lambda b, k: b.by_flavour[k][1] if k in b.by_flavour else 0.0, 1)])
 
+    # Flops by unit and flavour
+    for build in (old, new):
+        build.flops = group(build, lambda name, build=build: (build.unit[name], flavour_key(build, name)[1])
+                            if build.kind[name] == "flop" else None)
+        build.flops.pop(None, None)
+    keys = sorted(set(old.flops) | set(new.flops), key=lambda key: (key[0].startswith("("), key))
+    compare("Flops by unit and flavour", old, new, keys,
+            [("flops", lambda b, k: b.flops[k][0] if k in b.flops else 0, 0)])
+
     if not (old.power and new.power):
         return
     power_of = {}
