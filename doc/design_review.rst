@@ -542,3 +542,118 @@ them are listed as open rather than fixed, and say so.
        clock nets' spacing in e5's DEF, and it flagged a copy with a wire
        20 nm from a clock net.
      - Sign-off drc in its windows. Not checked over the whole layout.
+
+8. Release 1.5 review
+=====================
+
+The power plan of release 1.5 (physical design, section 10) and its
+scripts as first committed were read with the requirements by a reviewer
+who had no part in them, with release 1.3's rebuilt databases at hand for
+timing sessions of the reviewer's own. The findings, their fixes and what
+covers them are below. The covering runs are the trials t18 to t22, the
+first release candidate r19 and the release run r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - With ENA on the tie net and SE on test_mode, the timer takes each
+       spare gate for shut, so the spare flops are unclocked and the scan
+       inputs after them unconstrained, in both modes.
+     - high
+     - ENA takes the core's synchronous reset, so that no input of the
+       gate is a constant to the timer; the flops still stop once the core
+       runs.
+     - Sign-off's early check on t18's placed DEF failed (67 endpoints);
+       a timing session with ENA on the reset timed them; sign-off's
+       constrained group passed on r19 and r20, and the early check in CI.
+   * - 53
+     - The budget said 18.36 mW from the flops and spare flops alone where
+       its own figures give 18.648 mW, and a gate's clock pin loads 4.6
+       times a flop's, so the spare gates save about 0.06 mW, not 0.137.
+     - high
+     - The budget is restated, with the tree's share required.
+     - t18's power by class: spare cells 0.022 mW in place of 0.138 mW;
+       the release figure at sign-off parasitics.
+   * - 54
+     - The planned leaf bound, the builder's own, had already been tried
+       with release 1.3's spare cells (trials a and b) and was not cheaper.
+     - high
+     - Tried once more as t19 and set aside: 1.7 mW more. The plan says
+       so and keeps release 1.3's bound. The tree's saving came instead
+       from the skew bound (run t21).
+     - Runs t18, t19 and t21.
+   * - 55
+     - The 10 ps Vt margin rests on the worst endpoint only; the figures
+       quoted came from a database after repair; endpoints drift by up to
+       43.8 ps from the tree stage to the end.
+     - medium
+     - The plan gives the drift and the in-flow counts. Open: the margin
+       is not derived per stage as the hold margins are.
+     - Sign-off's slack group on r19 and r20.
+   * - 56
+     - A tree like r17's, which the plan first sought, left window SRAMs
+       70.2 ps ahead of the latest register.
+     - medium
+     - The tree keeps release 1.3's bound.
+     - Sign-off's skew and the own clock check on r20.
+   * - 57
+     - make tree-power had no calibration against a later estimate.
+     - medium
+     - The tree stage's figure is set against the flow's post-route
+       figure of the same layout: +0.03 mW on r18, +0.13 mW on t18.
+     - Runs t18, t19, r19 and t21.
+   * - 58
+     - The spare check did not hold the gate's GCLK loads, had no bad input
+       with the gate's SE on scan_en, and would fault a buffer that the
+       tree builder puts below a spare gate only at sign-off.
+     - medium
+     - GCLK must load its two flops alone, and bad copies move SE to
+       scan_en, ENA to the tie net and a logic load onto GCLK. Open: the
+       gate is checked through flop0's group entry, and no buffer is kept
+       from the gated net by dont_touch.
+     - The spare check's runs on bad inputs (runs, spare-check) and on
+       r20's final DEF.
+   * - 59
+     - A metal-only fix could use a spare flop still behind its gate, and
+       the ECO's timing check passes a point with no timed path.
+     - medium
+     - The ECO flows give the two pin moves (section 5.5), and say that the
+       spare check must be extended for them. Open: the timing check still
+       passes an untimed point.
+     - Not covered by a run; no fix of this kind exists.
+   * - 60
+     - Synchronizer stages went to RVT, which resolves metastability more
+       slowly, with no MTBF figure.
+     - medium
+     - The Vt step leaves synchronizer flops as synthesized.
+     - The Vt step's report on r19 and r20.
+   * - 61
+     - The plan's spare count and area were not the planner's, the area
+       bounds of the own check and the sign-off goal disagree by 17.1 um2,
+       and section 9 still described the 16-cell group.
+     - low
+     - The plan gives 58 groups and 128.5 um2 and the gap, and section 9
+       the 17-cell group.
+     - The spare check on r20.
+   * - 62
+     - Shift hold into the spare flops is seen by the post-route ECO's
+       repair alone, with a 6 ps margin.
+     - low
+     - Listed as a risk in the plan.
+     - Sign-off's hold in shift mode on r20.
+   * - 63
+     - The plan claimed an idle split that was never measured, said every
+       flop would go to RVT, cited a tool message, and said make
+       clock-tree counts the spare flops, which it did not with the gates
+       shut.
+     - low
+     - Reworded. With ENA on the reset the spare flops have an arrival in
+       functional mode.
+     - make clock-tree on r19 and r20: 0 sinks without arrival.
