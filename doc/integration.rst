@@ -11,15 +11,18 @@ Milkwort-PTE integration notes
 
 ``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
 macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
-Every figure in sections 2 to 8 comes from run r18, the layout of release
-1.3 at commit 990f7f3, and each table names the step of that run that gave
-it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's layout (run
+Sections 3.2, 3.3, 6 and 8 give the figures of run r20, the layout of
+release 1.5 at commit 66a2684. The other figures of sections 2 to 8 come
+from run r18, the layout of release 1.3 at commit 990f7f3, and were not
+read again on r20 unless a line says so; each table names the run and step
+that gave it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's layout (run
 r17) with a functional ECO, and section 9 gives what it changed for the
 chip. Release 1.3 is a new layout of the same block with spare cells, and
 section 10 gives what it changes against release 1.2. Release 1.4 (run
 e5) is release 1.3's layout with a metal-only ECO that adds a revision
 field to PARAMS, and section 11 gives what it changes against release
-1.3; the figures of sections 2 to 8 hold for it.
+1.3. Release 1.5 is a new layout of the same block at lower power, and
+section 12 gives what it changes against release 1.4.
 
 .. image:: layout.png
    :width: 640
@@ -79,7 +82,7 @@ larger one must be timed on the crossing paths at every corner.
 
 The chip's tree sees each clock pin as one load, behind which the block's
 own tree reaches the registers after the delays below. The SS figures come
-from the trunk plan of run r18 and the TT and FF means from the clock
+from the trunk plan of run r20 and the TT and FF means from the clock
 arrival figures of its sign-off run. The mean is of each register's
 midpoint between early and late arrival. Earliest is the early arrival of
 the first register and latest the late arrival of the last, with the 5%
@@ -88,17 +91,17 @@ derates of the constraints. Times are in ps after the edge at the pin.
 ==========  =========  ===========  =======  =========  =======  =======
 Clock       Registers  SS earliest  SS mean  SS latest  TT mean  FF mean
 ==========  =========  ===========  =======  =========  =======  =======
-core_clk    14,536     187.6        233.9    277.2      176.1    143.8
-axi_clk     93         207.6        225.2    242.9      170.7    139.0
-ts_clk      1,032      101.5        116.1    132.1      86.5     70.2
-syn_clk     403        97.5         112.6    128.0      85.4     70.3
+core_clk    14,538     206.7        263.7    317.0      196.6    158.7
+axi_clk     93         242.0        267.7    296.3      201.6    163.9
+ts_clk      1,032      96.1         118.9    133.9      88.6     71.8
+syn_clk     403        88.5         107.9    121.1      81.3     66.3
 ==========  =========  ===========  =======  =========  =======  =======
 
-The block's tree aims at a clock slew of 70 ps at SS, so most leaf clock
-gates drive their registers without a buffer between them. The slowest
-clock edge at a register in the sign-off run of r18 is 48.8 ps at TT,
-within the 60 ps that sign-off allows. The core_clk registers include
-release 1.3's 114 spare flops.
+The block's tree aims at a clock slew of 70 ps at SS, and from release
+1.5 its builder works to a skew bound of 65 ps (Milkwort-PTE physical
+design, section 6.2), so its insertion is 40 ps later than release 1.4's
+at SS. The core_clk registers include the 116 spare flops, clocked
+through their groups' gates (section 12.3).
 
 The SRAM clock pins are not counted. Each macro has a clock buffer of its
 own, hung at the level of the register tree that clocks it a little ahead
@@ -119,41 +122,41 @@ first row drives one wire north to the hub buffer at about (100, 67) um,
 just south of the estimator state. The hub feeds the six regional clock
 gates, side by side in one row, and the branch buffer of the ungated
 register region. The trunk plan (``make trunk-plan``) gives the arrival at
-each tap and at the registers behind it. Its figures for run r18 at SS,
+each tap and at the registers behind it. Its figures for run r20 at SS,
 with the sign-off SS parasitics read from SPEF, are summarized below.
 
 ==============================  ============  ============
 Tap                             Early (ps)    Late (ps)
 ==============================  ============  ============
 Root buffer input               1.7           2.4
-Hub buffer input                24.5          28.3
-Six regional gate clock pins    47.3 to 47.8  56.3 to 56.9
-Ungated branch output           72.4          85.7
+Hub buffer input                24.6          28.4
+Six regional gate clock pins    47.7 to 48.1  56.7 to 57.3
+Ungated branch output           64.8          77.1
 ==============================  ============  ============
 
 Each of the seven core_clk branches may start with BUFx12f delay buffers
 that pad it towards the target of the tree stage, and the axi_clk tree
-starts with six of them, which bring it towards the ungated region and
+starts with some of them, which bring it towards the ungated region and
 its crossing registers. The registers of each region arrive as listed
-below (late arrival), with the number of delay buffers that the tree
-stage put at the root of the branch (its log).
+below (late arrival).
 
-========  ==================  =======  =========  ==========  ========  =========
-Region    Fed from            Padding  Registers  Earliest    Mean      Latest
-========  ==================  =======  =========  ==========  ========  =========
-R1        u_gate_ingest       1        387        263.1       267.0     269.3
-R2        u_gate_filter       0        2,875      239.2       263.5     277.2
-R3        u_gate_estimator    0        6,071      235.3       251.1     263.1
-R4        u_gate_phase        1        1,928      232.3       256.9     269.5
-R5        u_gate_dpll         1        1,524      225.5       252.9     267.4
-R6        u_gate_holdover     2        582        229.4       249.5     269.1
-Ungated   ungated branch      0        1,169      219.6       247.0     263.1
-========  ==================  =======  =========  ==========  ========  =========
+========  ==================  =========  ==========  ========  =========
+Region    Fed from            Registers  Earliest    Mean      Latest
+========  ==================  =========  ==========  ========  =========
+R1        u_gate_ingest       387        285.3       292.7     317.0
+R2        u_gate_filter       2,874      243.2       281.8     303.5
+R3        u_gate_estimator    6,063      257.5       284.1     310.5
+R4        u_gate_phase        1,936      260.8       298.2     311.5
+R5        u_gate_dpll         1,524      260.5       285.5     308.9
+R6        u_gate_holdover     585        247.5       279.7     295.2
+Ungated   ungated branch      1,169      261.2       294.7     313.1
+========  ==================  =========  ==========  ========  =========
 
-The six gate clock pins lie within 0.7 ps of each other, and the core_clk
-registers of all regions within 57.6 ps. At the crossing registers axi_clk
-arrives at 236.5 to 240.7 ps (39 registers) and core_clk at 230.7 to
-243.1 ps (51 registers), within 12.4 ps of each other.
+The six gate clock pins lie within 0.6 ps of each other, and the core_clk
+registers of all regions within 73.8 ps, against the specification's
+80 ps. axi_clk and core_clk meet at the crossing registers within
+38.7 ps (own clock check of r20). The full plan is in
+``doc/trunk_plan.txt``.
 
 4. Resets
 =========
@@ -290,7 +293,7 @@ are cut from that walk by flop count (Milkwort-PTE physical design,
 section 5). In r18, 1,090 of the 16,036 hops between flops join two leaf
 nets, against 9,738 in the order by location that placement stitched. The
 order must therefore be read from the hand-off netlist and not derived
-from placement. The chains of run r18, traced from its final netlist by
+from placement. The chains of run r20, traced from its final netlist by
 ``make scan-chains``, are listed below. Output says whether scan_out gives
 the bits shifted in or their complement, because ASAP7's scan flop
 inverts.
@@ -309,18 +312,18 @@ Chain  Clock     Flops  Output
 8      core_clk  1,211  inverted
 9      core_clk  1,211  inverted
 10     core_clk  1,211  inverted
-11     core_clk  1,209  inverted
+11     core_clk  1,211  inverted
 12     axi_clk   91     inverted
 13     ts_clk    515    inverted
 14     ts_clk    515    inverted
 15     syn_clk   401    inverted
 =====  ========  =====  ========
 
-The chains hold 16,052 flops, release 1.3's 114 spare flops among them
-(Milkwort-PTE physical design, section 9.3). The 12 flops with an
+The chains hold 16,054 flops, release 1.5's 116 spare flops among them
+(Milkwort-PTE physical design, sections 9.3 and 10.2). The 12 flops with an
 asynchronous clear, the first two stages of the reset synchronizers, are
 on no chain. ``make scan-shift`` shifted a pattern through every chain of
-run r18's final netlist and read it back as the table gives.
+run r20's final netlist and read it back as the table gives.
 
 7. Routing and power grid
 =========================
@@ -380,32 +383,31 @@ of them.
 Full load and idle are the two windows of the testbench's workload. In
 idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
 specification). The figures below come from the own idle-power check of
-run r18 at the TT corner, with the sign-off TT parasitics. The SRAM power
+run r20 at the TT corner, with the sign-off TT parasitics. The SRAM power
 is what the macros' typical-only Liberty views give, so it is an estimate.
 
 =============  ===============  ============  ==========
 Window         Standard cells   SRAM macros   Total
 =============  ===============  ============  ==========
-Full load      19.02 mW         58.06 mW      77.08 mW
-Idle           3.09 mW          7.62 mW       10.71 mW
+Full load      17.63 mW         58.06 mW      75.69 mW
+Idle           2.73 mW          7.62 mW       10.35 mW
 =============  ===============  ============  ==========
 
-Idle takes 16.26% of the full-load standard-cell power, within the
-specification's 18%. The full-load standard-cell power is 0.62 mW above
-the 18.4 mW that the project set for release 1.1, where release 1.2 drew
-18.18 mW; the miss is open (section 10). The sign-off power analysis of
-r18 gives 89.72 mW at TT over the whole workload, because it adds the
-full-rate SRAM power set for sign-off (1.6 mW per 128x64, 2.4 mW per
-256x64 and 1.0 mW per 32x46) to the Liberty power of each macro. The IR
-analysis takes that power.
+Idle takes 15.51% of the full-load standard-cell power, within the
+specification's 18%. The full-load standard-cell power is within the
+18.4 mW that the project set for release 1.1, 1.40 mW below release
+1.4's (section 12). The sign-off power analysis of r20 gives 88.49 mW at
+TT over the whole workload, because it adds the full-rate SRAM power set
+for sign-off (1.6 mW per 128x64, 2.4 mW per 256x64 and 1.0 mW per 32x46)
+to the Liberty power of each macro. The IR analysis takes that power.
 
 8.2 Static IR drop
 ------------------
 
 The block's share of the static drop is 3% per rail, 21 mV at the TT
 supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
-sign-off IR analysis of r18 fed each net at all of its M9 pin stripes,
-over their full length, as ideal sources at 0.7 V, with the 89.72 mW of
+sign-off IR analysis of r20 fed each net at all of its M9 pin stripes,
+over their full length, as ideal sources at 0.7 V, with the 88.49 mW of
 section 8.1. The chip's bump sites were not modelled. The results are
 listed below with the part of the 3% that the block leaves unused.
 
@@ -622,3 +624,67 @@ spare_18_inv1 of group 18, and spare_23_oai0, spare_23_inv0, spare_23_oai1
 and spare_23_inv1 of group 23. The other 904 are as release 1.3 placed
 and tied them, and ``scripts/spare_nearest.py`` on release 1.4's DEF no
 longer lists the used ones.
+
+12. Release 1.5
+===============
+
+Release 1.5 is a new layout of the same block (run r20, commit 66a2684)
+that lowers the full-load power and folds release 1.4's revision field
+into the sources, with REVISION 0x15 (interface, section 3.1). Its flops
+are RVT where their paths allow, the spare flops are clocked only in test
+and while the core is in reset, and the clock tree is built to a skew
+bound of 65 ps (Milkwort-PTE physical design, section 10).
+
+12.1 What stays
+---------------
+
+The ports, pin shapes and layers, pin order, outline, floorplan, power
+grid, trunk and reserved M7 tracks are release 1.4's. The abstract's 382
+pins and its size equal release 1.2's pin list and release 1.4's
+hand-off LEF (``make lef-compare``), and the clocks, port budgets,
+constraints and reset rules are unchanged.
+
+12.2 What an integrator of release 1.4 changes
+----------------------------------------------
+
+Every view changes, since the placement and the tree are new: GDS, DEF,
+netlist, SPEF, the timing models and constraints of the hand-off folder,
+and the abstract's obstructions. Take them together from release 1.5's
+hand-off folder. Software reads PARAMS = 0x00150002 and tells 1.5 from
+the earlier releases as the interface gives. The figures that move are
+listed below against release 1.4.
+
+=================================  ==================  ==================
+Figure                             e5 (1.4)            r20 (1.5)
+=================================  ==================  ==================
+Worst setup slack (SS)             +41.0 ps            +36.5 ps
+Worst hold slack                   +12.5 ps            +13.2 ps
+core_clk insertion, SS latest      277.2 ps            317.0 ps
+core_clk mean insertion, SS        233.9 ps            263.7 ps
+core_clk skew                      57.6 ps             73.8 ps
+axi_clk to core_clk skew           12.4 ps             38.7 ps
+Full-load power (own, TT)          19.025 mW           17.628 mW
+Idle power (own, TT)               3.094 mW            2.735 mW
+Power (sign-off)                   89.72 mW            88.49 mW
+Static IR drop, VDD and VSS        1.26%, 1.56%        1.26%, 1.56%
+Scan flops                         16,052              16,054
+core_clk chain length              1,209 to 1,211      1,211
+=================================  ==================  ==================
+
+The chip's tree must balance core_clk to the new insertion delays
+(section 3.2): the mean arrival at SS is 29.8 ps later than release 1.4's,
+and the port budgets count from it. The test patterns change with the
+chains: each core_clk chain now holds 1,211 flops and every chain's
+output stays inverted (section 6).
+
+12.3 Spare cells
+----------------
+
+Each of the 58 spare groups (57 in releases 1.3 and 1.4) holds a clock
+gate for its two flops, ``spare_GG_clkgate``, whose SE is test_mode and
+whose ENA is the core's synchronous reset. The spare flops therefore
+shift with their chains in test, load their tied D while the core is in
+reset, and stop once it runs. A metal-only fix that needs one of them
+clocked in function moves its clock pin or its gate's enable, as the ECO
+flows document gives (section 5.5 there). No spare cell is used in
+release 1.5.
