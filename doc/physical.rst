@@ -372,14 +372,17 @@ After tree     func   r15      19,648   +0.5     +4.3     +12.7    20 to 13
                       r16      19,090   +0.5     +4.3     +14.7    13 to 15
                       r17      19,359   +0.6     +4.3     +11.2    15 to 12
                       r18      22,713   +0.5     +4.4     +24.4    15 to 25
+                      r20      19,336   +0.7     +5.0     +16.6    15 to 17
 Global route   func   r15      21,012   +0.5     +4.7     +11.8    20 to 12
                       r16      19,886   +0.5     +4.0     +10.8    12 to 11
                       r17      20,016   +0.6     +5.4     +11.4    12
                       r18      23,392   +0.5     +4.3     +12.2    12 to 13
+                      r20      20,258   +0.7     +4.4     +10.4    12 to 11
 ECO            shift  r15      21,078   +0.5     +2.6     +5.1     5 to 6
                       r16      20,357   +0.6     +2.7     +4.9     6 to 5
                       r17      20,363   +0.6     +2.8     +5.7     6
                       r18      23,596   +0.5     +2.4     +5.2     6
+                      r20      20,334   +0.7     +2.9     +4.5     6 to 5
 =============  =====  =======  =======  =======  =======  =======  ==========
 
 The flow takes the larger of r15's and r16's: 15 ps after the tree, 12 ps
@@ -405,6 +408,17 @@ margin, and that endpoint keeps +20.8 ps at sign-off. The flow keeps
 15, 12 and 6 ps for release 1.3, whose layout signed off with them; a
 later layout should take 13 ps after global routing, and a tree-stage
 margin for functional endpoints alone would stay at 15 ps.
+
+Release 1.5's run r20 is the fifth data point, with RVT flops, whose
+slower clock-to-output eases hold, and a tree built to a skew bound of
+65 ps. The rule gives 17 ps after the tree, 11 ps after global routing and
+5 ps in the ECO. The tree stage's largest d, 16.6 ps, lies 1.6 ps over its
+15 ps on a path from an AXI input port (``u_axi_slave.request_data[16]``,
++15.0 ps at sign-off), whose launch the port budget sets, and the next
+is 15.5 ps at an SRAM input; global routing and the ECO stay within their
+margins, and r20's worst sign-off hold is +13.2 ps. The flow keeps 15, 12
+and 6 ps: the two stages after the tree cover their largest d, and the
+ones over lie where global routing repairs hold again.
 
 7. Checks
 =========
@@ -1088,10 +1102,35 @@ at the tree stage. The structure below the regional gates is therefore:
 
 The same settings gave r18 a tree with few buffers below the gates, so
 this structure is the builder's result for this netlist, not a rule that
-it keeps. The release run's tree is read in the same way before routing,
-and its power by class is given in the README. The tree stage's estimate
-read 0.03 mW (r18) and 0.13 mW (t18) above the flow's post-route estimate
-of the same layout.
+it keeps. The first release candidate, r19, showed it: on a placement
+that differed from t18's only by the reset wires to the spare gates, the
+builder put 125 more buffers above the leaf gates and the release missed
+18.4 mW at sign-off (18.824 mW). The cause lay in the skew bound. The
+builder keeps about 50 ps back for legalizing and routing, so under the
+bound of 30 ps it balanced every branch to the last picosecond. With the
+bound at 65 ps (section 6.2, run t21) the same placement gave 1,109 tree
+cells in place of 1,432 and 1.2 mW less at the tree stage, and the release
+run r20 takes it. The skew it leaves stays within the specification's
+80 ps (73.8 ps at sign-off in r20) and the insertion within 350 ps
+(317.0 ps).
+
+==============================  ===========  ===========
+Figure                          r19          r20
+==============================  ===========  ===========
+Skew bound                      30 ps        65 ps
+Tree cells                      1,432        1,109
+Buffers above the leaf gates    750          512
+Buffers below a leaf gate       887          755
+Power, tree stage (mW)          19.072       17.867
+Power, sign-off TT (mW)         18.824       17.628
+Skew, insertion (sign-off)      71.9, 323.2  73.8, 317.0
+Hold buffers                    2,358        1,643
+==============================  ===========  ===========
+
+The tree stage's estimate read 0.03 mW (r18), 0.13 mW (t18) and
+0.05 mW (r19) above the flow's post-route estimate of the same layout,
+which reads about 0.2 mW above sign-off's TT figure; on r20 it read
+0.24 mW above sign-off's.
 
 10.4 Targets and risks
 ----------------------

@@ -548,6 +548,56 @@ standard-cell area without fill and taps.
      - --
      - --
      - full-load power 20.093 mW at the tree stage, 20.024 mW after routing; 1,528 hold buffers
+   * - r19
+     - 800168a
+     - release 1.5, first candidate: GDS from an empty build folder, whole sign-off run: SIGNOFF PASS, every own check but full-load power passed; not handed off
+     - +49.5 (sign-off, worst of all corners)
+     - 0.00
+     - +14.1 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,828 (with spares)
+     - full-load power 18.824 mW (own, TT); 2,358 hold buffers; 986 spare cells
+   * - t20
+     - 800168a with case analysis on the spare gates' enable at the tree
+     - release 1.5 trial on r19's placement, tree stage only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tree equal to r19's (the enable did not steer the builder)
+   * - t21
+     - 94a9c9f with the skew bound of 65 ps
+     - release 1.5 trial on r19's placement: GDS, not signed off
+     - +25.7 (flow's check)
+     - --
+     - +13.9 (flow's check, FF)
+     - --
+     - --
+     - --
+     - 1,109 tree cells (r19: 1,432); 17.867 mW at the tree stage; 1,643 hold buffers; final DEF and netlist equal to r20's
+   * - t22
+     - 94a9c9f with the spare gates' enable moved after the tree
+     - release 1.5 trial: t18's placement and tree, tree stage only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - placed DEF equal to t18's; 18.415 mW at the tree stage; set aside
+   * - r20
+     - 66a2684
+     - release 1.5: GDS from an empty build folder, whole sign-off run: SIGNOFF PASS, every own check passed, hand-off views
+     - +36.5 (sign-off, worst of all corners)
+     - 0.00
+     - +13.2 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,691 (11,562 without spares)
+     - 70,272 cells, 986 spare cells, 1,643 hold buffers, 4,351 taps, 20 macros; full-load power 17.628 mW
 
 2. Records
 ==========
@@ -601,6 +651,11 @@ The runs that decided something have a short record each.
 * ``t18.rst``: the first layout of release 1.5's power plan, and the
   spare gates' enable that the early check refused.
 * ``t19.rst``: the tree builder's own leaf bound, set aside.
+* ``r19.rst``: release 1.5's first candidate, signed off with the power
+  missed by its tree.
+* ``t21.rst``: the tree builder's skew bound of 65 ps, with trials t20
+  and t22.
+* ``r20.rst``: release 1.5.
 
 3. Sign-off excerpts and figure record
 ======================================
