@@ -803,6 +803,9 @@ lowest edge, the channels between each column pair, and the south half is
 split at the die's centre line. Of the 57 groups, 42 are lattice points and
 15 were added for reach. The spare area, 111.4 um2, is 0.95% of release
 1.2's standard-cell area (11,739 um2), within the bounds of 0.5% and 1.5%.
+From release 1.5 the group is 0.43 um wider (section 10.2), and the same
+plan gives 58 groups, 986 cells and 128.5 um2, 1.11% of r20's other
+standard cells, with a worst reach of 18.87 um.
 
 9.3 Stage and spare flops
 -------------------------
@@ -814,25 +817,28 @@ The gates, ties and tie nets are dont_touch, so that repair, buffering,
 the tree builder and hold repair leave them as they are. The flops are not,
 because the tree builder stops on a dont_touch sink.
 
-Each spare flop takes the clock of the nearest core_clk register: that
-register's regional net above the leaf clock gates, or the core_clk
-port's net where that register is ungated. In run r18 the 114 flops hang
-on the regional nets as below, and the tree builder balances them with
-the other sinks.
+Each group's clock gate (the spare flops themselves up to release 1.4)
+takes the clock of the nearest core_clk register: that register's
+regional net above the leaf clock gates, or the core_clk port's net where
+that register is ungated. In run r20 the 58 gates hang on the regional
+nets as below, and the tree builder balances them with the other sinks;
+in run r18 the 114 flops hung there themselves.
 
 =============================  =====
-Clock net                      Flops
+Clock net                      Gates
 =============================  =====
-``u_gate_estimator.u_icg``     46
-``u_gate_filter.u_icg``        27
-``u_gate_phase.u_icg``         12
-``u_gate_dpll.u_icg``          12
-``u_gate_ingest.u_icg``        10
+``u_gate_estimator.u_icg``     19
+``u_gate_filter.u_icg``        13
+``u_gate_phase.u_icg``         10
+``u_gate_dpll.u_icg``          6
+``u_gate_ingest.u_icg``        5
 ``u_gate_holdover.u_icg``      3
-core_clk, ungated              4
+core_clk, ungated              2
 =============================  =====
 
-The choices and their costs are below.
+The choices of release 1.3 and their costs are below. From release 1.5
+the flops are clocked only in test and while the core is in reset, which
+removes the first cost (section 10.2).
 
 * On the tree, not tied: a fix of a register, such as release 1.2's, needs
   a clocked flop. A flop with a tied clock would need a new clock wire
@@ -877,9 +883,10 @@ The choices and their costs are below.
 by master, at its planned sites and orientation; every standard cell within
 20 um of a group; no group in a keep-out, on a tap or in the trunk's
 corridor; every spare input on its group's tie net and no gate output
-loaded; each spare flop's clock traced to the core_clk pin through at most
-one regional gate and no leaf gate, SE on scan_en and SI and QN in a
-chain; and the spare area within 0.5% and 1.5% of the other standard
+loaded; each spare flop's clock on its group's clock gate alone, the
+gate's clock traced to the core_clk pin through at most one regional gate
+and no leaf gate, its SE on test_mode and its ENA on the core reset, the
+flop's SE on scan_en and SI and QN in a chain; and the spare area within 0.5% and 1.5% of the other standard
 cells, which ``--max-area`` holds to 11,800 um2. Given the placed DEF as
 well, it fails on any spare cell resized, moved or removed since
 placement. It runs on the placed DEF in CI (``make check-place``) and on
@@ -887,7 +894,7 @@ the final DEF in ``make signoff``, and exits 1 on any miss or when it
 cannot read its inputs. Its runs on bad inputs are recorded in the spare
 check's run record (runs, spare-check).
 
-A group counts for reach only when all 16 of its cells are as planned.
+A group counts for reach only when all 17 of its cells are as planned.
 The two rows of a group differ in width, and the planner lets a tap stand
 in the outline beside the shorter row, so the check fails only on a tap
 under a spare cell. A flop's clock is traced back through buffers, an
@@ -959,8 +966,10 @@ within 100 ps at the tree stage read up to 43.8 ps worse at the end
 (``integral_error_q[22]`` of the DPLL bank, 84.6 against 40.9 ps), so a
 flop near the margin relies on global routing's and the post-route ECO's
 setup repair. In the first trial of this release the step set 15,237 of
-the 15,938 flops to RVT and kept 701 LVT, before repair; the counts of the
-release run by unit are given in the README. Synchronizer flops (the
+the 15,938 flops to RVT and kept 701 LVT, before repair. In the release
+run r20 it set 15,407 of 15,860 (the synchronizers aside) to RVT and kept
+453, and repair changed no flop's flavour after it; the counts by unit
+are given in the README. Synchronizer flops (the
 first and second stage of each two-flop synchronizer and of each reset
 synchronizer) keep their synthesized flavour, because a slower flop
 resolves metastability more slowly and the crossings' MTBF was judged

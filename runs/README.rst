@@ -661,15 +661,16 @@ The runs that decided something have a short record each.
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
-``signoff-r17.txt``, ``signoff-e3.txt``, ``signoff-r18.txt`` and
-``signoff-e5.txt`` hold the verdict lines of those runs, and
-``signoff-r15-release.txt``, ``signoff-r17-release.txt``,
-``signoff-e3-release.txt``, ``signoff-r18-release.txt`` and
-``signoff-e5-release.txt`` those of r15's, r17's, e3's, r18's and e5's runs
-with the release bars. ``signoff-r18-drc.txt`` and ``signoff-e5-drc.txt``
-hold the two further drc draws of r18 and of e5. ``signoff.csv`` is
-written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
-and holds the main figures of r18 under pte, against which the record
-check of ``signoff/pte.toml`` compares later runs, and those of e5 under
-pte_eco, release 1.4's configuration (e3's, of release 1.2, stand at
-release 1.2's commits).
+``signoff-r17.txt``, ``signoff-e3.txt``, ``signoff-r18.txt``,
+``signoff-e5.txt``, ``signoff-r19.txt`` and ``signoff-r20.txt`` hold the
+verdict lines of those runs, and ``signoff-r15-release.txt``,
+``signoff-r17-release.txt``, ``signoff-e3-release.txt``,
+``signoff-r18-release.txt``, ``signoff-e5-release.txt`` and
+``signoff-r20-release.txt`` those of r15's, r17's, e3's, r18's, e5's and
+r20's runs with the release bars. ``signoff-r18-drc.txt``,
+``signoff-e5-drc.txt`` and ``signoff-r20-drc.txt`` hold the two further
+drc draws of r18, e5 and r20. ``signoff.csv`` is written by the sign-off
+command (``make signoff SIGNOFF_ARGS=--record``) and holds the main
+figures of r20 under pte, against which the record check of
+``signoff/pte.toml`` compares later runs, and those of e5 under pte_eco,
+release 1.4's configuration, which stands at release 1.4's commit.
