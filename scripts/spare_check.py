@@ -421,7 +421,7 @@ def check_flops(plan, design, macros):
             flops += 1
 
             # Clock through the group's own clock gate, which passes the
-            # clock only in test. The gate's clock is the region's,
+            # clock in test and in the core's reset. The gate's clock is the region's,
             # through its regional gate, or the ungated branch's, and
             # passes no leaf clock gate. Its SE is test_mode, and the
             # flop's SE scan_en, each of the port's polarity.
