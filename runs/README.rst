@@ -569,7 +569,7 @@ standard-cell area without fill and taps.
      - --
      - tree equal to r19's (the enable did not steer the builder)
    * - t21
-     - 94a9c9f with the skew bound of 65 ps
+     - def237f with the skew bound of 65 ps
      - release 1.5 trial on r19's placement: GDS, not signed off
      - +25.7 (flow's check)
      - --
@@ -579,7 +579,7 @@ standard-cell area without fill and taps.
      - --
      - 1,109 tree cells (r19: 1,432); 17.867 mW at the tree stage; 1,643 hold buffers; final DEF and netlist equal to r20's
    * - t22
-     - 94a9c9f with the spare gates' enable moved after the tree
+     - def237f with the spare gates' enable moved after the tree
      - release 1.5 trial: t18's placement and tree, tree stage only
      - --
      - --
