@@ -19,6 +19,7 @@ LOADED_OUTPUT = ("spare_10_nand0", "Y")
 TIED_INPUT = ("spare_11_xor", "B")
 GATED_FLOP = "spare_12_flop0"
 SPARE_GATE = "spare_12_clkgate"
+SPARE_TIE = "( spare_12_tielo L )"
 LEAF_GATE_OUTPUT = "( clockgate$_11 GCLK )"
 HUB_DRIVER = "( core_clk_trunk_hub Y )"
 REACH_GROUP = 45
@@ -67,6 +68,11 @@ class Copy:
         start, end = self.section("NETS")
         index = next(i for i in range(start, end) if token in self.lines[i])
         self.lines[index] = self.lines[index].replace(" " + token, "").replace(token, "")
+
+    def move_pin(self, instance, pin, anchor):
+        """Takes a pin off its net and puts it on the net whose line holds anchor."""
+        self.disconnect(instance, pin)
+        self.connect_after(anchor, instance, pin)
 
     def connect_after(self, anchor, instance, pin):
         """Adds a connection to the net statement whose line holds anchor."""
@@ -135,48 +141,40 @@ def main():
     write("d_output_loaded", copy, "%s/%s drives %s/A, taken from net %s" % (LOADED_OUTPUT + (load, net)))
 
     copy = Copy(original)
-    copy.disconnect(*TIED_INPUT)
-    copy.connect_after("- %s " % net, *TIED_INPUT)
+    copy.move_pin(*TIED_INPUT, "- %s " % net)
     write("e_tie_input_moved", copy, "%s/%s moved from its tie net to net %s" % (TIED_INPUT + (net,)))
 
     copy = Copy(original)
-    copy.disconnect(GATED_FLOP, "CLK")
-    copy.connect_after(LEAF_GATE_OUTPUT, GATED_FLOP, "CLK")
+    copy.move_pin(GATED_FLOP, "CLK", LEAF_GATE_OUTPUT)
     write("f_leaf_gate_clock", copy, "%s/CLK moved to the net of the leaf gate clockgate$_11/GCLK" % GATED_FLOP)
 
     copy = Copy(original)
-    copy.disconnect(GATED_FLOP, "CLK")
-    copy.connect_after("( %s CLK )" % SPARE_GATE, GATED_FLOP, "CLK")
+    copy.move_pin(GATED_FLOP, "CLK", "( %s CLK )" % SPARE_GATE)
     write("l_regional_clock", copy, "%s/CLK moved ahead of its clock gate, onto the net of %s/CLK" % (
         GATED_FLOP, SPARE_GATE))
 
     copy = Copy(original)
-    copy.disconnect(SPARE_GATE, "SE")
-    copy.connect_after("( %s L )" % SPARE_GATE.replace("clkgate", "tielo"), SPARE_GATE, "SE")
+    copy.move_pin(SPARE_GATE, "SE", SPARE_TIE)
     write("m_gate_test_tied", copy, "%s/SE moved from test_mode to its group's tie net" % SPARE_GATE)
 
     copy = Copy(original)
-    copy.disconnect(SPARE_GATE, "ENA")
-    copy.connect_after("( %s L )" % SPARE_GATE.replace("clkgate", "tielo"), SPARE_GATE, "ENA")
+    copy.move_pin(SPARE_GATE, "ENA", SPARE_TIE)
     write("p_gate_enable_tied", copy, "%s/ENA moved from the core reset to its group's tie net" % SPARE_GATE)
 
     copy = Copy(original)
-    copy.disconnect(SPARE_GATE, "SE")
-    copy.connect_after("( %s SE )" % GATED_FLOP, SPARE_GATE, "SE")
+    copy.move_pin(SPARE_GATE, "SE", "( %s SE )" % GATED_FLOP)
     write("n_gate_scan_enable", copy, "%s/SE moved from test_mode to the net of %s/SE (scan_en)" % (
         SPARE_GATE, GATED_FLOP))
 
     copy = Copy(original)
     net, load = logic_load(copy)
-    copy.disconnect(load, "A")
-    copy.connect_after("( %s GCLK )" % SPARE_GATE, load, "A")
+    copy.move_pin(load, "A", "( %s GCLK )" % SPARE_GATE)
     write("o_gate_extra_load", copy, "%s/A moved from net %s onto the net of %s/GCLK" % (load, net, SPARE_GATE))
 
     # The hub net exists once the tree is built.
     if any(HUB_DRIVER in line for line in original):
         copy = Copy(original)
-        copy.disconnect(GATED_FLOP, "CLK")
-        copy.connect_after(HUB_DRIVER, GATED_FLOP, "CLK")
+        copy.move_pin(GATED_FLOP, "CLK", HUB_DRIVER)
         write("f_hub_clock", copy, "%s/CLK moved to core_clk_hub, ahead of the ungated branch" % GATED_FLOP)
 
     # Group faults
