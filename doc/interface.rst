@@ -234,8 +234,8 @@ tell release 1.2 or later by writing 1 to IRQ_ENABLE bit 24 and reading it
 back.
 
 PARAMS bits 23:16 hold REVISION from release 1.4 on, the major release in
-bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14 and
-release 1.5 reads 0x15 (PARAMS 0x00150002). The
+bits 23:20 and the minor in bits 19:16, so release 1.4 reads 0x14,
+release 1.5 reads 0x15 and release 1.6 reads 0x16 (PARAMS 0x00160002). The
 field is read-only: a write to PARAMS is refused with SLVERR and changes
 nothing, as in every release (section 2.3). REVISION reads the same in
 every cycle out of reset, including the first read after any of the four
@@ -254,6 +254,7 @@ the table below gives.
 =======================  ======================================  ============
 PARAMS bits 23:16        IRQ_ENABLE bit 24, written 1, reads     Release
 =======================  ======================================  ============
+0x16                     1                                       1.6
 0x15                     1                                       1.5
 0x14                     1                                       1.4
 0x01                     1                                       1.2 or 1.3

@@ -195,7 +195,9 @@ reference carries frequency only.
            valid = (settle == 0)
 
 A slip therefore adds no step to the phase. The reference is fresh from
-every word that leaves it valid until the estimator visits it. A reference
+every word that leaves it valid until the estimator visits it. A word whose
+phase lands in the cycle in which a visit takes the phase keeps the
+reference fresh, so the next visit measures it. A reference
 that receives no word for LINE_TIMEOUT frames (section 3.5) is invalid until
 its next word.
 
@@ -291,7 +293,7 @@ combined offset:
 .. code-block:: text
 
    weight = 2^(15 - min(15, max(0, e - E)))
-   packet input:  SW_off += weight,  SX += weight * sat(swrap(xp' - C, 46), 32)
+   packet input:  SW_off += weight,  SX += weight * swrap(xp' - C, 46)
    every input:   SW_f   += weight,  SF += weight * f'
 
 xp' is x' after an update and xp otherwise, and f' is f where there was no
@@ -301,13 +303,22 @@ latched and cleared, and the combined values follow:
 
 .. code-block:: text
 
-   if SW_off > 0:  C = swrap(C + div(SX, SW_off), 46), EST_VALID = 1
+   if SW_off > 0:  C = swrap(C + sat(div(SX, SW_off), 32), 46), EST_VALID = 1
    else:           EST_VALID = 0
    if SW_f > 0:    F = sat(div(SF, SW_f), 30)
 
-Because C is an integer, the new C equals swrap(div(sum of weight * xp',
-SW_off), 46) whenever every deviation lies within 32 bits. The new values
-are in force at most three frames after the frame ends. E for a frame is the
+C therefore steps once in every frame that has a valid packet input, by at
+most 2^31 LSB (32.8 us). Because C is an integer, a step that is not
+saturated takes C to the floor of the weighted mean of the packet inputs'
+xp', so with steady inputs C settles there and stays, however far apart the
+inputs lie.
+
+A frame's result is taken when the last visit of the next frame has been
+written back, and is in force from the first visit of the frame after that.
+C has by then taken the step of the frame before, which the block subtracts
+from the frame's quotient before the saturation, so every step is the one
+that the rule above gives against the C in force. Packet deviations stay
+far inside 46 bits, so the wrap never changes a result. E for a frame is the
 smallest exponent of the previous frame's 24 visits.
 
 C and F are the combined offset and frequency. EST_CONVERGED is EST_VALID
@@ -385,8 +396,8 @@ two M:
 
    HOLD_FREQ[c] = asr(sum of the newest M records' bits 31:0, msb(M))
 
-While the records are read back, and when VALID_COUNT[c] is 0, HOLD_FREQ[c]
-is the FR of the channel's last tracking update. The store's single port
+Outside holdover, while the records are read back, and when VALID_COUNT[c]
+is 0, HOLD_FREQ[c] is the FR of the channel's last tracking update. The store's single port
 serves record writes first, then holdover read-back, then register reads.
 
 3.8 Registers

@@ -23,7 +23,7 @@ OKAY = 0
 SLVERR = 2
 
 # PARAMS bits 23:16, major and minor release
-REVISION = 0x15
+REVISION = 0x16
 
 # IRQ_STATUS bits
 IRQ_VALID_FELL = 0
@@ -328,7 +328,7 @@ class Estimator:
             weight = 1 << (15 - min(15, max(0, exponent - self.exponent)))
             if packet:
                 self.sum_weight_offset += weight
-                self.sum_offset += weight * sat(swrap(xp - self.combined_offset, 46), 32)
+                self.sum_offset += weight * swrap(xp - self.combined_offset, 46)
             self.sum_weight_freq += weight
             self.sum_freq += weight * item.f
             self.next_exponent = min(self.next_exponent, exponent)
@@ -336,7 +336,8 @@ class Estimator:
     def end_frame(self):
         was_valid, was_converged = self.est_valid, self.converged
         if self.sum_weight_offset > 0:
-            self.combined_offset = swrap(self.combined_offset + div(self.sum_offset, self.sum_weight_offset), 46)
+            step = sat(div(self.sum_offset, self.sum_weight_offset), 32)
+            self.combined_offset = swrap(self.combined_offset + step, 46)
             self.est_valid = True
         else:
             self.est_valid = False
@@ -431,6 +432,11 @@ class DpllChannel:
     @property
     def reference(self):
         return (self.select >> 4) & 0x7
+
+    @property
+    def hold_frequency(self):
+        """HOLD_FREQ: the holdover mean in holdover, else the last tracking FR."""
+        return self.hold_freq if self.holdover else self.last_frequency
 
     def step(self, word, source_valid, source_phase, holdover_unit, index):
         """One update for feedback word; returns (control word, entered holdover).
@@ -758,10 +764,7 @@ class Pte:
             if place[1] == 0x18:
                 return OKAY, int(channel.holdover) | (self.holdover.valid_count[place[0]] << 16)
             if place[1] == 0x1C:
-                # HOLD_FREQ is defined from the entry to holdover on only
-                if not channel.holdover:
-                    return OKAY, None
-                return OKAY, wrap(channel.hold_freq, 32)
+                return OKAY, wrap(channel.hold_frequency, 32)
         if 0x0800 <= address < 0x0880:
             window = self.windows[(address - 0x0800) // 8]
             minimum = window.minimum()

@@ -127,6 +127,46 @@ def test_combination_weighted_mean():
     assert estimator.exponent == 5
 
 
+def test_combination_spread_settles_at_weighted_mean():
+    estimator = model.Estimator()
+    low = -(3 << 31)
+    high = 3 << 31
+    steps = []
+    for _ in range(12):
+        for index, x in enumerate((low, high)):
+            item = estimator.inputs[index]
+            item.x, item.p, item.initialized = x, 0x3400, True
+            estimator.visit(index, None)
+        before = estimator.combined_offset
+        estimator.end_frame()
+        steps.append(estimator.combined_offset - before)
+    assert estimator.combined_offset == 0
+    assert steps[:2] == [0, 0]
+    high = (3 << 31) + 777
+    for _ in range(4):
+        for index, x in enumerate((low, high)):
+            item = estimator.inputs[index]
+            item.x = x
+            estimator.visit(index, None)
+        estimator.end_frame()
+    assert estimator.combined_offset == 388
+
+
+def test_combination_slews_by_bounded_steps():
+    estimator = model.Estimator()
+    target = 5 << 31
+    offsets = []
+    for _ in range(8):
+        item = estimator.inputs[0]
+        item.x, item.p, item.initialized = target, 0x3400, True
+        estimator.visit(0, None)
+        estimator.end_frame()
+        offsets.append(estimator.combined_offset)
+    most = (1 << 31) - 1
+    assert offsets[:5] == [most, 2 * most, 3 * most, 4 * most, 5 * most]
+    assert offsets[-1] == target
+
+
 def test_line_inputs_never_move_the_offset():
     estimator = model.Estimator()
     estimator.visit(0, 4096)
@@ -177,6 +217,32 @@ def test_select_leaving_holdover_after_update_start():
     assert model.sext(top.holdover.stores[0][2], 32) == channel.last_frequency
 
 
+def test_hold_freq_outside_holdover_is_last_tracking_frequency():
+    top = model.Pte()
+    select = 0x0200
+    top.write(0, select, 0x01)
+    top.references[0].valid = True
+    top.holdover.hold_log = 0
+    top.holdover.mean_log = 2
+    for phase in (5000, 9000, 20000, 40000):
+        top.references[0].phase = phase
+        top.phase_word(0, 8, 0)
+    channel = top.channels[0]
+    last = channel.last_frequency
+    assert top.read(0, select + 0x1C) == (model.OKAY, model.wrap(last, 32))
+    top.write(0, select, 0x02)
+    assert channel.hold_freq != last
+    top.write(0, select, 0x01)
+    assert top.read(0, select + 0x1C) == (model.OKAY, model.wrap(last, 32))
+
+    # a fall-back takes the last tracking FR, not the earlier holdover mean
+    top.references[0].valid = False
+    phase = channel.phase
+    top.phase_word(0, 8, 0)
+    assert channel.holdover
+    assert channel.phase == model.wrap(phase + last, 48)
+
+
 def test_holdover_split():
     depths = {2: 256, 3: 128, 4: 128, 5: 85, 6: 85}
     for channels, depth in depths.items():
@@ -220,7 +286,7 @@ def test_holdover_pointer_wraps_at_depth():
 def test_register_map_responses():
     top = model.Pte()
     assert top.read(0, 0x0000) == (model.OKAY, 0x50544531)
-    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00160002)
     assert top.write(0, 0x0000, 1) == model.SLVERR
     assert top.read(0, 0x002C) == (model.SLVERR, 0)
     assert top.read(0, 0x1000 + 16 * 24) == (model.SLVERR, 0)
@@ -231,24 +297,24 @@ def test_register_map_responses():
     assert top.write(0, 0x0200 + 0x20 * model.CHANNELS, 1) == model.SLVERR
     assert top.read(0, 0x021C) == (model.OKAY, 0)
     assert top.write(0, 0x0200, 0x11) == model.OKAY
-    assert top.read(0, 0x021C) == (model.OKAY, None)
+    assert top.read(0, 0x021C) == (model.OKAY, 0)
 
 
 def test_params_revision():
     top = model.Pte()
-    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
-    assert top.read(0, 0x0004)[1] >> 16 & 0xFF == model.REVISION == 0x15
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00160002)
+    assert top.read(0, 0x0004)[1] >> 16 & 0xFF == model.REVISION == 0x16
 
     # D = 128 and 85 fit bits 15:8 whole
-    assert model.Pte(4).read(0, 0x0004) == (model.OKAY, 0x00158004)
-    assert model.Pte(6).read(0, 0x0004) == (model.OKAY, 0x00155506)
+    assert model.Pte(4).read(0, 0x0004) == (model.OKAY, 0x00168004)
+    assert model.Pte(6).read(0, 0x0004) == (model.OKAY, 0x00165506)
 
     # writes are refused and change nothing, before and after a core reset
     for data in (0, 0xFFFFFFFF, 0x00010002):
         assert top.write(0, 0x0004, data) == model.SLVERR
-        assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
+        assert top.read(0, 0x0004) == (model.OKAY, 0x00160002)
     top.reset_core()
-    assert top.read(0, 0x0004) == (model.OKAY, 0x00150002)
+    assert top.read(0, 0x0004) == (model.OKAY, 0x00160002)
 
 
 # ------------------------------------------------------------------------

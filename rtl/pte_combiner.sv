@@ -24,9 +24,6 @@ module pte_combiner (
   localparam logic [4:0] LAST_INDEX = 5'd23;
   localparam logic [4:0] PACKET_INPUTS = 5'd16;
 
-  localparam logic signed [31:0] DEVIATION_MAX = {1'b0, {31{1'b1}}};
-  localparam logic signed [31:0] DEVIATION_MIN = {1'b1, {31{1'b0}}};
-
   logic [45:0] combined;
   logic [4:0]  best_exponent;
 
@@ -51,24 +48,16 @@ module pte_combiner (
   assign freq_1 = visit_freq;
   assign exponent_1 = visit_exponent;
 
-  logic signed [45:0] deviation_wide;
-  logic signed [31:0] deviation;
+  logic signed [45:0] deviation;
   logic signed [5:0]  exponent_excess;
   logic [3:0]         weight_shift;
   logic               last_1;
 
-  assign deviation_wide = $signed(offset_1 + {{14{drift_1[31]}}, drift_1} - combined);
+  assign deviation = $signed(offset_1 + {{14{drift_1[31]}}, drift_1} - combined);
   assign exponent_excess = $signed({1'b0, exponent_1}) - $signed({1'b0, best_exponent});
   assign last_1 = live_1 && index_1 == LAST_INDEX;
 
   always_comb begin
-    if (deviation_wide > 46'(DEVIATION_MAX)) begin
-      deviation = DEVIATION_MAX;
-    end else if (deviation_wide < 46'(DEVIATION_MIN)) begin
-      deviation = DEVIATION_MIN;
-    end else begin
-      deviation = deviation_wide[31:0];
-    end
     if (exponent_excess <= 0) begin
       weight_shift = 4'd15;
     end else if (exponent_excess >= 15) begin
@@ -113,7 +102,7 @@ module pte_combiner (
   logic                last_2;
   logic                packet_2;
   logic                valid_2;
-  logic signed [31:0]  deviation_2;
+  logic signed [45:0]  deviation_2;
   logic signed [29:0]  freq_2;
   logic [3:0]          shift_2;
 
@@ -136,7 +125,8 @@ module pte_combiner (
     shift_2 <= weight_shift;
   end
 
-  logic signed [50:0] offset_sum;
+  // 16 deviations of 46 bits, each weighted by up to 2^15
+  logic signed [64:0] offset_sum;
   logic signed [49:0] freq_sum;
   logic [19:0]        offset_weight;
   logic [19:0]        freq_weight;
@@ -149,7 +139,7 @@ module pte_combiner (
   always_ff @(posedge clk) begin
     if (live_2) begin
       offset_sum <= (first_2 ? '0 : offset_sum)
-                  + (offset_counts ? 51'(deviation_2) <<< shift_2 : '0);
+                  + (offset_counts ? 65'(deviation_2) <<< shift_2 : '0);
       freq_sum <= (first_2 ? '0 : freq_sum)
                 + (freq_counts ? 50'(freq_2) <<< shift_2 : '0);
       offset_weight <= (first_2 ? '0 : offset_weight)
@@ -164,29 +154,55 @@ module pte_combiner (
   // ------------------------------------------------------------------------
 
   logic               sums_latched;
+  logic               offset_start;
   logic               offset_done;
   logic               freq_done;
-  logic signed [31:0] offset_mean;
+  logic signed [33:0] offset_mean;
   logic signed [29:0] freq_mean;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       sums_latched <= 1'b0;
+      offset_start <= 1'b0;
     end else begin
       sums_latched <= last_2;
+      offset_start <= sums_latched;
+    end
+  end
+
+  // Quotient range
+  // The offset sum is held to [-2^32 W, 2^32 W - 1] before the division.
+  // A quotient beyond that saturates the step in any case, since the step
+  // that is subtracted from it lies within 32 bits.
+  logic signed [52:0] sum_limit;
+  logic signed [51:0] offset_dividend;
+  logic [19:0]        offset_divisor;
+
+  assign sum_limit = $signed({1'b0, offset_weight, 32'd0});
+
+  always_ff @(posedge clk) begin
+    if (sums_latched) begin
+      offset_divisor <= offset_weight;
+      if (offset_sum >= 65'(sum_limit)) begin
+        offset_dividend <= 52'(sum_limit - 53'sd1);
+      end else if (offset_sum < -65'(sum_limit)) begin
+        offset_dividend <= 52'(-sum_limit);
+      end else begin
+        offset_dividend <= offset_sum[51:0];
+      end
     end
   end
 
   pte_mean_divider #(
-    .DIVIDEND_BITS (51),
+    .DIVIDEND_BITS (52),
     .DIVISOR_BITS  (20),
-    .QUOTIENT_BITS (32)
+    .QUOTIENT_BITS (34)
   ) u_offset_divider (
     .clk      (clk),
     .rst      (rst || flush),
-    .start    (sums_latched),
-    .dividend (offset_sum),
-    .divisor  (offset_weight),
+    .start    (offset_start),
+    .dividend (offset_dividend),
+    .divisor  (offset_divisor),
     .done     (offset_done),
     .quotient (offset_mean)
   );
@@ -218,23 +234,36 @@ module pte_combiner (
   result_state_t result_state;
   logic          offset_present;
   logic          freq_present;
-  logic [45:0]   offset_result;
-  logic [45:0]   frame_base;
+  logic [31:0]   last_step;
+  logic [31:0]   step_result;
   logic [29:0]   freq_result;
+  logic          step_now;
 
-  // The frame's mean deviation is taken from the combined offset that its
-  // own sums used, which the result of an earlier frame may replace before
-  // this division ends.
+  localparam logic signed [34:0] STEP_MAX = 35'sh0_7FFF_FFFF;
+  localparam logic signed [34:0] STEP_MIN = -35'sh0_8000_0000;
+
+  // A frame's sums were taken against the C in force during the frame, and
+  // its result is applied one frame later, after C has taken the previous
+  // frame's step. That step is taken off the quotient, so the result steps
+  // from the C in force and C follows one iteration.
+  logic signed [34:0] step_wide;
+
+  assign step_wide = 35'(offset_mean) - 35'($signed(last_step));
+  assign step_now = last_1 && result_state == RESULT_READY && offset_present;
+
   always_ff @(posedge clk) begin
-    if (last_1) begin
-      frame_base <= combined;
-    end
     if (sums_latched) begin
       offset_present <= offset_weight != '0;
       freq_present <= freq_weight != '0;
     end
     if (offset_done) begin
-      offset_result <= frame_base + {{14{offset_mean[31]}}, offset_mean};
+      if (step_wide > STEP_MAX) begin
+        step_result <= STEP_MAX[31:0];
+      end else if (step_wide < STEP_MIN) begin
+        step_result <= STEP_MIN[31:0];
+      end else begin
+        step_result <= step_wide[31:0];
+      end
     end
     if (freq_done) begin
       freq_result <= freq_mean;
@@ -245,10 +274,17 @@ module pte_combiner (
     if (rst || flush) begin
       result_state <= RESULT_IDLE;
       combined <= '0;
+      last_step <= '0;
       est_freq <= '0;
       est_valid <= 1'b0;
       est_converged <= 1'b0;
     end else begin
+      if (last_1) begin
+        last_step <= step_now ? step_result : '0;
+      end
+      if (step_now) begin
+        combined <= combined + {{14{step_result[31]}}, step_result};
+      end
       case (result_state)
         RESULT_IDLE: begin
           if (sums_latched) begin
@@ -264,9 +300,6 @@ module pte_combiner (
           if (last_1) begin
             result_state <= RESULT_IDLE;
             est_valid <= offset_present;
-            if (offset_present) begin
-              combined <= offset_result;
-            end
             if (freq_present) begin
               est_freq <= freq_result;
             end

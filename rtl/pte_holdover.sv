@@ -44,6 +44,7 @@ module pte_holdover
   logic [8:0] records [CHANNELS];
   logic [31:0] sequence_number [CHANNELS];
   logic [31:0] hold_value [CHANNELS];
+  logic [31:0] last_freq [CHANNELS];
 
   logic [CHANNELS-1:0] tracked_q;
   logic [31:0] tracked_freq_q;
@@ -298,20 +299,26 @@ module pte_holdover
   assign read_mean = 32'(read_sum >>> read_shift);
 
   // Holdover frequency
-  // It follows FR while the channel tracks and takes the mean once the
-  // read-back of the records ends.
+  // It is the last tracking FR outside holdover and until the read-back of
+  // the records ends, and the mean after that. The output takes the last FR
+  // in the same cycle as the channel leaves holdover, so an update that
+  // starts then never sees the mean of an earlier holdover period.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hold
     always_ff @(posedge clk) begin
       if (rst) begin
+        last_freq[c] <= '0;
         hold_value[c] <= '0;
       end else if (tracked_q[c]) begin
+        last_freq[c] <= tracked_freq_q;
         hold_value[c] <= tracked_freq_q;
+      end else if (~in_holdover[c]) begin
+        hold_value[c] <= last_freq[c];
       end else if (read_done & (read_channel == INDEX_BITS'(c))) begin
         hold_value[c] <= read_mean;
       end
     end
 
-    assign hold_freq[32*c +: 32] = hold_value[c];
+    assign hold_freq[32*c +: 32] = in_holdover[c] ? hold_value[c] : last_freq[c];
   end
 
   // Register reads

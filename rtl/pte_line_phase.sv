@@ -124,13 +124,21 @@ module pte_line_phase (
       end
     end
 
+    // The estimator looked at the phase one edge before its take arrives,
+    // so a phase written on that edge keeps the reference fresh.
+    logic updated_last;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         fresh[r] <= 1'b0;
-      end else if (update & ~step_first_q & ~slip & (settle[r] <= 8'd1)) begin
-        fresh[r] <= 1'b1;
-      end else if (line_take[r]) begin
-        fresh[r] <= 1'b0;
+        updated_last <= 1'b0;
+      end else begin
+        updated_last <= update;
+        if (update & ~step_first_q & ~slip & (settle[r] <= 8'd1)) begin
+          fresh[r] <= 1'b1;
+        end else if (line_take[r] & ~updated_last) begin
+          fresh[r] <= 1'b0;
+        end
       end
     end
 

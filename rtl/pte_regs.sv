@@ -83,7 +83,7 @@ module pte_regs
 );
 
   localparam int ESTIMATOR_ENTRIES = 24;
-  localparam logic [7:0] REVISION = 8'h15;
+  localparam logic [7:0] REVISION = 8'h16;
   localparam logic [31:0] PARAMS = {8'd0, REVISION, 16'((holdover_depth(CHANNELS) << 8) | CHANNELS)};
   localparam logic [31:0] IRQ_BITS = 32'h01FF_3F03;
 
