@@ -394,13 +394,29 @@ handoff-check:
 # whatever the others give.
 OWN_CHECKS = own-clock own-tracks own-vt own-floorplan own-pins own-reset own-scan own-power own-hold own-spares
 
-.PHONY: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS) own-clock-bad
 
 own-checks: $(OWN_CHECKS)
 
 own-clock:
 	DESIGN_DEF=$(VIEW_DEF) DESIGN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef DESIGN_SDC=$(FUNC_SDC) \
 	    openroad -no_init -threads $(THREADS) -exit scripts/clock_targets.tcl
+
+# The clock check on a copy of the layout whose one AXI launch register
+# takes its clock through eight more buffers: the crossing skew must fail
+# there, and nothing else.
+CLOCK_BAD = $(BUILD)/pte/clock_bad
+
+own-clock-bad:
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	DESIGN_DEF=$(VIEW_DEF) BAD_DEF=$(CLOCK_BAD)/pte.def \
+	    openroad -no_init -exit scripts/crossing_bad_def.tcl > $(CLOCK_BAD)/bad_def.log 2>&1
+	DESIGN_DEF=$(CLOCK_BAD)/pte.def DESIGN_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef DESIGN_SDC=$(FUNC_SDC) \
+	    openroad -no_init -threads $(THREADS) -exit scripts/clock_targets.tcl > $(CLOCK_BAD)/clock_targets.log 2>&1; \
+	    status=$$?; grep "FIGURE\|FAIL\|crossing\|earliest\|latest" $(CLOCK_BAD)/clock_targets.log; \
+	    test $$status -eq 1 && grep -q "FAIL axi_core_skew_ps" $(CLOCK_BAD)/clock_targets.log \
+	    && test $$(grep -c "clock_targets: FAIL" $(CLOCK_BAD)/clock_targets.log) -eq 2
+	@echo "own-clock-bad: PASS, the crossing skew check fails on the late launch register"
 
 own-tracks:
 	python3 scripts/m7_tracks.py $(VIEW_DEF)

@@ -103,35 +103,79 @@ judge gate_enable_slack_ps $worst_enable 0.0 min
 # --------------------------------------------------------------------------
 # axi_clk to core_clk at crossing registers
 # --------------------------------------------------------------------------
-# Registers at the crossing are the endpoints of the paths between the two
-# clocks, taken both ways. The spread of their arrivals bounds the skew of
+# Crossing registers are every register at either end of a path between
+# the two clocks: the axi_clk registers, with the core_clk registers in
+# their fan-in and fan-out. The spread of their arrivals bounds the skew of
 # every pair among them.
-set crossing {}
-foreach {from to} {axi_clk core_clk core_clk axi_clk} {
-    set report [file join [pwd] clock_targets_$from.rpt]
-    report_checks -from [get_clocks $from] -to [get_clocks $to] \
-        -group_path_count 2000 -endpoint_path_count 1 -format end > $report
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    file delete $report
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> cell pin]} continue
-        set cell [get_cells -quiet [string map {[ \[ ] \]} $cell]]
-        if {[llength $cell] != 1} continue
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-        if {[llength $clock_pin] != 1} continue
-        set value [latency $clock_pin]
-        if {$value ne ""} { dict set crossing [get_full_name $clock_pin] $value }
-    }
+set core_registers {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    dict set core_registers [get_full_name [get_cells -of_objects $pin]] $pin
 }
-if {[dict size $crossing] == 0} {
-    puts "clock_targets: FAIL no axi_clk to core_clk crossing registers found"
+set axi_clock_pins [all_registers -clock axi_clk -edge_triggered -clock_pins]
+if {[llength $axi_clock_pins] == 0} {
+    puts "clock_targets: FAIL no axi_clk registers found"
     exit 1
 }
-set values [dict values $crossing]
-puts "clock_targets: [dict size $crossing] crossing registers"
-judge axi_core_skew_ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $crossing_limit max
+
+proc register_of {pin} {
+    if {[sta::get_object_type $pin] ne "pin"} { return "" }
+    return [get_full_name [$pin instance]]
+}
+
+set crossing {}
+set axi_count 0
+foreach clock_pin $axi_clock_pins {
+    set register [get_cells -of_objects $clock_pin]
+    set name [get_full_name $register]
+    set data_pins [get_pins -quiet -of_objects $register -filter "direction == input && is_clock == 0"]
+    set output_pins [get_pins -quiet -of_objects $register -filter "direction == output"]
+    set linked 0
+
+    # core_clk registers that launch into this register
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat -trace_arcs enabled] {
+        set other [register_of $start]
+        if {$other eq "" || ![dict exists $core_registers $other]} continue
+        dict set crossing $other [dict get $core_registers $other]
+        set linked 1
+    }
+
+    # core_clk registers that capture from this register
+    if {[llength $output_pins] > 0} {
+        foreach end [get_fanout -from $output_pins -endpoints_only -flat -trace_arcs enabled] {
+            set other [register_of $end]
+            if {$other eq "" || ![dict exists $core_registers $other]} continue
+            dict set crossing $other [dict get $core_registers $other]
+            set linked 1
+        }
+    }
+    if {$linked} {
+        dict set crossing $name $clock_pin
+        incr axi_count
+    }
+}
+if {$axi_count == 0 || [dict size $crossing] == $axi_count} {
+    puts "clock_targets: FAIL no path between axi_clk and core_clk registers found"
+    exit 1
+}
+
+set values {}
+set latest_name ""
+set earliest_name ""
+dict for {name clock_pin} $crossing {
+    set value [latency $clock_pin]
+    if {$value eq ""} {
+        puts "clock_targets: FAIL crossing register $name has no clock arrival"
+        exit 1
+    }
+    if {$latest_name eq "" || $value > $latest} { set latest $value; set latest_name $name }
+    if {$earliest_name eq "" || $value < $earliest} { set earliest $value; set earliest_name $name }
+    lappend values $value
+}
+puts [format "clock_targets: %d crossing registers, %d on axi_clk and %d on core_clk" \
+    [dict size $crossing] $axi_count [expr {[dict size $crossing] - $axi_count}]]
+puts [format "clock_targets: earliest %.1f ps at %s" $earliest $earliest_name]
+puts [format "clock_targets: latest %.1f ps at %s" $latest $latest_name]
+judge axi_core_skew_ps [expr {$latest - $earliest}] $crossing_limit max
 
 if {$failures > 0} {
     puts "clock_targets: FAIL $failures targets missed"
