@@ -170,8 +170,8 @@ reset is released inside the block through a synchronizer, so its release
 needs no timing at the pin, and the block needs no order between its
 resets. The chip must also observe the following rules.
 
-* A port accepts its first transfer at the earliest 4 cycles of the slower
-  of its clocks after the last of its reset pins rises. It stays closed
+* A port takes its first transfer after a reset on the edge that the last
+  paragraph of section 4.2 of the specification gives. It stays closed
   until both domains behind it are out of reset.
 * core_rst_n clears the register file, and axi_rst_n does not. What each
   reset does alone is given in section 4.2 of the specification.

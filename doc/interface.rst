@@ -142,26 +142,28 @@ in the core, whichever core_clk phase it arrives on.
 
 The responses are as follows.
 
-==========================================================  ==================
-Access                                                      Response
-==========================================================  ==================
-read or write of a defined register                         OKAY
-write of a read-only register or the indirect windows       SLVERR, no effect
-access to an address that is not in the map                 SLVERR, data 0
-indirect read of estimator entries 24 to 31                 SLVERR, data 0
-indirect read with the region's enable off, or turned off   SLVERR, data 0
-while the read waits
-access accepted before or during a core_rst_n pulse         SLVERR, data 0
-==========================================================  ==================
+==================  ==========================================================
+Response            Access
+==================  ==========================================================
+OKAY                read or write of a defined register
+SLVERR, no effect   write of a read-only register or the indirect windows
+SLVERR, data 0      access to an address that is not in the map
+SLVERR, data 0      indirect read of estimator entries 24 to 31
+SLVERR, data 0      indirect read with the region's enable off, or turned off
+                    while the read waits
+SLVERR, data 0      access accepted on the first or second axi_clk edge after
+                    core_rst_n falls, or still waiting for the core after the
+                    second edge
+==================  ==========================================================
 
 awready, wready and arready are low while axi_rst_n is asserted, from the
 second axi_clk edge after core_rst_n falls for as long as core_rst_n is
-asserted, and until both domains are out of reset. A handshake can
-therefore still complete on the first or second axi_clk edge after
-core_rst_n falls, and that access completes with SLVERR, data 0. The core
-registers enter reset only after the second edge. axi_rst_n cancels a
-waiting core-side access, so a completion from before the reset never
-answers an access after it.
+asserted, and until both domains are out of reset. An access that the
+core completes by the second edge after core_rst_n falls is answered as
+usual. The core registers enter reset only after the second edge.
+axi_rst_n cancels a waiting core-side access, so a completion from before
+the reset never answers an access after it. A write whose response
+axi_rst_n cuts off may have acted, and software reads the register back.
 
 3. Registers
 ============
@@ -182,14 +184,16 @@ Offset   Name                   Type  Reset       Contents
 0x0004   PARAMS                 RO    --          3:0 DPLL_CHANNELS, 15:8 holdover depth D,
                                                   23:16 REVISION (release 1.4)
 0x0008   REGION_ENABLE          RW    0x3F        5:0 enables of R1 to R6 (bit 0 is R1)
-0x000C   STATUS                 RO    0           0 EST_VALID, 1 EST_CONVERGED,
-                                                  13:8 channel c in holdover (bit 8 + c),
-                                                  20:16 E
+0x000C   STATUS                 RO    bit 8 + c   0 EST_VALID, 1 EST_CONVERGED,
+                                      of every    13:8 channel c in holdover (bit 8 + c),
+                                      channel     20:16 E, 0 until the first frame ends
 0x0010   IRQ_STATUS             W1C   0           0 EST_VALID fell, 1 EST_CONVERGED rose,
                                                   13:8 channel c entered holdover,
                                                   23:16 reference r slipped,
                                                   24 record dropped (release 1.2)
-0x0014   IRQ_ENABLE             RW    0           same bits as IRQ_STATUS
+0x0014   IRQ_ENABLE             RW    0           same bits as IRQ_STATUS, with bits 13:8
+                                                  written and read for six channels
+                                                  whatever DPLL_CHANNELS is
 0x0018   RX_COUNT               RO    0           records taken by the ingest, wrapping
 0x001C   DROP_COUNT             RO    0           records dropped, wrapping
 0x0020   COMBINED_OFFSET_LO     RO    0           C bits 31:0, and a read captures bits 45:32
@@ -335,7 +339,7 @@ Offset   Name                   Type  Reset       Contents
 +0x0C    KI_REF                 RW    0x0010      15:0 integral gain, reference loop
 +0x10    KP_OUT                 RW    0x0400      15:0 proportional gain, output loop
 +0x14    KI_OUT                 RW    0x0010      15:0 integral gain, output loop
-+0x18    CHANNEL_STATUS         RO    0           0 in holdover, 31:16 VALID_COUNT
++0x18    CHANNEL_STATUS         RO    0x1         0 in holdover, 31:16 VALID_COUNT
 +0x1C    HOLD_FREQ              RO    0           HOLD_FREQ of the channel
 =======  =====================  ====  ==========  ==========================================
 
@@ -360,6 +364,9 @@ Address                            Contents
                                    1 x[45:32] sign-extended, 2 f sign-extended,
                                    3 p. The entry is captured as it passes
                                    write-back, within 24 core_clk cycles.
+                                   The entry of an input that is not
+                                   initialized (after reset, a flush or a
+                                   timeout) reads 0 in every word.
 0x4000 + 0x800s + 8a + 4w          holdover store s, record a, word w (0 bits
                                    31:0, 1 bits 63:32)
 =================================  ============================================

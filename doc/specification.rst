@@ -195,7 +195,7 @@ reference carries frequency only.
            valid = (settle == 0)
 
 A slip therefore adds no step to the phase. The reference is fresh from
-every word that leaves it valid until the estimator visits it. A word whose
+every word that leaves it valid until a visit takes its phase. A word whose
 phase lands in the cycle in which a visit takes the phase keeps the
 reference fresh, so the next visit measures it. A reference
 that receives no word for LINE_TIMEOUT frames (section 3.5) is invalid until
@@ -249,9 +249,10 @@ n = min(n + 1, 2^24 - 1). Then the state is predicted to the present:
    xp = swrap(x + asr(f * n, 22), 46)
 
 A visit without a fresh measurement writes the state back unchanged, and
-uses xp only in the combination. A visit with a fresh measurement z of an
-initialized input updates it. Q, R and KF are the input class's registers
-(packet or line).
+uses xp only in the combination. A visit takes no measurement from a line
+reference that is invalid at the visit, and the reference stays fresh. A
+visit with a fresh measurement z of an initialized input updates it. Q, R
+and KF are the input class's registers (packet or line).
 
 .. code-block:: text
 
@@ -274,9 +275,12 @@ the state that the previous visit of the same input wrote.
 ~~~~~~~~~~~~~~
 
 An input is valid when it is initialized and n is at most PKT_TIMEOUT
-(packet inputs) or LINE_TIMEOUT (line inputs), counted after the advance. An
-input that exceeds its timeout becomes uninitialized, so its next
-measurement initializes it again. A line input is also invalid while its
+(packet inputs) or LINE_TIMEOUT (line inputs), counted after the advance.
+It is also valid at a visit that takes a fresh measurement, whatever its
+timeout, so with a timeout of 0 it counts for that one visit. An input that
+exceeds its timeout becomes uninitialized, so its next measurement
+initializes it again, including a fresh measurement at the visit at which
+n first exceeds the timeout. A line input is also invalid while its
 reference is invalid (section 3.4).
 
 3.5.5 Combination
@@ -355,23 +359,28 @@ syn_ctrl_slot = c. A channel falls back to holdover by itself when its
 source is not valid at an update: the estimator when EST_VALID is 0 or R3's
 enable is off, a line reference while it is invalid. The fall-back is
 sticky, and the channel returns to its source only when software writes
-SELECT[c]. Selecting holdover enters it at once. A channel's first update
-after reset starts from P = 0, I = 0, IO = 0.
+SELECT[c]. Selecting holdover enters it at once, and a SELECT write that
+leaves holdover also takes effect at once (CHANNEL_STATUS bit 0 clears at
+the write). Writing holdover to a channel that is already in holdover,
+selected or fallen back, is no new entry. It reads no records back and
+sets no IRQ_STATUS bit. A channel's first update after reset starts from
+P = 0, I = 0, IO = 0.
 
 From a feedback word leaving the input FIFO to its control word entering the
 output FIFO takes at most 12 core_clk cycles. A word for a channel whose
 previous update is still in its pipeline waits at the head of the FIFO.
 
-An update takes its mode, tracking or holdover, as it starts, when its
-feedback word leaves the input FIFO. A SELECT write that lands after that
-acts from the channel's next update. An update that started in holdover
-therefore ends as a holdover update (FR = HOLD_FREQ[c], I = HOLD_FREQ[c])
-even when SELECT leaves holdover while the update is in the pipeline, and
-its FR is not averaged. The first record after the return holds only
-updates that started after the write. Averaging follows the channel's state
-when an update ends, so an update that started while tracking and ends after
-an entry to holdover is not averaged either, and HOLD_FREQ[c] does not take
-its FR as the last tracking FR of section 3.7.
+An update takes its mode (tracking or holdover) and, in holdover,
+HOLD_FREQ[c] as it starts, when its feedback word leaves the input FIFO. A
+SELECT write that lands after that acts from the channel's next update. An
+update that started in holdover therefore ends as a holdover update
+(FR = HOLD_FREQ[c], I = HOLD_FREQ[c]) even when SELECT leaves holdover
+while the update is in the pipeline, and its FR is not averaged. The first
+record after the return holds only updates that started after the write.
+Averaging follows the channel's state when an update ends, so an update
+that started while tracking and ends after an entry to holdover is not
+averaged either, and HOLD_FREQ[c] does not take its FR as the last
+tracking FR of section 3.7.
 
 3.7 Holdover
 ------------
@@ -379,7 +388,8 @@ its FR as the last tracking FR of section 3.7.
 Holdover averages each channel's reference-loop frequency FR over 2^HOLD_LOG
 updates while the channel is tracking, and writes one 64-bit record per
 interval: the mean asr(sum, HOLD_LOG) in bits 31:0 and the channel's record
-sequence number in bits 63:32. Averaging pauses while the channel is in
+sequence number in bits 63:32. The sequence number of a channel's first
+record after reset is 0. Averaging pauses while the channel is in
 holdover, and the partial sum is dropped on entry.
 
 Each of the two 256x64 SRAMs serves ceil(N/2) channels with
@@ -412,9 +422,11 @@ contents through axi_rst_n and is cleared by core_rst_n.
 
 Idle is entered by software: every channel is moved to a line reference or
 to holdover, and then the enables of R1 to R3 are cleared in REGION_ENABLE.
-The six regional clock gates follow REGION_ENABLE one cycle after the
-write. While R1 is off, the timestamp link keeps ts_rec_ready high and
-accepts and drops every record.
+In function, software clears only the enables of R1 to R3 in this way, or
+the enable of R3 alone (section 3.6). Other settings are for test, and
+traffic through a region that is off is lost. The six regional clock gates
+follow REGION_ENABLE one cycle after the write. While R1 is off, the
+timestamp link keeps ts_rec_ready high and accepts and drops every record.
 
 On exit, software sets the enables of R1 to R3. In the first four core_clk
 cycles after a gate opens, its region is flushed: the record FIFO's core
@@ -473,8 +485,10 @@ Reset         Effect
 core_rst_n    Every core_clk register and the register file are reset. Both
               FIFOs are reset on both sides, ts_rec_ready is low,
               syn_ctrl_valid is low, and every AXI ready is low from the
-              second axi_clk edge on. An AXI access accepted before then
-              completes with SLVERR.
+              second axi_clk edge on. An AXI access accepted on the first
+              or second edge, or still waiting for the core after the
+              second, completes with SLVERR, data 0, and one that the core
+              completes by then is answered as usual.
 axi_rst_n     The AXI slave is reset and every AXI ready is low. A pending
               core-side access is cancelled before ready returns. The
               register file keeps its contents.
@@ -484,9 +498,12 @@ syn_rst_n     Both synthesizer FIFOs are reset on both sides. Words in them
               are lost, syn_ctrl_valid is low, and the DPLL state is kept.
 ============  ==================================================================
 
-The first transfer after a reset ends is accepted on the first edge on which
-ready is high, at the earliest 4 cycles of the slower clock after the last
-reset pin rises.
+Counted from the rise of the last reset pin of a port's two domains,
+ts_rec_ready is first high on the fifth ts_clk edge, and an AXI access that
+waits is accepted on the sixth or seventh axi_clk edge. The synthesizer
+link has no ready. Phase words on the first four syn_clk edges after the
+last of syn_rst_n and core_rst_n rises are dropped, and every later word is
+taken.
 
 4.3 Modes
 ---------

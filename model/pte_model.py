@@ -322,7 +322,7 @@ class Estimator:
                 item.initialized = True
                 item.known = True
                 xp = item.x
-        valid = item.initialized and advanced <= timeout and (packet or reference_valid)
+        valid = item.initialized and (advanced <= timeout or z is not None) and (packet or reference_valid)
         if valid:
             exponent = item.p >> 11
             weight = 1 << (15 - min(15, max(0, exponent - self.exponent)))
@@ -441,10 +441,11 @@ class DpllChannel:
     def step(self, word, source_valid, source_phase, holdover_unit, index):
         """One update for feedback word; returns (control word, entered holdover).
 
-        The update takes its mode as it starts and is applied whole. A SELECT
-        write after the start, even one that lands while the update is still
-        in the channel's pipeline, acts from the next update: an update
-        started in holdover gives FR = I = HOLD_FREQ and is not averaged.
+        The update takes its mode, and in holdover HOLD_FREQ, as it starts
+        and is applied whole. A SELECT write after the start, even one that
+        lands while the update is still in the channel's pipeline, acts from
+        the next update: an update started in holdover gives FR = I =
+        HOLD_FREQ and is not averaged.
         """
         entered = False
         if not self.holdover and not source_valid:

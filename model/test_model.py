@@ -167,6 +167,17 @@ def test_combination_slews_by_bounded_steps():
     assert offsets[-1] == target
 
 
+def test_measuring_visit_counts_whatever_the_timeout():
+    estimator = model.Estimator()
+    estimator.packet_timeout = 0
+    estimator.visit(0, 4096)
+    estimator.end_frame()
+    assert estimator.est_valid and estimator.combined_offset == 4096
+    estimator.visit(0, None)
+    estimator.end_frame()
+    assert not estimator.est_valid
+
+
 def test_line_inputs_never_move_the_offset():
     estimator = model.Estimator()
     estimator.visit(0, 4096)
