@@ -24,12 +24,16 @@ window            minimum and rescan rules, a write after the last rescan read,
                   a rescan started by the new minimum, R2 gated alone
 estimator         frequency tracking and step, packet-only combined offset,
                   timeouts, an estimator with no valid packet input, the
-                  flush after valid inputs, gains of small variances
+                  flush after valid inputs, gains of small variances, one
+                  combined offset while it slews, the weighted mean of two
+                  inputs 98 us apart, line words beside the visit that takes
+                  them (section 1.11)
 dpll              control words, line select, slips, sticky fall-back, line
                   timeouts of every reference, feedback of both channels on
                   every syn_clk cycle, slip counts and limits, settling, the
                   first line word after core_rst_n
-holdover          records, mean over valid records, fall-back with none
+holdover          records, mean over valid records, fall-back with none,
+                  fall-back after a return from holdover (section 1.11)
 idle              idle entry and exit in mid-traffic, R3 gated under a channel
 axi               every response case, both core_clk phases, indirect reads
 reset_core        core_rst_n alone in mid-traffic, first access after it,
@@ -185,8 +189,8 @@ estimate per frame, and the holdover split at N = 2, 3 and 6.
 1.6 Checks seen to fail
 -----------------------
 
-Each check added for the reset and select rules was run once on a bad
-input, in the build folder and without committing the input. The table
+Each check added for the reset, select and combined-offset rules was run
+once on a bad input, in the build folder and without committing the input. The table
 below gives the input and what the check reported.
 
 ======================  ====================================  ======================================
@@ -207,6 +211,11 @@ reset placement         cases made by a generator that lets   BENCH FAIL, "read 
 select                  RTL copy with ``track_valid``         BENCH FAIL, "read of 023c gave
                         taken from ``stage[4]`` alone         fffff6cb, answered 0, none of its 2
                         (mutant 106)                          choices" and four more
+combined offset slew    RTL copy whose step is the frame's    BENCH FAIL in the estimator run, the
+                        quotient alone, without the step of   reads of the last two marks and the
+                        the frame before                      settled read ("read of 0020 gave
+                                                              7fffffc1, expected 488bb800"). The
+                                                              reads during the saturated slew pass
 model test              model copy that averages holdover     the model's test of SELECT leaving
                         updates                               holdover after an update starts
                                                               fails
@@ -464,6 +473,94 @@ as in release 1.4.
    python3 tests/gen_cases.py
    signoff run signoff/pte.toml --only lock,design,bench
    signoff lock
+
+1.11 Combined offset, holdover return and line words
+----------------------------------------------------
+
+Four checks cover rules of the specification's sections 3.4, 3.5.5 and 3.7
+that the block meets only within its pipeline, or that need a history of
+settings to reach. They run at the end of the estimator and holdover runs,
+after every earlier command, so no earlier record, word or access moves.
+
+==================  =========  ================================================
+Check               Run        Stimulus and expected result
+==================  =========  ================================================
+one combined        estimator  after a flush, one record of port 0 and one of
+offset                         port 1 about 40 ns later, 24.6 us apart and
+                               about 62 saturated steps above C. C is
+                               read 16 times, five frames apart, while it
+                               slews, and then once settled, where it must
+                               equal the floor of the weighted mean
+weighted mean of    estimator  after a flush, with R = 0x3400, port 0 at
+inputs 98 us apart             offset 1,000,000 and port 1 3 * 2^19 + 777
+                               below it (98 us), port 1 sampled twice. C, F,
+                               STATUS and both entries are read twice, 300
+                               frames apart, and C must equal the floor of
+                               the weighted mean both times
+line words beside   estimator  15 rounds of one word pair on each of the
+a visit                        eight references, 120 pairs, with the second
+                               word 1 to 7 syn_clk cycles after the first
+                               and each step between 1,000 and 61,000 LSB.
+                               The x of every line entry is read three
+                               frames after its round
+fall-back after a   holdover   channel 0 tracks reference 3 for 24 updates
+return                         with HOLD_CONTROL 0x0300, enters holdover,
+                               reads HOLD_FREQ after the read-back, returns
+                               with HOLD_CONTROL 0x0100, and falls back on
+                               its next update after a slip of reference 3.
+                               HOLD_FREQ is read after the return, and the
+                               fall-back's control word and the next five
+                               are compared with the model
+==================  =========  ================================================
+
+The model runs on a nominal time line, and an AXI read of the bench takes
+less time than the model counts for it, so the reads of the slewing C are
+timed from marks on the synthesizer link, words to slot 15, which no
+channel takes. The block applies a frame's step one frame after the model,
+and the sample may be taken one frame either way. A read that starts at
+model time t may therefore give any value that the model's C held from
+t - 84 to t core_clk cycles, up to five steps. The marks are 20 syn_clk
+cycles (five frames) apart, so the sets of two reads never share a step:
+every read must show a later step than the read before, and a read of a
+second walk or of an older value fails. The generator checks this on the
+sets it writes. C is then read after the last mark and must equal the
+floor of the mean. In the run every read of the low word during the slew
+matched the third of its four or five values.
+
+The weighted-mean check puts two inputs more than 2^32 LSB (65.5 us) apart,
+where a deviation from C does not fit 32 bits. Port 1's second sample
+halves its variance, so it weighs twice as much as port 0 (variance
+exponents 5 and 6), and C settles 2^31 + 1,060,864 LSB above port 1.
+
+Each round of the line check flushes R3 alone, at a delay of 0, 8 or 16
+core_clk cycles after a mark, and sends the pairs from 11 syn_clk cycles
+after the mark on, so every pair follows the flush and initializes its
+input. The second words of a round lie whole frames apart, and each
+reference is visited one cycle after the one before, so a round meets eight
+adjacent phases of the frame and three delays make up all 24 for each gap
+of 1 to 4 syn_clk cycles (6 to 24 core_clk cycles). The gaps of 5 to 7
+cycles run once each. The read of x must give one of the outcomes below,
+computed by the model's estimator from the two phases.
+
+==============================  ============================================
+Gap                             Accepted x
+==============================  ============================================
+1 to 4 syn_clk cycles           both words measured (the second an update of
+                                the input that the first initialized), or
+                                the second alone
+5 to 7 syn_clk cycles           both words measured
+==============================  ============================================
+
+Words more than a frame apart always have a visit between them. In the run
+59 pairs gave both words and 37 the second alone, and the 24 longer pairs
+gave both.
+
+In the fall-back check the channel's last tracking FR is 4,244, the mean of
+the newest eight records 3,866 and that of the newest two 4,259. HOLD_FREQ
+must read 3,866 in holdover and 4,244 after the return, the fall-back
+update must run on 4,244 (IRQ_STATUS bit 8 set), and the five updates
+after the read-back on 4,259. The generator checks that a fall-back on
+3,866 gives another control word.
 
 2. Coverage and mutants
 =======================
@@ -778,3 +875,11 @@ The points below are known and not covered.
   register reads are compared with the model. The line references and the
   windows that the traffic fills are not read, and no feedback word runs
   during those pulses.
+* The line-word check covers the 24 phases of the frame on the model's
+  time line. The bench runs core_clk at 1,067 ps, so six core_clk cycles
+  are 2 ps longer than a syn_clk cycle, and over the check the block's
+  phases drift by about three core_clk cycles against the model's. A
+  phase may therefore be met twice and its neighbour not at all.
+* The slew windows of section 1.11 hold while a read starts within a few
+  core_clk cycles of its mark. A bench whose reads answer much later needs
+  the window again.

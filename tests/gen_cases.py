@@ -3,6 +3,7 @@
 # gen_cases.py  Testbench stimulus and expected results from the model
 # ==========================================================================
 
+import copy
 import heapq
 import os
 import random
@@ -844,8 +845,183 @@ def estimator():
     case.write(0x0048, q_code)
     case.write(0x0050, 0)
     tracked_updates(case, 3, (5000, -60000, 70000, -80000, 90000, -50000), 20, q_code, r_code, 0)
+    offset_slew(case)
+    offset_spread(case)
+    line_races(case)
     case.end()
     return case
+
+
+# A word to a slot that no channel takes, as a time mark on the link
+MARK_SLOT = 15
+
+
+def estimator_flush(case):
+    case.write(0x0008, REGION_ALL & ~0x4)
+    case.write(0x0008, REGION_ALL)
+
+
+def offset_history(case, end):
+    """The model's combined offset in every core_clk cycle from now to end."""
+    history = []
+    for time in range(case.time, end + 1, CORE):
+        case.sync(time)
+        history.append((time, case.model.estimator.combined_offset))
+    return history
+
+
+def offset_values(history, start, end):
+    values = []
+    for time, value in history:
+        if start <= time <= end and value not in values:
+            values.append(value)
+    return values
+
+
+# ------------------------------------------------------------------------
+# estimator: one combined offset while it slews
+# ------------------------------------------------------------------------
+
+# Ports 0 and 1 lie 24.6 us apart and about 62 saturated steps above C
+# after the flush, and port 1 is first visited a frame or two after port 0.
+SLEW_OFFSET = 33000000
+SLEW_SPREAD = 3 * (1 << 17) + 777
+SLEW_MARKS = 16
+SLEW_MARK_GAP = 20
+
+# The block applies a frame's step one frame later than the model, and the
+# sample may be taken one frame either way. A read that starts at t
+# therefore sees the model's C of a time from t - 84 to t core_clk cycles.
+# Marks five frames apart keep these windows apart, so each read must show
+# a later step than the read before.
+SLEW_WINDOW = 84
+
+
+def offset_slew(case):
+    rng = case.rng
+    estimator_flush(case)
+    case.ts_go([(0, build_record(rng, 0, SLEW_OFFSET, 300)),
+                (15, build_record(rng, 1, SLEW_OFFSET - SLEW_SPREAD, 300))])
+    first = case.syn_go([[0 if mark == 0 else SLEW_MARK_GAP - 1, MARK_SLOT, mark] for mark in range(SLEW_MARKS)])
+    history = offset_history(case, case.word_times[-1])
+    values = []
+    for mark in range(SLEW_MARKS):
+        case.syn_at(first + mark + 1)
+        previous = values
+        values = offset_values(history, case.time - SLEW_WINDOW * CORE, case.time)
+        assert not set(values) & set(previous) - {history[0][1], history[-1][1]}
+        case.read_any(0x0020, [pte.wrap(value, 32) for value in values])
+        case.read_any(0x0024, list(dict.fromkeys(pte.wrap(pte.asr(value, 32), 32) for value in values)))
+    case.syn_wait()
+    case.wait(48)
+    case.read(0x0020)
+    case.read(0x0024)
+    case.read(0x000C, mask=0x3)
+    low = SLEW_OFFSET - SLEW_SPREAD
+    assert case.model.estimator.combined_offset == (SLEW_OFFSET + low) * (1 << 11)
+
+
+# ------------------------------------------------------------------------
+# estimator: weighted mean of inputs 98 us apart
+# ------------------------------------------------------------------------
+
+# Port 1 takes a second sample of the same offset, which halves its
+# variance, so it weighs twice as much as port 0.
+SPREAD_OFFSET = 1000000
+SPREAD = 3 * (1 << 19) + 777
+SPREAD_FRAMES = 300
+
+
+def offset_spread(case):
+    rng = case.rng
+    case.write(0x0040, 0x3400)
+    estimator_flush(case)
+    low = SPREAD_OFFSET - SPREAD
+    case.ts_go([(0, build_record(rng, 0, SPREAD_OFFSET, 300)), (15, build_record(rng, 1, low, 300)),
+                (60, build_record(rng, 1, low, 300))])
+    case.ts_wait()
+    case.wait(200)
+    combined_checks(case, entries=(0, 1))
+    case.wait(SPREAD_FRAMES * 24)
+    combined_checks(case, entries=(0, 1))
+    mean = (SPREAD_OFFSET + 2 * low) * (1 << 12) // 3
+    assert (SPREAD << 12) > 1 << 32 and case.model.estimator.combined_offset == mean
+
+
+# ------------------------------------------------------------------------
+# estimator: line words beside the visit that takes them
+# ------------------------------------------------------------------------
+
+# Each round flushes the estimator and sends a pair of words to every line
+# reference, the second word gap + 1 syn_clk cycles after the first. The
+# second words lie whole frames apart, and each reference is visited one
+# cycle after the one before, so a round meets eight adjacent phases of the
+# frame. Flushes delayed by 0, 8 and 16 cycles against the words make up
+# the 24 phases for every gap up to one frame.
+RACE_ROUNDS = [(gap, delay) for gap in range(4) for delay in (0, 8, 16)] + [(4, 0), (5, 8), (6, 16)]
+RACE_LEAD = 18
+
+
+def line_outcomes(model, entry, first, second):
+    """x after both words are measured, and after the second alone."""
+    outcomes = []
+    for measurements in ((first, second), (second,)):
+        estimator = pte.Estimator()
+        estimator.r_line, estimator.q_line, estimator.kf_line = model.r_line, model.q_line, model.kf_line
+        for z in measurements:
+            estimator.visit(entry, z)
+        outcomes.append(estimator.inputs[entry].x)
+    return outcomes
+
+
+def line_races(case):
+    rng = case.rng
+    phases = {}
+    for gap, delay in RACE_ROUNDS:
+        spacing = 4 if gap < 3 else 8
+        slots = {}
+        for reference in range(pte.REFERENCES):
+            second = RACE_LEAD + spacing * reference
+            slots[second - gap - 1] = reference
+            slots[second] = reference
+
+        # the pairs, after a mark that the flush is timed from
+        case.sync()
+        references = [copy.deepcopy(reference) for reference in case.model.references]
+        measured = [[] for _ in range(pte.REFERENCES)]
+        items = [[0, MARK_SLOT, 0]]
+        last = 0
+        for slot in sorted(slots):
+            reference = slots[slot]
+            value = pte.wrap(references[reference].last + rng.choice((-1, 1)) * rng.randrange(1000, 61001), 35)
+            items.append([slot - last - 1, reference, value])
+            last = slot
+            assert not references[reference].word(value, case.model.slip_limit, case.model.settle_words)
+            measured[reference].append((len(items) - 1, pte.swrap(references[reference].phase * (1 << 10), 46)))
+        mark = case.syn_go(items)
+        case.syn_at(mark + 1)
+        case.wait(delay)
+        estimator_flush(case)
+        case.sync()
+        frame_start = case.model.frame_start
+        assert case.word_times[mark + 1] > frame_start + 2 * SYN
+        case.syn_wait()
+        case.wait(3 * 24)
+
+        # Both words measured, or the second alone where it came before the
+        # visit that would have taken the first. Words more than a frame
+        # apart always have a visit between them.
+        for reference in range(pte.REFERENCES):
+            (_, first_z), (second, second_z) = measured[reference]
+            entry = pte.PORTS + reference
+            landed = (case.word_times[mark + second] + pte.SYN_CYCLES * CORE - frame_start) // CORE
+            phases.setdefault(gap, set()).add((landed - entry) % 24)
+            both, alone = line_outcomes(case.model.estimator, entry, first_z, second_z)
+            allowed = [both, alone] if gap < 4 else [both]
+            case.sync()
+            assert case.model.estimator.inputs[entry].x in allowed
+            case.read_any(estimator_address(entry, 0), [pte.wrap(value, 32) for value in allowed])
+    assert all(len(phases[gap]) == 24 for gap in range(4)), phases
 
 
 # ------------------------------------------------------------------------
@@ -1127,8 +1303,64 @@ def holdover():
     case.read(holdover_address(0, 0, 0))
     case.write(0x0008, REGION_ALL)
     case.read(holdover_address(1, 2, 1))
+    fall_back_after_return(case)
     case.end()
     return case
+
+
+def fall_back_after_return(case):
+    """A short holdover period and a return, then a fall-back of channel 0 on a slip of reference 3."""
+    rng = case.rng
+    select = channel_register(0, 0x00)
+    case.write(0x00A0, 0x0300)
+    case.write(channel_register(0, 0x08), 0x4000)
+    case.write(channel_register(0, 0x0C), 0x0800)
+    case.write(select, select_line(3))
+    last = next(word[2] for word in reversed(case.words) if word[1] == 3)
+    items = []
+    for _ in range(24):
+        last = pte.wrap(last + rng.randrange(3000, 5001), 35)
+        items += [[0, 3, last], case.feedback_word(0)]
+    case.syn_go(items)
+    case.drain()
+    case.control_check()
+
+    # holdover with the mean of eight records, then back to the reference
+    case.write(select, SELECT_HOLDOVER)
+    case.wait(400)
+    case.read(channel_register(0, 0x1C))
+    case.write(0x00A0, 0x0100)
+    case.write(select, select_line(3))
+    case.read(channel_register(0, 0x18))
+    case.read(channel_register(0, 0x1C))
+
+    # The slip leaves reference 3 invalid, so the next update falls back. It
+    # runs on the last tracking FR, where the earlier period's mean would give
+    # another control word.
+    case.syn_go([[0, 3, pte.wrap(last + (1 << 20), 35)]])
+    case.drain()
+    case.read(0x0090)
+    case.write(0x0010, 1 << pte.IRQ_HOLDOVER)
+    case.sync()
+    place = case.syn_go([case.feedback_word(0)])
+    channel = case.model.channels[0]
+    earlier = case.model.copy()
+    earlier.channels[0].last_frequency = channel.hold_freq
+    assert channel.hold_freq != channel.last_frequency
+    assert replay(case, earlier, [place]) != replay(case, case.model.copy(), [place])
+    case.drain()
+    case.control_check()
+    case.read(0x0010, mask=1 << pte.IRQ_HOLDOVER)
+
+    # after the read-back, the mean of the newest two records
+    case.wait(400)
+    words = [case.feedback_word(0) for _ in range(5)]
+    for word in words:
+        word[0] = 2
+    case.syn_go(words)
+    case.drain()
+    case.control_check()
+    case.read(channel_register(0, 0x1C))
 
 
 # ------------------------------------------------------------------------
