@@ -477,7 +477,7 @@ as in release 1.4.
 1.11 Combined offset, holdover return and line words
 ----------------------------------------------------
 
-Four checks cover rules of the specification's sections 3.4, 3.5.5 and 3.7
+Five checks cover rules of the specification's sections 3.4, 3.5.5 and 3.7
 that the block meets only within its pipeline, or that need a history of
 settings to reach. They run at the end of the estimator and holdover runs,
 after every earlier command, so no earlier record, word or access moves.
@@ -511,6 +511,15 @@ return                         with HOLD_CONTROL 0x0300, enters holdover,
                                HOLD_FREQ is read after the return, and the
                                fall-back's control word and the next five
                                are compared with the model
+re-entry during     holdover   with HOLD_CONTROL 0x0800, channel 0 returns
+the read-back                  from the fall-back and enters holdover again
+                               with no update between. HOLD_FREQ read during
+                               the read-back of 128 records must give the
+                               last tracking FR (4,244), not the earlier
+                               period's mean (4,259). The model gives the
+                               new mean at entry, so the generator writes
+                               this value itself. A read 400 core_clk
+                               cycles later must give the new mean (16,763)
 ==================  =========  ================================================
 
 The model runs on a nominal time line, and an AXI read of the bench takes

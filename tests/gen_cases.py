@@ -1304,6 +1304,7 @@ def holdover():
     case.write(0x0008, REGION_ALL)
     case.read(holdover_address(1, 2, 1))
     fall_back_after_return(case)
+    reentry_during_read_back(case)
     case.end()
     return case
 
@@ -1360,6 +1361,27 @@ def fall_back_after_return(case):
     case.syn_go(words)
     case.drain()
     case.control_check()
+    case.read(channel_register(0, 0x1C))
+
+
+def reentry_during_read_back(case):
+    """Channel 0 leaves holdover and enters it again with no update between."""
+    select = channel_register(0, 0x00)
+    case.write(0x00A0, 0x0800)
+    case.sync()
+    channel = case.model.channels[0]
+    last = channel.last_frequency
+    earlier = channel.hold_freq
+    case.write(select, select_line(3))
+    case.write(select, SELECT_HOLDOVER)
+    case.sync()
+    assert len({last, earlier, channel.hold_freq}) == 3
+    assert 128 <= case.model.holdover.valid_count[0] < 256
+
+    # The model gives the new mean at entry, but the block keeps the last
+    # tracking FR until the read-back of 128 records ends.
+    case.read(channel_register(0, 0x1C), value=pte.wrap(last, 32))
+    case.wait(400)
     case.read(channel_register(0, 0x1C))
 
 
