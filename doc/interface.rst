@@ -332,7 +332,7 @@ Channel c has the block below at 0x0200 + 0x20 * c.
 Offset   Name                   Type  Reset       Contents
 =======  =====================  ====  ==========  ==========================================
 +0x00    SELECT                 RW    0x2         1:0 source (0 estimator, 1 line,
-                                                  2 holdover), 6:4 line reference.
+                                                  2 or 3 holdover), 6:4 line reference.
                                                   A write clears a fall-back
 +0x04    PHASE_OFFSET           RW    0           signed, LSB 2^-6 ns
 +0x08    KP_REF                 RW    0x0400      15:0 proportional gain, reference loop

@@ -471,7 +471,7 @@ class DpllChannel:
 
     def write_select(self, value, holdover_unit, index):
         self.select = value & 0x73
-        if self.source == 2:
+        if self.source & 2:
             if not self.holdover:
                 self.holdover = True
                 self.hold_freq = holdover_unit.enter(index, self.last_frequency)
