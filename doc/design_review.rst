@@ -657,3 +657,104 @@ first release candidate r19 and the release run r20.
      - Reworded. With ENA on the reset the spare flops have an arrival in
        functional mode.
      - make clock-tree on r19 and r20: 0 sinks without arrival.
+
+9. Release 1.6 review
+=====================
+
+Release 1.5 was found to depart from the specification in four cases at
+the block's ports, and its crossing skew check to cover only part of the
+registers that the requirements name. Rows 64 to 68 give those cases and
+their fixes. The changed RTL, specification, model and clock check were
+then read with the requirements by a reviewer who had no part in them,
+who drove the combiner and the divider in benches of the reviewer's own
+against an exact reference and found no fault in the RTL. Rows 69 to 71
+give the reviewer's findings. Row 72 is a survivor of sign-off's mutant
+check on the new RTL. The covering runs are r21 and the release run r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - A frame's result was added to the combined offset that its own sums
+       used, one frame late, so even and odd frames formed two iterations:
+       with two packet inputs first measured in different frames, reads of
+       COMBINED_OFFSET alternated between two walks 29.7 us apart.
+     - high
+     - The block subtracts the step that C took at the end of the frame
+       from the frame's quotient before the saturation, so every step is
+       taken against the C in force and C steps once a frame
+       (specification, section 3.5.5).
+     - The estimator case's slew check (verification, section 1.11): 28
+       reads fail on release 1.5, and a copy that adds the quotient alone
+       fails the settled reads.
+   * - 65
+     - Each deviation was saturated to 32 bits before weighting, so with
+       two inputs more than 65.5 us apart every step was -1 and C walked
+       at 0.3 ppm away from their weighted mean.
+     - high
+     - Deviations of 46 bits in a 65-bit sum; the step is saturated to
+       32 bits instead, so the weighted mean is C's only fixed point.
+     - The estimator case's weighted-mean check, two reads 300 frames
+       apart; both fail on release 1.5.
+   * - 66
+     - A fall-back after a return from holdover took the HOLD_FREQ of the
+       previous holdover period, because HOLD_FREQ was never returned to
+       the last tracking FR on leaving holdover.
+     - medium
+     - The holdover unit keeps each channel's last tracking FR and gives it
+       as HOLD_FREQ outside holdover, in the cycle the channel leaves it,
+       and until a read-back ends (specification, section 3.7).
+     - The holdover case's fall-back after a return; it fails on release
+       1.5.
+   * - 67
+     - A line word whose update landed on the estimator's capture edge was
+       cleared by the take one edge later and never measured (2 or 3 of 120
+       pairs).
+     - medium
+     - The line phase ignores a take in the cycle after the reference's
+       update, as the filter windows do; no other freshness flag has a
+       take after its look.
+     - The estimator case's line-word check: 4 of 120 pairs fail on
+       release 1.5.
+   * - 68
+     - The own clock check took the axi_clk to core_clk skew at the
+       endpoints of the worst crossing paths only, so registers that only
+       launch into the other clock were outside the figure.
+     - medium
+     - Every axi_clk register with a path to or from core_clk and the
+       core_clk registers at the other end, by fan-in and fan-out.
+     - make own-clock-bad (a launch-only register's clock delayed by eight
+       buffers: 175.7 ps, fails) and the own clock check on r21 and r22.
+   * - 69
+     - The model applies a frame's combined values at the end of the frame
+       itself, one frame before the block and the specification.
+     - low
+     - None in the model, which runs on a nominal time line; the sequence
+       of values is the same. The checks that read C while it moves accept
+       the values of a window that covers the delay.
+     - The slew check's windows (verification, section 1.11).
+   * - 70
+     - SELECT source 3 enters holdover in the RTL, while the model left
+       holdover on it and the interface listed sources 0 to 2.
+     - low
+     - The interface gives 3 as holdover, and the model follows the RTL.
+     - The model's tests; the cases are unchanged.
+   * - 71
+     - The README quoted the crossing skew of the endpoint set.
+     - low
+     - The figure is measured again on r22 with the new check and names
+       its register set.
+     - The own clock check on r22.
+   * - 72
+     - Sign-off's mutant 92, which keeps hold_value for channel 0 when the
+       last tracking FR should load it, survived the twelve runs.
+     - medium
+     - The holdover case reads HOLD_FREQ during the read-back of a channel
+       that returns and re-enters holdover without a tracking update.
+     - The run's mutant bench with mutant 92 fails on that read.
