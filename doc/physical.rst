@@ -315,6 +315,12 @@ scan chains are walked again (section 5), and timing is repaired at SS and
 FF. ``make clock-report`` prints the arrival at each trunk pin, the register
 arrivals of each region and the SRAM clock pins against their region.
 
+The own clock check (``scripts/clock_targets.tcl``) takes the axi_clk to
+core_clk skew over every crossing register: each axi_clk register with a
+path to or from core_clk, found by fan-in and fan-out, and the core_clk
+registers at the other end of those paths, launching and capturing alike.
+In run r22 these are 174 registers, 87 on each clock.
+
 The measured arrival at each tap of the trunk, at SS with the sign-off
 parasitics of run r17 (``scripts/clock_targets.tcl``), is listed below
 with the setup slack of each regional gate's enable.
