@@ -11,18 +11,21 @@ Milkwort-PTE integration notes
 
 ``pte`` is a flat hard block in ASAP7, 201.150 x 154.710 um, with 20 SRAM
 macros. Signals use M1 to M7, and the block's power grid uses M8 and M9.
-Sections 3.2, 3.3, 6 and 8 give the figures of run r20, the layout of
-release 1.5 at commit 66a2684. The other figures of sections 2 to 8 come
-from run r18, the layout of release 1.3 at commit 990f7f3, and were not
-read again on r20 unless a line says so; each table names the run and step
-that gave it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's layout (run
-r17) with a functional ECO, and section 9 gives what it changed for the
-chip. Release 1.3 is a new layout of the same block with spare cells, and
-section 10 gives what it changes against release 1.2. Release 1.4 (run
-e5) is release 1.3's layout with a metal-only ECO that adds a revision
-field to PARAMS, and section 11 gives what it changes against release
-1.3. Release 1.5 is a new layout of the same block at lower power, and
-section 12 gives what it changes against release 1.4.
+Sections 3, 6, 7.2 and 8 and the own check of section 7.1 give the figures
+of run r22, the layout of release 1.6 at commit 35519d9. The pin spans of
+section 2, the reference registers of section 5.2 and the hand-off check
+of section 7.1 come from run r18, the layout of release 1.3 at commit
+990f7f3, and were not read again on r22. Each table names the run and
+step that gave it. Release 1.2 (run e3, commit ed2a17f) was release 1.1's
+layout (run r17) with a functional ECO, and section 9 gives what it
+changed for the chip. Release 1.3 is a new layout of the same block with
+spare cells, and section 10 gives what it changes against release 1.2.
+Release 1.4 (run e5) is release 1.3's layout with a metal-only ECO that
+adds a revision field to PARAMS, and section 11 gives what it changes
+against release 1.3. Release 1.5 is a new layout of the same block at
+lower power, and section 12 gives what it changes against release 1.4.
+Release 1.6 is a new layout of the same block, and section 13 gives what
+it changes against release 1.5.
 
 .. image:: layout.png
    :width: 640
@@ -62,27 +65,28 @@ with aligned edges and time the paths between them both ways, so a skew
 between the two pins comes off the slack of those paths. ts_clk and
 syn_clk are asynchronous to core_clk and to each other.
 
-The worst slack of the paths between the two clocks in run r18, at SS
+The worst slack of the paths between the two clocks in run r22, at SS
 with the sign-off parasitics (trunk plan), is listed below.
 
 ======================  ==========  ==========
 Paths                   Setup (ps)  Hold (ps)
 ======================  ==========  ==========
-core_clk to axi_clk     +418.1      +97.5
-axi_clk to core_clk     +509.4      +62.3
+core_clk to axi_clk     +406.9      +86.6
+axi_clk to core_clk     +476.0      +65.5
 ======================  ==========  ==========
 
-No path of the block has less than +41.0 ps of setup slack or +12.5 ps of
-hold slack at any sign-off corner of r18. A skew of less than 12 ps between
-the two pins, either way, is therefore covered by that sign-off, and a
-larger one must be timed on the crossing paths at every corner.
+No path of the block has less than +30.5 ps of setup slack or +8.9 ps of
+hold slack in either mode at any sign-off corner of r22. A skew of less
+than 8 ps between the two pins, either way, is therefore covered by that
+sign-off, and a larger one must be timed on the crossing paths at every
+corner.
 
 3.2 Insertion delay
 -------------------
 
 The chip's tree sees each clock pin as one load, behind which the block's
 own tree reaches the registers after the delays below. The SS figures come
-from the trunk plan of run r20 and the TT and FF means from the clock
+from the trunk plan of run r22 and the TT and FF means from the clock
 arrival figures of its sign-off run. The mean is of each register's
 midpoint between early and late arrival. Earliest is the early arrival of
 the first register and latest the late arrival of the last, with the 5%
@@ -91,28 +95,27 @@ derates of the constraints. Times are in ps after the edge at the pin.
 ==========  =========  ===========  =======  =========  =======  =======
 Clock       Registers  SS earliest  SS mean  SS latest  TT mean  FF mean
 ==========  =========  ===========  =======  =========  =======  =======
-core_clk    14,538     206.7        263.7    317.0      196.6    158.7
-axi_clk     93         242.0        267.7    296.3      201.6    163.9
-ts_clk      1,032      96.1         118.9    133.9      88.6     71.8
-syn_clk     403        88.5         107.9    121.1      81.3     66.3
+core_clk    14,687     194.5        257.8    307.5      192.6    155.8
+axi_clk     93         238.5        257.7    277.1      195.9    160.7
+ts_clk      1,032      95.8         116.3    133.6      86.2     69.7
+syn_clk     403        68.9         92.2     108.5      68.2     55.0
 ==========  =========  ===========  =======  =========  =======  =======
 
-The block's tree aims at a clock slew of 70 ps at SS, and from release
-1.5 its builder works to a skew bound of 65 ps (Milkwort-PTE physical
-design, section 6.2), so its insertion is 40 ps later than release 1.4's
-at SS. The core_clk registers include the 116 spare flops, clocked
-through their groups' gates (section 12.3).
+The block's tree aims at a clock slew of 70 ps at SS, and its builder
+works to a skew bound of 65 ps (Milkwort-PTE physical design, section
+6.2). The core_clk registers include the 116 spare flops, clocked through
+their groups' gates (section 12.3).
 
 The SRAM clock pins are not counted. Each macro has a clock buffer of its
 own, hung at the level of the register tree that clocks it a little ahead
 of its registers (Milkwort-PTE physical design, section 6.3). The late
-arrivals at SS with the sign-off parasitics of r18 (``make clock-tree``
+arrivals at SS with the sign-off parasitics of r22 (``make clock-tree``
 with TREE_DEF set to the final DEF and TREE_SPEF to the sign-off SS
-parasitics) put the window SRAMs 18.9 to 36.4 ps ahead of the mean of the
-filter region's registers. The estimator's register files lie 5.7 to
-10.0 ps behind their region's mean, and the holdover stores 10.5 and
-11.4 ps ahead of theirs. The SRAM clock pins arrive at 227.1 to 261.1 ps,
-so the earliest comes 7.5 ps after the first core_clk register.
+parasitics) put the window SRAMs 12.6 to 25.8 ps ahead of the mean of the
+filter region's registers. The estimator's register files lie 1.9 to
+3.6 ps ahead of their region's mean, and the holdover stores 18.1 and
+21.9 ps ahead of theirs. The SRAM clock pins arrive at 245.1 to 280.4 ps,
+so the earliest comes 11.7 ps after the first core_clk register.
 
 3.3 Trunk plan
 --------------
@@ -122,16 +125,16 @@ first row drives one wire north to the hub buffer at about (100, 67) um,
 just south of the estimator state. The hub feeds the six regional clock
 gates, side by side in one row, and the branch buffer of the ungated
 register region. The trunk plan (``make trunk-plan``) gives the arrival at
-each tap and at the registers behind it. Its figures for run r20 at SS,
+each tap and at the registers behind it. Its figures for run r22 at SS,
 with the sign-off SS parasitics read from SPEF, are summarized below.
 
 ==============================  ============  ============
 Tap                             Early (ps)    Late (ps)
 ==============================  ============  ============
 Root buffer input               1.7           2.4
-Hub buffer input                24.6          28.4
-Six regional gate clock pins    47.7 to 48.1  56.7 to 57.3
-Ungated branch output           64.8          77.1
+Hub buffer input                25.2          29.2
+Six regional gate clock pins    48.7 to 49.0  57.7 to 58.2
+Ungated branch output           65.8          78.3
 ==============================  ============  ============
 
 Each of the seven core_clk branches may start with BUFx12f delay buffers
@@ -143,20 +146,24 @@ below (late arrival).
 ========  ==================  =========  ==========  ========  =========
 Region    Fed from            Registers  Earliest    Mean      Latest
 ========  ==================  =========  ==========  ========  =========
-R1        u_gate_ingest       387        285.3       292.7     317.0
-R2        u_gate_filter       2,874      243.2       281.8     303.5
-R3        u_gate_estimator    6,063      257.5       284.1     310.5
-R4        u_gate_phase        1,936      260.8       298.2     311.5
-R5        u_gate_dpll         1,524      260.5       285.5     308.9
-R6        u_gate_holdover     585        247.5       279.7     295.2
-Ungated   ungated branch      1,169      261.2       294.7     313.1
+R1        u_gate_ingest       385        263.5       276.2     302.8
+R2        u_gate_filter       2,874      252.7       274.0     292.1
+R3        u_gate_estimator    6,144      256.7       282.3     298.4
+R4        u_gate_phase        1,942      237.0       280.4     291.3
+R5        u_gate_dpll         1,524      257.7       285.7     297.6
+R6        u_gate_holdover     649        233.4       267.0     288.4
+Ungated   ungated branch      1,169      249.7       285.1     307.5
 ========  ==================  =========  ==========  ========  =========
 
-The six gate clock pins lie within 0.6 ps of each other, and the core_clk
-registers of all regions within 73.8 ps, against the specification's
-80 ps. axi_clk and core_clk meet at the crossing registers within
-38.7 ps (own clock check of r20). The full plan is in
-``doc/trunk_plan.txt``.
+The six gate clock pins lie within 0.5 ps of each other, and the core_clk
+registers of all regions within 74.1 ps, against the specification's
+80 ps. The crossing registers arrive within 53.5 ps of each other, against
+the 80 ps of skew that the specification's budget allows between the two
+clocks (own clock check of r22). They are every axi_clk register with a
+path to or from core_clk and the core_clk registers at the other end of
+those paths, launching and capturing alike, 174 registers with 87 on each
+clock. The full plan is in ``doc/trunk_plan.txt``, whose crossing table
+takes only the 90 registers at which a crossing path ends (39.6 ps).
 
 4. Resets
 =========
@@ -290,40 +297,40 @@ Chain i runs from scan_in[i] to scan_out[i], and no chain mixes clocks.
 The order along the chains follows the clock tree. Once the tree is built,
 each clock's flops are walked again leaf net by leaf net, and the chains
 are cut from that walk by flop count (Milkwort-PTE physical design,
-section 5). In r18, 1,090 of the 16,036 hops between flops join two leaf
-nets, against 9,738 in the order by location that placement stitched. The
-order must therefore be read from the hand-off netlist and not derived
-from placement. The chains of run r20, traced from its final netlist by
-``make scan-chains``, are listed below. Output says whether scan_out gives
-the bits shifted in or their complement, because ASAP7's scan flop
-inverts.
+section 5). In r22, 1,148 of the 16,187 hops between flops join two leaf
+nets, against 10,015 in the order by location that placement stitched
+(log of the tree stage). The order must therefore be read from the
+hand-off netlist and not derived from placement. The chains of run r22,
+traced from its final netlist by ``make scan-chains``, are listed below.
+Output says whether scan_out gives the bits shifted in (true) or their
+complement (inverted), because ASAP7's scan flop inverts.
 
 =====  ========  =====  ========
 Chain  Clock     Flops  Output
 =====  ========  =====  ========
-0      core_clk  1,211  inverted
-1      core_clk  1,211  inverted
-2      core_clk  1,211  inverted
-3      core_clk  1,211  inverted
-4      core_clk  1,211  inverted
-5      core_clk  1,211  inverted
-6      core_clk  1,211  inverted
-7      core_clk  1,211  inverted
-8      core_clk  1,211  inverted
-9      core_clk  1,211  inverted
-10     core_clk  1,211  inverted
-11     core_clk  1,211  inverted
+0      core_clk  1,224  true
+1      core_clk  1,224  true
+2      core_clk  1,224  true
+3      core_clk  1,224  true
+4      core_clk  1,224  true
+5      core_clk  1,224  true
+6      core_clk  1,224  true
+7      core_clk  1,224  true
+8      core_clk  1,224  true
+9      core_clk  1,224  true
+10     core_clk  1,224  true
+11     core_clk  1,217  inverted
 12     axi_clk   91     inverted
 13     ts_clk    515    inverted
 14     ts_clk    515    inverted
 15     syn_clk   401    inverted
 =====  ========  =====  ========
 
-The chains hold 16,054 flops, release 1.5's 116 spare flops among them
+The chains hold 16,203 flops, the 116 spare flops among them
 (Milkwort-PTE physical design, sections 9.3 and 10.2). The 12 flops with an
 asynchronous clear, the first two stages of the reset synchronizers, are
 on no chain. ``make scan-shift`` shifted a pattern through every chain of
-run r20's final netlist and read it back as the table gives.
+run r22's final netlist and read it back as the table gives.
 
 7. Routing and power grid
 =========================
@@ -336,7 +343,7 @@ the die's west edge (tracks 0, 3, 6 and so on, at x = 16 nm + k x 192 nm),
 is left to the chip's time-of-day and pulse-per-second wiring, 1,048
 tracks over the block's full height. In the block's DEF each is covered by
 an M7 routing obstruction one wire wide (32 nm), and no shape of the block
-lies within 32 nm of it. The own check of r18 read the 11,605 M7 wire
+lies within 32 nm of it. The own check of r22 read the 11,971 M7 wire
 pieces of its final DEF and found none on any of them. The other M7 tracks
 carry the block's signals and, on tracks 1 and 2 of every fourth group of
 three, its grid's via columns.
@@ -358,8 +365,9 @@ tracks of the final DEF. On the views of r18 it printed the lines below.
 7.2 Power pins and grid
 -----------------------
 
-The block's supply pins are full-height stripes on M9, listed below for
-run r18, as in releases 1.1 and 1.2. Each is 1.6 um wide and runs from y = 2.151 to 152.559 um.
+The block's supply pins are full-height stripes on M9, listed below from
+the final DEF of run r22, as in releases 1.1 to 1.5. Each is 1.6 um wide
+and runs from y = 2.151 to 152.559 um.
 
 =====  ======  =====  =====================================
 Net    Layer   Pins   Stripe centres (um)
@@ -383,31 +391,31 @@ of them.
 Full load and idle are the two windows of the testbench's workload. In
 idle, regions R1 to R3 are gated and R4 to R6 run (section 3.9 of the
 specification). The figures below come from the own idle-power check of
-run r20 at the TT corner, with the sign-off TT parasitics. The SRAM power
+run r22 at the TT corner, with the sign-off TT parasitics. The SRAM power
 is what the macros' typical-only Liberty views give, so it is an estimate.
 
 =============  ===============  ============  ==========
 Window         Standard cells   SRAM macros   Total
 =============  ===============  ============  ==========
-Full load      17.63 mW         58.06 mW      75.69 mW
-Idle           2.73 mW          7.62 mW       10.35 mW
+Full load      17.88 mW         58.06 mW      75.94 mW
+Idle           2.84 mW          7.62 mW       10.46 mW
 =============  ===============  ============  ==========
 
-Idle takes 15.51% of the full-load standard-cell power, within the
+Idle takes 15.90% of the full-load standard-cell power, within the
 specification's 18%. The full-load standard-cell power is within the
-18.4 mW that the project set for release 1.1, 1.40 mW below release
-1.4's (section 12). The sign-off power analysis of r20 gives 88.49 mW at
-TT over the whole workload, because it adds the full-rate SRAM power set
-for sign-off (1.6 mW per 128x64, 2.4 mW per 256x64 and 1.0 mW per 32x46)
-to the Liberty power of each macro. The IR analysis takes that power.
+18.4 mW that the project set for release 1.1. The sign-off power analysis
+of r22 gives 88.67 mW at TT over the whole workload, because it adds the
+full-rate SRAM power set for sign-off (1.6 mW per 128x64, 2.4 mW per
+256x64 and 1.0 mW per 32x46) to the Liberty power of each macro. The IR
+analysis takes that power.
 
 8.2 Static IR drop
 ------------------
 
 The block's share of the static drop is 3% per rail, 21 mV at the TT
 supply of 0.7 V, and the chip's drop to the block's pins adds to it. The
-sign-off IR analysis of r20 fed each net at all of its M9 pin stripes,
-over their full length, as ideal sources at 0.7 V, with the 88.49 mW of
+sign-off IR analysis of r22 fed each net at all of its M9 pin stripes,
+over their full length, as ideal sources at 0.7 V, with the 88.67 mW of
 section 8.1. The chip's bump sites were not modelled. The results are
 listed below with the part of the 3% that the block leaves unused.
 
@@ -688,3 +696,78 @@ reset, and stop once it runs. A metal-only fix that needs one of them
 clocked in function moves its clock pin or its gate's enable, as the ECO
 flows document gives (section 5.5 there). No spare cell is used in
 release 1.5.
+
+13. Release 1.6
+===============
+
+Release 1.6 is a new layout of the same block (run r22, commit 35519d9)
+with REVISION 0x16 and PARAMS 0x00160002 (Milkwort-PTE interface, section
+3.1). The combined offset takes one step a frame from the C in force and
+settles at the weighted mean of its packet inputs, however far apart they
+lie. HOLD_FREQ reads the FR of the channel's last tracking update
+outside holdover and until a read-back ends. A line phase word written in
+the cycle in which the estimator takes its reference's phase is measured
+at the next visit. The own clock check takes the axi_clk to core_clk skew
+over both ends of every crossing path (section 3.3).
+
+13.1 What stays
+---------------
+
+The ports, pin shapes and layers, pin order, outline, floorplan, power
+grid, trunk and reserved M7 tracks are release 1.5's, since the settings
+and scripts of the layout are unchanged, and the pin order check passed on
+r22's final DEF. The trunk's buffers were placed again within 0.4 um of
+release 1.5's places. The clocks, port budgets, constraints and reset
+rules are unchanged. The abstract's 382 pins and its size equal release
+1.2's pin list (``make lef-compare`` on r22's hand-off LEF); release 1.5's
+hand-off LEF was not compared.
+
+13.2 What an integrator of release 1.5 changes
+----------------------------------------------
+
+Every view changes, since the placement and the tree are new: GDS, DEF,
+netlist, SPEF, the timing models and constraints of the hand-off folder,
+and the abstract's obstructions. Take them together from release 1.6's
+hand-off folder. Software reads PARAMS = 0x00160002 and tells 1.6 from
+the earlier releases as the interface gives (Milkwort-PTE interface,
+section 3.1). Software can see two changes of behaviour.
+
+* COMBINED_OFFSET_LO and COMBINED_OFFSET_HI read a C that steps once a
+  frame and settles at the floor of the packet inputs' weighted mean
+  (Milkwort-PTE functional specification, section 3.5.5), where release
+  1.5's could alternate between two series of values, or walk away from
+  that mean when the inputs lay far apart.
+* HOLD_FREQ reads the FR of the channel's last tracking update outside
+  holdover and while the records are read back (Milkwort-PTE functional
+  specification, section 3.7, and Milkwort-PTE interface, section 3.3),
+  where release 1.5's specification defined it only from the entry to
+  holdover on.
+
+The chip's tree must balance the clocks to the new insertion delays
+(section 3.2): at SS the mean arrival is 5.9 ps earlier than release
+1.5's on core_clk, 10.0 ps on axi_clk, 2.6 ps on ts_clk and 15.7 ps on
+syn_clk, and the port budgets count from it. A skew of less than 8 ps
+between the core_clk and axi_clk pins is covered by the sign-off (section
+3.1).
+The test patterns change with the chains: chains 0 to 10 now hold 1,224
+flops and give the bits shifted in, and chain 11 holds 1,217 and gives
+their complement (section 6). The figures that move are listed below
+against release 1.5.
+
+=================================  =====================  =====================
+Figure                             r20 (1.5)              r22 (1.6)
+=================================  =====================  =====================
+Worst setup slack (SS)             +36.5 ps               +30.5 ps
+Worst hold slack                   +13.2 ps               +8.9 ps
+core_clk insertion, SS latest      317.0 ps               307.5 ps
+core_clk mean insertion, SS        263.7 ps               257.8 ps
+core_clk skew                      73.8 ps                74.1 ps
+axi_clk to core_clk skew           38.7 ps (endpoints)    53.5 ps (both ends)
+Full-load power (own, TT)          17.628 mW              17.881 mW
+Idle power (own, TT)               2.735 mW               2.843 mW
+Power (sign-off)                   88.49 mW               88.67 mW
+Static IR drop, VDD and VSS        1.26%, 1.56%           1.26%, 1.56%
+Scan flops                         16,054                 16,203
+core_clk chain length              1,211                  1,217 to 1,224
+Standard-cell area                 11,691 um2             11,868.4 um2
+=================================  =====================  =====================

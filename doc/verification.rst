@@ -571,6 +571,15 @@ update must run on 4,244 (IRQ_STATUS bit 8 set), and the five updates
 after the read-back on 4,259. The generator checks that a fall-back on
 3,866 gives another control word.
 
+The function checks of the release 1.6 sign-off run r22 (commit 35519d9)
+and of a CI dry run at commit 969831c gave, on the release 1.6 sources and
+cases, coverage of 98.8% of lines (1,323 of 1,339) and 98.2% of branches
+(548 of 558), and 28 of 30 mutants of the default draw caught (18 of 20 in
+control logic). The survivors are 2, 13, 91 and 104, the last being
+release 1.5's 103 under a new number, and mutant 11 was set aside by rule
+in both runs. Mutant 92, which survived the run r21 on release 1.5's
+cases, is caught by the re-entry check.
+
 2. Coverage and mutants
 =======================
 

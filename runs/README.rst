@@ -598,6 +598,26 @@ standard-cell area without fill and taps.
      - 0
      - 11,691 (11,562 without spares)
      - 70,272 cells, 986 spare cells, 1,643 hold buffers, 4,351 taps, 20 macros; full-load power 17.628 mW
+   * - r21
+     - 22ec858
+     - release 1.6's first layout: GDS from an empty build folder, whole sign-off run with release 1.5's cases: SIGNOFF PASS, every own check passed
+     - +30.5 (sign-off, worst of all corners)
+     - 0.00
+     - +8.9 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,868.4 (11,739.8 without spares)
+     - 71,589 cells, 986 spare cells, 1,805 hold buffers; full-load power 17.881 mW; hand-off check missed by 0.08 ps at one model port
+   * - r22
+     - 35519d9
+     - release 1.6: GDS from an empty build folder, whole sign-off run with release 1.6's cases: SIGNOFF PASS, every own check passed, hand-off views
+     - +30.5 (sign-off, worst of all corners)
+     - 0.00
+     - +8.9 (sign-off, worst of all corners)
+     - --
+     - 0
+     - 11,868.4 (11,739.8 without spares)
+     - final DEF and netlist equal to r21's; hand-off check missed by 0.08 ps at one model port
 
 2. Records
 ==========
@@ -656,21 +676,25 @@ The runs that decided something have a short record each.
 * ``t21.rst``: the tree builder's skew bound of 65 ps, with trials t20
   and t22.
 * ``r20.rst``: release 1.5.
+* ``r21.rst``: release 1.6's first layout, and the crossing skew over both
+  ends of every crossing path.
+* ``r22.rst``: release 1.6.
 
 3. Sign-off excerpts and figure record
 ======================================
 
 ``signoff-r06.txt``, ``signoff-r08.txt``, ``signoff-r12.txt`` to
 ``signoff-r17.txt``, ``signoff-e3.txt``, ``signoff-r18.txt``,
-``signoff-e5.txt``, ``signoff-r19.txt`` and ``signoff-r20.txt`` hold the
-verdict lines of those runs, and ``signoff-r15-release.txt``,
-``signoff-r17-release.txt``, ``signoff-e3-release.txt``,
-``signoff-r18-release.txt``, ``signoff-e5-release.txt`` and
-``signoff-r20-release.txt`` those of r15's, r17's, e3's, r18's, e5's and
-r20's runs with the release bars. ``signoff-r18-drc.txt``,
-``signoff-e5-drc.txt`` and ``signoff-r20-drc.txt`` hold the two further
-drc draws of r18, e5 and r20. ``signoff.csv`` is written by the sign-off
-command (``make signoff SIGNOFF_ARGS=--record``) and holds the main
-figures of r20 under pte, against which the record check of
+``signoff-e5.txt``, ``signoff-r19.txt``, ``signoff-r20.txt``,
+``signoff-r21.txt`` and ``signoff-r22.txt`` hold the verdict lines of those
+runs, and ``signoff-r15-release.txt``, ``signoff-r17-release.txt``,
+``signoff-e3-release.txt``, ``signoff-r18-release.txt``,
+``signoff-e5-release.txt``, ``signoff-r20-release.txt`` and
+``signoff-r22-release.txt`` those of r15's, r17's, e3's, r18's, e5's,
+r20's and r22's runs with the release bars. ``signoff-r18-drc.txt``,
+``signoff-e5-drc.txt``, ``signoff-r20-drc.txt`` and
+``signoff-r22-drc.txt`` hold the two further drc draws of r18, e5, r20 and
+r22. ``signoff.csv`` is written by the sign-off command (``make signoff
+SIGNOFF_ARGS=--record``) and holds the main figures of r22 under pte, against which the record check of
 ``signoff/pte.toml`` compares later runs, and those of e5 under pte_eco,
 release 1.4's configuration, which stands at release 1.4's commit.

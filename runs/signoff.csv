@@ -4,19 +4,19 @@ pte,bench_full_start_ns,1364
 pte,bench_idle_end_ns,12856.8
 pte,bench_idle_start_ns,9652.4
 pte,bench_ts_accepted_pct,100
-pte,cell_area_um2,11690.6
+pte,cell_area_um2,11868.4
 pte,core_area_um2,29601.3
 pte,die_area_um2,31119.9
 pte,excepted_endpoints,1140
 pte,exceptions,28
-pte,hold_slack_ns,0.013207
+pte,hold_slack_ns,0.008885
 pte,max_delays_ns,5
 pte,period_ns,1.06665
-pte,power_mw,88.488
-pte,setup_slack_ns,0.036471
-pte,synth_cells,61733
-pte,timed_endpoints,68528
-pte,wire_length_um,512419
+pte,power_mw,88.6717
+pte,setup_slack_ns,0.030465
+pte,synth_cells,62802
+pte,timed_endpoints,69138
+pte,wire_length_um,518603
 pte_eco,bench_full_end_ns,9046.7
 pte_eco,bench_full_start_ns,1364
 pte_eco,bench_idle_end_ns,12856.8
