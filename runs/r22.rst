@@ -65,10 +65,19 @@ one figure, as in r21:
 
 The model's hold slack at s_axi_wdata[18] lies 3.06 to 3.08 ps above the
 netlist's 45.9 ps in both modes at every corner; every other port lies
-within -3.33 to +2.61 ps. The port's hold constraint in the model is a
-table over the input and clock slews, and the figure is consistent with
-the interpolation between its points, but that was not shown. It stands
-in ``signoff/pending`` as ``handoff_model_hold``. ``make lef-compare``
+within -3.33 to +2.61 ps. A timing report of the port's hold path in
+each session shows where the two part (SS, func):
+
+.. code-block:: text
+
+   netlist:  9.809   51.247   24.290  263.795 v s_axi_wdata[18] (in)   slack 45.913
+   model:    9.809   45.104   20.739  260.244 v s_axi_wdata[18] (in)   slack 48.989
+
+The driver of the netlist session sees the block's RC port net and the
+model session's the model's lumped pin capacitance, so the pin's slew and
+arrival differ, and the model's hold table is read at the lower slew. A
+Liberty model carries no port-net resistance; no change of the model was
+tried. It stands in ``signoff/pending`` as ``handoff_model_hold``. ``make lef-compare``
 found the abstract's 382 pins and its size equal to release 1.2's pin
 list.
 
@@ -77,5 +86,5 @@ list.
 
 * The tree's result was not drawn a second time.
 * The hold margins were not derived again; the flow keeps 15, 12 and 6 ps.
-* The cause of the hand-off model's 3.08 ps at s_axi_wdata[18] was not
-  found.
+* No way to bring the hand-off model's 3.08 ps at s_axi_wdata[18] within
+  the bound was tried.
