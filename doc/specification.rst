@@ -407,8 +407,9 @@ two M:
    HOLD_FREQ[c] = asr(sum of the newest M records' bits 31:0, msb(M))
 
 Outside holdover, while the records are read back, and when VALID_COUNT[c]
-is 0, HOLD_FREQ[c] is the FR of the channel's last tracking update. The store's single port
-serves record writes first, then holdover read-back, then register reads.
+is 0, HOLD_FREQ[c] is the FR of the channel's last tracking update. The
+store's single port serves record writes first, then holdover read-back,
+then register reads.
 
 3.8 Registers
 -------------
