@@ -158,7 +158,6 @@ if {$axi_count == 0 || [dict size $crossing] == $axi_count} {
     exit 1
 }
 
-set values {}
 set latest_name ""
 set earliest_name ""
 dict for {name clock_pin} $crossing {
@@ -169,7 +168,6 @@ dict for {name clock_pin} $crossing {
     }
     if {$latest_name eq "" || $value > $latest} { set latest $value; set latest_name $name }
     if {$earliest_name eq "" || $value < $earliest} { set earliest $value; set earliest_name $name }
-    lappend values $value
 }
 puts [format "clock_targets: %d crossing registers, %d on axi_clk and %d on core_clk" \
     [dict size $crossing] $axi_count [expr {[dict size $crossing] - $axi_count}]]
